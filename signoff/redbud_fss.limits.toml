@@ -75,3 +75,9 @@ max = 4.0
 [[goal]]
 figure = "bench_max_lookup_latency_cycles"
 max = 8.0
+
+# OUTLINE AT RTL FREEZE
+# The frozen RTL at 50% starting utilization over the L's core gives a 228.150 um by 207.360 um box.
+[[goal]]
+figure = "die_area_um2"
+max = 47310.0
