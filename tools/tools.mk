@@ -62,5 +62,5 @@ eqcheck-synth: $(SYNTH_NETLIST)
 # CLOCK TREE OPTIONS
 # -max_skew and -max_slew belong to this place-and-route tool's tree builder, not to OpenROAD's, so the
 # clock tree stage takes them from here.
-export CTS_TREE_ARGS = -max_skew $(CTS_MAX_SKEW)
+export CTS_TREE_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_SINK_SLEW)
 export CTS_BRANCH_ARGS = -max_slew $(SRAM_CLOCK_SLEW)
