@@ -3,10 +3,13 @@
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
+# Clock pins stay on the fine part of the flop tables, whose clock slew points step from 80 to 160 ps.
+set_max_transition -clock_path 80 [get_clocks clk_core]
 
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 300 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+set_max_transition -clock_path 80 [get_clocks clk_reg]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

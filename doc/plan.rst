@@ -566,6 +566,31 @@ A lead of 60 ps at SS would halve at FF and fail hold on all 1,480 SRAM inputs.
 Hold cells cover only what the lead leaves. These figures rest on the typical-only
 SRAM model and are estimates.
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of both clock networks is held to 80 ps of transition, at every corner
+and in both modes. The constraints set it with ``set_max_transition
+-clock_path``, and the clock report judges it at SS, TT and FF.
+
+* The flop tables are characterized at clock-pin slews of 5, 10, 20, 40, 80, 160
+  and 320 ps. Up to 80 ps the clock-to-output, setup and hold figures come from
+  closely spaced points. Above it the next point is 160 ps, and the timer
+  interpolates over a step that doubles the slew.
+* The SRAM view is characterized at clock slews of 9 and 227 ps only, so its
+  figures are linear between those points at any slew we build, and estimates.
+* In run R06 the routed tree had at most 51 ps at any register or SRAM clock pin
+  at SS. The worst pin was the input of the root delay buffers at 107 ps, because
+  the clock port drove 81 um of wire from its ``BUFx4`` driver. The gated branches
+  reached 70 to 78 ps at the inputs of their leaf buffers, because the registers
+  behind one stash entry's clock gate spread over about 80 by 90 um.
+* The tree is therefore built to 45 ps at the register pins, each clock port
+  gets a buffer at its pin with repeaters at most 40 um apart on the way to the
+  root, and the roots of the gated branches are ``BUFx16f``.
+
+The same limit holds for ``clk_reg``, whose 77 registers sit beside the register
+port and see about 20 ps.
+
 Ports
 ~~~~~
 

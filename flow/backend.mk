@@ -10,17 +10,22 @@ export FAST_LIB_FILES    ?= $(subst _SS_nldm_,_FF_nldm_,$(LIB_FILES))
 export TYPICAL_LIB_FILES ?= $(subst _SS_nldm_,_TT_nldm_,$(LIB_FILES))
 
 # CLOCK TREE
-# CTS_MAX_SKEW and SRAM_CLOCK_SLEW reach the tree builder through the tool's make include.
+# CTS_MAX_SKEW, CTS_SINK_SLEW and SRAM_CLOCK_SLEW reach the tree builder through the tool's make
+# include. The gated branches spread as far as their registers (a stash entry covers about 80 by
+# 90 um), so their roots get a stronger buffer.
 export MIN_CLK_ROUTING_LAYER ?= M4
 export CTS_BUFFER            = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
 export CTS_WIRE_LAYER        = M5
 export CTS_MAX_SKEW          = 25
+export CTS_SINK_SLEW         = 45
 export CTS_ROOT_DELAY_LIMIT  = 10
 export SRAM_CLOCK_PIN        = clk
 export SRAM_CLOCK_LEAD       = 75
 export SRAM_PAIR_GAP         = 8
 export SRAM_CLUSTER_SIZE     = 2
 export SRAM_CLOCK_SLEW       = 40
+export CLOCK_PORT_REPEAT_DISTANCE = 40
 export SETUP_MARGIN          = 0
 export HOLD_MARGIN           = 10
 
@@ -125,7 +130,7 @@ define must_fail
 	echo "$(1): failed as expected"; grep -h "$(3)" $(CHECK_DIR)/case_$(1).log
 endef
 
-backend-check-cases: $(PNR_DIR)/$(CHECKED).odb $(PNR_DIR)/$(CHECKED).spef
+backend-check-cases: $(PNR_DIR)/$(CHECKED).odb $(PNR_DIR)/$(CHECKED).spef $(PNR_DIR)/route.odb
 	$(call must_fail,layer_check_above_m7,$(PYTHON_EXE) scripts/layer_check.py tests/cases/layer_check_above_m7.gds.txt \
 	  --tech $(LAYER_TECH) --kit-tech $(KIT_LAYER_TECH),LAYER CHECK FAIL)
 	$(call must_fail,layer_check_strap_offset,$(PYTHON_EXE) scripts/layer_check.py tests/cases/layer_check_strap_offset.gds.txt \
@@ -137,6 +142,7 @@ backend-check-cases: $(PNR_DIR)/$(CHECKED).odb $(PNR_DIR)/$(CHECKED).spef
 	  --work $(CHECK_DIR)/case_scan_broken,SCAN SHIFT FAIL)
 	$(call must_fail,scan_shift_scan_enable_low,SIM="$(SIM)" $(PYTHON_EXE) scripts/scan_shift.py tests/cases/scan_shift_scan_enable_low.v \
 	  --work $(CHECK_DIR)/case_scan_enable,SCAN SHIFT FAIL)
+	$(call must_fail,route_notch_wire,$(PNR) tests/cases/route_notch_wire.tcl,FLOW ERROR: .* in the notch)
 	$(call must_fail,xcheck_unreset_ready,SIM="$(SIM)" $(PYTHON_EXE) scripts/xcheck.py tests/cases/xcheck_unreset_ready.v \
 	  --work $(CHECK_DIR)/case_xcheck,XCHECK FAIL)
 

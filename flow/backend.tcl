@@ -101,3 +101,63 @@ proc write_views {stem} {
     puts "Timing at $corner after extraction: worst setup slack [worst_slack $corner max] ps, worst hold slack [worst_slack $corner min] ps"
   }
 }
+
+# NOTCH
+# Boxes of the bounding box that the polygon outline leaves out, in database units
+proc notch_areas {} {
+  set outline {}
+  foreach point [[[ord::get_db_block] getDieAreaPolygon] getPoints] {
+    lappend outline $point
+  }
+  set xs [lsort -integer -unique [lmap point $outline {lindex $point 0}]]
+  set ys [lsort -integer -unique [lmap point $outline {lindex $point 1}]]
+  set areas {}
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set x1 [lindex $xs $i]
+      set x2 [lindex $xs [expr {$i + 1}]]
+      set y1 [lindex $ys $j]
+      set y2 [lindex $ys [expr {$j + 1}]]
+      if {![point_in_outline [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] $outline]} {
+        lappend areas [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $areas
+}
+
+proc overlaps_area {box area} {
+  lassign $area x1 y1 x2 y2
+  expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
+}
+
+# No signal wire may reach into the notch, though the obstruction stands back from the pins.
+proc check_notch_wires {areas} {
+  set intruders {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    if {$bbox eq "" || ![tcl::mathop::| {*}[lmap area $areas {overlaps_area $bbox $area}]]} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set box [$shape getBox]
+      foreach area $areas {
+        if {[overlaps_area $box $area]} {
+          lappend intruders [$net getName]
+        }
+      }
+    }
+  }
+  set intruders [lsort -unique $intruders]
+  if {[llength $intruders] > 0} {
+    flow_error "[llength $intruders] nets have wire in the notch: [lrange $intruders 0 9]"
+  }
+  puts "Notch after routing: no wire in it"
+}

@@ -35,7 +35,7 @@ set clock_root_name [$clock_root getName]
 # Branches behind the clock gates are balanced against the free ones.
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFER) \
-  -root_buf $::env(CTS_BUFFER) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_buffer $::env(CTS_BUFFER) \
   -balance_levels \
   {*}[tool_args CTS_TREE_ARGS]
@@ -224,6 +224,42 @@ while {$lead < $::env(SRAM_CLOCK_LEAD)} {
   incr delay_index
 }
 puts "SRAM branches lead by [format %.1f $lead] ps at FF with $delay_index root delay buffers"
+
+# CLOCK PORT BUFFERS
+# Each clock port would drive the root of its tree across half the die from the port's own weak
+# driver, which gives the root buffers a slow edge. A buffer at the pin drives that wire instead,
+# with repeaters on the straight line to the root at most CLOCK_PORT_REPEAT_DISTANCE apart.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    set net [$port getNet]
+    set loads [$net getITerms]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set root_x [expr {round([mean [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]])}]
+    set root_y [expr {round([mean [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]])}]
+    set distance [expr {abs($root_x - $x) + abs($root_y - $y)}]
+    set stages [expr {max(1, int(ceil(double($distance) / [dbu $::env(CLOCK_PORT_REPEAT_DISTANCE)])))}]
+
+    set driver $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffered [odb::dbNet_create $block [$net getName]_port_$stage]
+      lappend branch_nets $buffered
+      add_buffer [$net getName]_port_buffer_$stage $driver $buffered \
+        [expr {$x + ($root_x - $x) * $stage / $stages}] [expr {$y + ($root_y - $y) * $stage / $stages}]
+      set driver $buffered
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driver
+    }
+    puts "Clock port [$port getName]: $stages buffers over [format %.1f [microns $distance]] um to the root"
+  }
+}
+estimate_parasitics -placement
+lassign [worst_lead $pairs fast] lead driver
+puts "Clock port buffers: SRAM branches lead by [format %.1f $lead] ps at FF"
 
 # Repair must neither size nor remove the branch, or the lead moves.
 foreach cell $::branch_cells {

@@ -81,6 +81,7 @@ detailed_route \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
+check_notch_wires [notch_areas]
 puts "ECO route: [route_markers [file join $::env(PNR_DIR) eco_drc.rpt]] markers"
 
 # FILL AND HAND-OFF

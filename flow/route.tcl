@@ -6,44 +6,72 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # NOTCH
-# The notch belongs to the inter-switch MAC. Every routing layer gets an obstruction over the
-# part of the bounding box that the outline leaves out. Where the obstruction borders the block,
-# it stands back by two track pitches, so that the sync pins on the notch's inner edges keep their
-# end-of-line keep-out to it (twice the spacing was not enough on M4 and M5), and no track beyond the
-# edge can carry a wire.
-set outline {}
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lappend outline $point
-}
-set xs [lsort -integer -unique [lmap point $outline {lindex $point 0}]]
-set ys [lsort -integer -unique [lmap point $outline {lindex $point 1}]]
-set notch_boxes 0
-for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-    set x1 [lindex $xs $i]
-    set x2 [lindex $xs [expr {$i + 1}]]
-    set y1 [lindex $ys $j]
-    set y2 [lindex $ys [expr {$j + 1}]]
-    set xm [expr {($x1 + $x2) / 2}]
-    set ym [expr {($y1 + $y2) / 2}]
-    if {[point_in_outline [list $xm $ym] $outline]} {
-      continue
+# The notch belongs to the inter-switch MAC. The floorplan closes it with an obstruction on every
+# layer, flush with the outline, and the sync pins on the notch's inner edges end on that line. The
+# router marks each such pin as a short and an end-of-line fault against the obstruction, and no wire
+# can mend them. On the routing layers the obstruction is drawn anew: flush with the outline, except
+# on a layer that has pins on the edge, where it stands back by two track pitches to keep their
+# end-of-line keep-out. Those layers allow wires only in their own direction, across the edge, so no
+# wire can run along the strip.
+set notch [notch_areas]
+
+set replaced 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getType] ne "ROUTING"} {
+    continue
+  }
+  foreach area $notch {
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $area} {
+      odb::dbObstruction_destroy $obstruction
+      incr replaced
+      break
     }
-    foreach layer [$tech getLayers] {
-      if {[$layer getType] ne "ROUTING"} {
-        continue
-      }
-      set gap [expr {2 * [$layer getPitch]}]
-      set left [expr {[point_in_outline [list [expr {$x1 - 1}] $ym] $outline] ? $x1 + $gap : $x1}]
-      set right [expr {[point_in_outline [list [expr {$x2 + 1}] $ym] $outline] ? $x2 - $gap : $x2}]
-      set bottom [expr {[point_in_outline [list $xm [expr {$y1 - 1}]] $outline] ? $y1 + $gap : $y1}]
-      set top [expr {[point_in_outline [list $xm [expr {$y2 + 1}]] $outline] ? $y2 - $gap : $y2}]
-      odb::dbObstruction_create $block $layer $left $bottom $right $top
-    }
-    incr notch_boxes
   }
 }
-puts "Notch: $notch_boxes boxes kept free of wires on every routing layer"
+
+# Layers of the pins on each edge of a notch box
+proc edge_pin_layers {area} {
+  lassign $area x1 y1 x2 y2
+  set layers [dict create left {} right {} bottom {} top {}]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set across_y [expr {[$box yMax] > $y1 && [$box yMin] < $y2}]
+        set across_x [expr {[$box xMax] > $x1 && [$box xMin] < $x2}]
+        if {$across_y && [$box xMax] == $x1} { dict lappend layers left $layer }
+        if {$across_y && [$box xMin] == $x2} { dict lappend layers right $layer }
+        if {$across_x && [$box yMax] == $y1} { dict lappend layers bottom $layer }
+        if {$across_x && [$box yMin] == $y2} { dict lappend layers top $layer }
+      }
+    }
+  }
+  return $layers
+}
+
+set stood_back {}
+foreach area $notch {
+  lassign $area x1 y1 x2 y2
+  set pin_layers [edge_pin_layers $area]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set name [$layer getName]
+    set gap [expr {2 * [$layer getPitch]}]
+    set left [expr {$name in [dict get $pin_layers left] ? $x1 + $gap : $x1}]
+    set right [expr {$name in [dict get $pin_layers right] ? $x2 - $gap : $x2}]
+    set bottom [expr {$name in [dict get $pin_layers bottom] ? $y1 + $gap : $y1}]
+    set top [expr {$name in [dict get $pin_layers top] ? $y2 - $gap : $y2}]
+    if {$left != $x1 || $right != $x2 || $bottom != $y1 || $top != $y2} {
+      lappend stood_back $name
+    }
+    odb::dbObstruction_create $block $layer $left $bottom $right $top
+  }
+}
+puts "Notch: [llength $notch] boxes closed on every routing layer, $replaced outline obstructions replaced,\
+  stood back from pins on [lsort -unique $stood_back]"
 
 # GLOBAL ROUTE
 # The route stops here if it overflows, and the congestion report tells where.
@@ -80,6 +108,7 @@ detailed_route \
   -verbose 1
 
 set antennas [check_antennas -report_file [file join $::env(PNR_DIR) antenna.rpt]]
+check_notch_wires $notch
 puts "Detailed route: [route_markers [file join $::env(PNR_DIR) route_drc.rpt]] markers, $antennas antenna nets"
 
 save_stage route
