@@ -15,6 +15,10 @@ bench runs were run through the sign-off's bench check, where all twelve pass.
 Rows MO-06 and MO-07 are checked with the roles mirrored, because the bench's
 peer model holds no table of its own.
 
+Rows VR-01 to VR-04 are behaviours that the sign-off's mutants showed no bench run
+to observe. The first three now have runs that fail on the mutant. VR-04 has no
+effect that the ports constrain, and its mutant survives.
+
 Two smaller corrections needed no row: the stage budget is about 750 ps, not
 800 ps, and the lookup latency of 6 cycles (7 off slot) was recomputed and holds.
 
@@ -305,3 +309,53 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - Sync link message model. Bench run test=crossing: a delete held in the
        peer's queue by a blocked record and a crossing learn on the peer, then
        both tables read back equal. Passes at commit 1ed83c7.
+   * - VR-01
+     - The register master moves ``reg_addr``, ``reg_write`` or ``reg_wdata``
+       while ``reg_req`` is 1 and the access waits for the core's init. A bridge
+       that kept sampling the port would hand the core an access that the master
+       never requested under that handshake.
+     - minor
+     - The interface specification states the rule. The block takes the inputs
+       at the second ``clk_reg`` edge that samples ``reg_req`` at 1 and keeps them
+       until ``reg_ack`` falls.
+     - Bench run test=regs: a write and a read, each moved to another register
+       and direction right after that edge while the access waits for the init.
+       The first values are performed and the other register keeps its reset
+       value. Passes.
+   * - VR-02
+     - The delete's sequence number in a stash tombstone lies past the 2^14 wrap
+       of the tombstone field while the release point lies before it. Read
+       without the wrap, the tombstone looks released and a new key takes its
+       entry.
+     - serious
+     - None needed. The window compare wraps as the interface specification
+       states (section Tombstones).
+     - Bench run test=stash: about 16,000 replacements carry the sequence number
+       to the wrap, and the peer's ``merged`` value is held below it. A new key
+       with its buckets full and only the unconfirmed stash tombstone free is
+       dropped, and the held re-learn follows once the delete is confirmed.
+       Passes.
+   * - VR-03
+     - A migration clears its stash entry in the cycle before the next decision.
+       If that decision counted the entry as taken, a blocked peer record retried
+       right after the migration would be blocked again, and a learn of a new key
+       in the next slot would take the entry, leaving the peer record to be
+       dropped at ``MERGE_STALL_LIMIT``.
+     - serious
+     - None needed. The entry cleared on an edge counts as free in the free-entry
+       search of the same edge (Redbud-FSS specification, section New keys,
+       stash and migration).
+     - Bench run test=stash: three blocked peer records, three stash keys whose
+       ways are freed, and learns of a new key every 16 cycles between the
+       retries. Every migrated entry goes to a blocked record, ``LEARN_DROPPED``
+       counts every learn and ``PEER_DROPPED`` stays 0. Passes.
+   * - VR-04
+     - The stash entry of a migration is cleared one cycle early, at the edge
+       before the table write. No lookup, decision or stash read changes, and
+       ``STATUS.STASH_USED`` falls one ``clk_core`` cycle earlier.
+     - none
+     - None. The interface specification does not fix the cycle in which
+       ``STASH_USED`` falls during a migration, and a register read cannot be
+       placed on one core cycle, so no run tells the two apart.
+     - No run. A simulation with the change shows ``STASH_USED`` one cycle early
+       after every migration and the twelve runs passing.

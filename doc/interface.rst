@@ -718,7 +718,10 @@ Handshake
 The register port is a four-phase handshake synchronous to ``clk_reg``.
 
 1. The master drives ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``,
-   and raises ``reg_req``. They stay unchanged while ``reg_req`` is 1.
+   and raises ``reg_req``. It must hold them up to the second ``clk_reg`` edge
+   that samples ``reg_req`` at 1. The block takes them at that edge and keeps
+   them until ``reg_ack`` falls, so a later change has no effect on the access,
+   even on one that waits for the core.
 2. The block raises ``reg_ack`` when the access is done. For a read,
    ``reg_rdata`` holds the word while ``reg_ack`` is 1. Otherwise it has no
    meaning.

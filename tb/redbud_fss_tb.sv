@@ -474,6 +474,10 @@ module redbud_fss_tb;
     logic [15:0] addr;
     logic [31:0] wdata;
     bit          check_time;
+    int          change_after;  // clk_reg cycles with reg_req high before the late values, 0 for none
+    bit          late_write;
+    logic [15:0] late_addr;
+    logic [31:0] late_wdata;
   } reg_request_t;
 
   reg_request_t reg_requests[$];
@@ -504,6 +508,11 @@ module redbud_fss_tb;
         @(negedge clk_reg);
         waited++;
         core_was_running &= core_running;
+        if (waited == request.change_after && !reg_ack) begin
+          reg_write = request.late_write;
+          reg_addr = request.late_addr;
+          reg_wdata = request.late_wdata;
+        end
       end while (!reg_ack && waited < REG_TIMEOUT_CYCLES && !reg_abort);
       if (!reg_abort) begin
         if (!reg_ack) begin
@@ -612,11 +621,37 @@ module redbud_fss_tb;
     static task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, input bit check_time = 1);
       reg_request_t request;
-      longint ticket;
       request.write = write;
       request.addr = addr;
       request.wdata = wdata;
       request.check_time = check_time;
+      request.change_after = 0;
+      request.late_write = write;
+      request.late_addr = addr;
+      request.late_wdata = wdata;
+      reg_submit(request, rdata);
+    endtask
+
+    // An access whose inputs the master moves to other values once reg_req
+    // has been high for change_after clk_reg cycles
+    static task automatic reg_access_moved(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                           input int change_after, input bit late_write,
+                                           input logic [15:0] late_addr, input logic [31:0] late_wdata,
+                                           output logic [31:0] rdata);
+      reg_request_t request;
+      request.write = write;
+      request.addr = addr;
+      request.wdata = wdata;
+      request.check_time = 1;
+      request.change_after = change_after;
+      request.late_write = late_write;
+      request.late_addr = late_addr;
+      request.late_wdata = late_wdata;
+      reg_submit(request, rdata);
+    endtask
+
+    static task automatic reg_submit(input reg_request_t request, output logic [31:0] rdata);
+      longint ticket;
       reg_requests.push_back(request);
       reg_issued++;
       ticket = reg_issued;
@@ -1374,6 +1409,53 @@ module redbud_fss_tb;
         stash_keys.push_back(newcomer);
       end
 
+      // The same across the wrap of the 14-bit sequence field in tombstones.
+      // Replacements of one table key carry the sequence number to just below
+      // 2^14, and the release point stays there while the numbers wrap.
+      begin
+        logic [103:0] unconfirmed, newcomer;
+        logic [9:0] version;
+        logic [3:0] flags;
+        record_t r;
+        longint dropped_before, dropped_after;
+        int updates;
+        key = placed[0];
+        version = newer_version(key);
+        updates = int'(16'h3FF8 - model.next_seq);
+        for (int i = 0; i < updates; i++) learn(make_record(key, 14'(i % 16000), version + 10'(i)));
+        wait_learns_taken();
+        wait_pushes_acked();
+        cycles(60);
+        peer.freeze_merged();
+        newcomer = random_key();
+        fill_buckets(newcomer, placed);
+        while (model.next_seq < 16'h4002) learn_now(make_record(key, 14'd9, newer_version(key)));
+        // Unconfirmed tombstone in stash entry 32, when that holds a live key
+        read_stash(32, flags, r);
+        unconfirmed = r.key;
+        if (!flags[0] || model.locate(unconfirmed, way, index) != 2)
+          foreach (stash_keys[i])
+            if (model.locate(stash_keys[i], way, index) == 2 && model.stash[index].live) unconfirmed = stash_keys[i];
+        learn_now(make_record(unconfirmed, DELETE_BACKEND, newer_version(unconfirmed)));
+        if (!model.stash_full() || model.confirmed_ack[13:0] <= model.next_seq[13:0])
+          fail($sformatf("wrap plan: release point %0d and next record %0d do not wrap with the stash full",
+                         model.confirmed_ack, model.next_seq));
+        read_counter(REG_LEARN_DROPPED, dropped_before);
+        learn_now(make_record(newcomer, 14'd71, 10'd71));
+        learn(make_record(unconfirmed, 14'd72, 10'd0));
+        wait_learns_taken();
+        cycles(100);
+        read_counter(REG_LEARN_DROPPED, dropped_after);
+        expect_equal("LEARN_DROPPED across the wrap with only an unconfirmed stash tombstone free",
+                     dropped_after - dropped_before, 1);
+        check_lookups('{newcomer, unconfirmed});
+        check_stash("unconfirmed stash tombstone across the wrap");
+        peer.thaw_merged();
+        wait_pushes_acked();
+        cycles(60);
+        check_lookups('{unconfirmed});
+      end
+
       // A blocked peer record gets room from a migration before the stall limit:
       // its retries leave idle slots, so the stash entry beside it can move.
       begin
@@ -1401,6 +1483,108 @@ module redbud_fss_tb;
         check_key_buckets(mover, "stash key moved to make room");
         check_key_buckets(blocked, "blocked peer record applied");
         stash_keys.push_back(blocked);
+      end
+
+      // The same for three blocked peer records and three stash keys whose
+      // ways are freed, one of them the key in stash entry 28, because each
+      // entry has its own term in the free-entry search. Learns every 16
+      // cycles take every other slot between the retries. They update a table
+      // key until the peer records are blocked, and then name a new key with
+      // its buckets full. A migration is followed by a retry, which is decided
+      // in the cycle after the stash entry is cleared and must take the entry
+      // ahead of the learns.
+      begin
+        logic [103:0] movers[$], candidates[$], blocked[$], newcomer, key_try;
+        int mover_ways[$], mover_indices[$], new_learns;
+        logic [3:0] flags;
+        record_t r;
+        longint delivered, dropped_before, dropped_after, dropped;
+        int link, stash_used, replay_used, sharing;
+        bit out_of_sync, blocking, clash;
+        logic [9:0] version;
+        if (!model.stash_full()) fail("stash plan: stash not full before the learns beside blocked records");
+
+        // Movers: the key in stash entry 28 first, then others, each with a
+        // bucket that no other stash key shares and that holds a live entry
+        read_stash(28, flags, r);
+        candidates.push_back(r.key);
+        foreach (stash_keys[i]) if (stash_keys[i] != r.key) candidates.push_back(stash_keys[i]);
+        foreach (candidates[i]) begin
+          int at;
+          bit chosen;
+          if (movers.size() == 3 || model.locate(candidates[i], way, at) != 2) continue;
+          chosen = 0;
+          for (int w = 0; w < WAYS && !chosen; w++) begin
+            index = int'(bucket_index(candidates[i], w));
+            sharing = 0;
+            foreach (model.stash[j])
+              if (model.slot_holds(model.stash[j]) && int'(bucket_index(model.stash[j].key, w)) == index) sharing++;
+            foreach (mover_ways[j]) if (mover_ways[j] == w && mover_indices[j] == index) sharing++;
+            if (sharing == 1 && model.table_slot[w][index].live) begin
+              movers.push_back(candidates[i]);
+              mover_ways.push_back(w);
+              mover_indices.push_back(index);
+              chosen = 1;
+            end
+          end
+        end
+        if (movers.size() != 3) fail("stash plan: fewer than three stash keys with a bucket of their own");
+        for (int n = 0; n < 4; n++) begin
+          do begin
+            key_try = random_key();
+            clash = 0;
+            foreach (mover_indices[i]) if (int'(bucket_index(key_try, mover_ways[i])) == mover_indices[i]) clash = 1;
+          end while (clash);
+          fill_buckets(key_try, placed);
+          if (n < 3) blocked.push_back(key_try);
+          else newcomer = key_try;
+        end
+        wait_pushes_acked();
+        read_counter(REG_LEARN_DROPPED, dropped_before);
+        version = newer_version(placed[1]);
+        new_learns = 0;
+        blocking = 0;
+        delivered = peer.delivered_records;
+        fork
+          for (int i = 0; i < 160; i++) begin
+            if (blocking) begin
+              learn(make_record(newcomer, 14'(500 + i), 10'(100 + i)));
+              new_learns++;
+            end else begin
+              learn(make_record(placed[1], 14'(500 + i), version + 10'(i)));
+            end
+            cycles(16);
+          end
+          begin
+            slot_t s;
+            cycles(64);
+            foreach (mover_indices[i]) begin
+              s = model.table_slot[mover_ways[i]][mover_indices[i]];
+              peer_send(make_record(s.key, DELETE_BACKEND, s.version + 10'd1));
+            end
+            foreach (blocked[i]) peer_send(make_record(blocked[i], 14'(46 + i), 10'd4));
+            wait (peer.delivered_records >= delivered + 6);
+            cycles(60);
+            blocking = 1;
+          end
+        join
+        wait_learns_taken();
+        wait_link_quiet();
+        cycles(100);
+        read_counter(REG_LEARN_DROPPED, dropped_after);
+        expect_equal("LEARN_DROPPED for a new key learned while migrations made room for blocked peer records",
+                     dropped_after - dropped_before, new_learns);
+        read_counter(REG_PEER_DROPPED, dropped);
+        expect_equal("PEER_DROPPED with learns beside the blocked peer records", dropped, 0);
+        read_status(link, out_of_sync, stash_used, replay_used);
+        if (out_of_sync) fail("OUT_OF_SYNC set although migrations made room ahead of the learns");
+        model.settle();
+        check_lookups(blocked);
+        check_lookups(movers);
+        check_lookups('{newcomer});
+        foreach (movers[i]) check_key_buckets(movers[i], "stash key moved beside learns of a new key");
+        check_stash("blocked peer records and learns of a new key after migrations");
+        foreach (blocked[i]) stash_keys.push_back(blocked[i]);
       end
 
       // A stash key with two empty ways and no records for a while is moved exactly once
@@ -2518,6 +2702,18 @@ module redbud_fss_tb;
       end
       stop_traffic();
       check_counters("regs");
+
+      // Inputs moved after the second edge of a request, while the access
+      // waits for the init: the values taken at that edge are performed
+      core_reset();
+      reg_access_moved(1, REG_DOWN_PROBE, 32'h0000_1357, 2, 1, REG_MERGE_STALL_LIMIT, 32'h0000_2468, word);
+      if (!core_running) fail("core access completed while the core was in reset or initializing");
+      reg_expect(REG_DOWN_PROBE, 32'h1357, "DOWN_PROBE written before the master moved the address");
+      reg_expect(REG_MERGE_STALL_LIMIT, 32'd4096, "MERGE_STALL_LIMIT named only after the second edge");
+      core_reset();
+      reg_access_moved(0, REG_DOWN_PROBE, 32'h0, 2, 1, REG_ACK_TIMEOUT, 32'h0000_0777, word);
+      expect_equal("DOWN_PROBE read turned into a write after the second edge", word, 8192);
+      reg_expect(REG_ACK_TIMEOUT, 32'd256, "ACK_TIMEOUT named only after the second edge");
     endtask
 
     // RANDOM MIX
