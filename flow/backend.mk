@@ -31,6 +31,8 @@ export HOLD_MARGIN           = 10
 
 # ROUTING
 export GRT_LAYER_ADJUSTMENT = 0.25
+# An obstruction counts as wide metal, so a notch pin needs 72 nm of open space on both sides.
+export NOTCH_PIN_CLEARANCE  = 0.072
 
 # FINISHING
 # Fillers come in each threshold flavour in use, since a row's implant follows its cells.

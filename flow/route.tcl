@@ -9,10 +9,10 @@ set tech [[ord::get_db] getTech]
 # The notch belongs to the inter-switch MAC. The floorplan closes it with an obstruction on every
 # layer, flush with the outline, and the sync pins on the notch's inner edges end on that line. The
 # router marks each such pin as a short and an end-of-line fault against the obstruction, and no wire
-# can mend them. On the routing layers the obstruction is drawn anew: flush with the outline, except
-# on a layer that has pins on the edge, where it stands back by two track pitches to keep their
-# end-of-line keep-out. Those layers allow wires only in their own direction, across the edge, so no
-# wire can run along the strip.
+# can mend them. On the routing layers the obstruction is drawn anew. It stays flush with the outline
+# wherever no pin meets the edge, because the router must keep every wire its spacing to wide metal
+# (72 nm on M4 and M5) away from the notch. Each pin gets a window in front of it, two pitches deep
+# and NOTCH_PIN_CLEARANCE wider than the pin on both sides.
 set notch [notch_areas]
 
 set replaced 0
@@ -30,48 +30,80 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Layers of the pins on each edge of a notch box
-proc edge_pin_layers {area} {
+# Spans along each edge of a notch box where pins on the layer meet it
+proc edge_pin_spans {area layer clearance} {
   lassign $area x1 y1 x2 y2
-  set layers [dict create left {} right {} bottom {} top {}]
+  set spans [dict create left {} right {} bottom {} top {}]
   foreach bterm [[ord::get_db_block] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set along_y [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+        set along_x [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
         set across_y [expr {[$box yMax] > $y1 && [$box yMin] < $y2}]
         set across_x [expr {[$box xMax] > $x1 && [$box xMin] < $x2}]
-        if {$across_y && [$box xMax] == $x1} { dict lappend layers left $layer }
-        if {$across_y && [$box xMin] == $x2} { dict lappend layers right $layer }
-        if {$across_x && [$box yMax] == $y1} { dict lappend layers bottom $layer }
-        if {$across_x && [$box yMin] == $y2} { dict lappend layers top $layer }
+        if {$across_y && [$box xMax] == $x1} { dict lappend spans left $along_y }
+        if {$across_y && [$box xMin] == $x2} { dict lappend spans right $along_y }
+        if {$across_x && [$box yMax] == $y1} { dict lappend spans bottom $along_x }
+        if {$across_x && [$box yMin] == $y2} { dict lappend spans top $along_x }
       }
     }
   }
-  return $layers
+  return $spans
 }
 
-set stood_back {}
+# Stretches from low to high that no window covers
+proc open_stretches {low high windows} {
+  set stretches {}
+  set from $low
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window start end
+    if {$start > $from} {
+      lappend stretches [list $from $start]
+    }
+    set from [expr {max($from, $end)}]
+  }
+  if {$from < $high} {
+    lappend stretches [list $from $high]
+  }
+  return $stretches
+}
+
+set windows 0
+set clearance [dbu $::env(NOTCH_PIN_CLEARANCE)]
 foreach area $notch {
   lassign $area x1 y1 x2 y2
-  set pin_layers [edge_pin_layers $area]
   foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} {
       continue
     }
-    set name [$layer getName]
+    set spans [edge_pin_spans $area $layer $clearance]
     set gap [expr {2 * [$layer getPitch]}]
-    set left [expr {$name in [dict get $pin_layers left] ? $x1 + $gap : $x1}]
-    set right [expr {$name in [dict get $pin_layers right] ? $x2 - $gap : $x2}]
-    set bottom [expr {$name in [dict get $pin_layers bottom] ? $y1 + $gap : $y1}]
-    set top [expr {$name in [dict get $pin_layers top] ? $y2 - $gap : $y2}]
-    if {$left != $x1 || $right != $x2 || $bottom != $y1 || $top != $y2} {
-      lappend stood_back $name
-    }
+    set left [expr {[llength [dict get $spans left]] > 0 ? $x1 + $gap : $x1}]
+    set right [expr {[llength [dict get $spans right]] > 0 ? $x2 - $gap : $x2}]
+    set bottom [expr {[llength [dict get $spans bottom]] > 0 ? $y1 + $gap : $y1}]
+    set top [expr {[llength [dict get $spans top]] > 0 ? $y2 - $gap : $y2}]
     odb::dbObstruction_create $block $layer $left $bottom $right $top
+
+    foreach stretch [open_stretches $y1 $y2 [dict get $spans left]] {
+      odb::dbObstruction_create $block $layer $x1 [lindex $stretch 0] $left [lindex $stretch 1]
+    }
+    foreach stretch [open_stretches $y1 $y2 [dict get $spans right]] {
+      odb::dbObstruction_create $block $layer $right [lindex $stretch 0] $x2 [lindex $stretch 1]
+    }
+    foreach stretch [open_stretches $x1 $x2 [dict get $spans bottom]] {
+      odb::dbObstruction_create $block $layer [lindex $stretch 0] $y1 [lindex $stretch 1] $bottom
+    }
+    foreach stretch [open_stretches $x1 $x2 [dict get $spans top]] {
+      odb::dbObstruction_create $block $layer [lindex $stretch 0] $top [lindex $stretch 1] $y2
+    }
+    incr windows [llength [join [dict values $spans]]]
   }
 }
 puts "Notch: [llength $notch] boxes closed on every routing layer, $replaced outline obstructions replaced,\
-  stood back from pins on [lsort -unique $stood_back]"
+  $windows pin windows"
 
 # GLOBAL ROUTE
 # The route stops here if it overflows, and the congestion report tells where.
