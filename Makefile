@@ -78,6 +78,7 @@ clean-pnr:
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/backend.mk
+include flow/views.mk
 
 # CHECKS
 FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
@@ -127,5 +128,5 @@ ci: bench ci-flow equivalence early check-floorplan-cases
 # The whole sign-off of the layout built here, after the project's own checks on it.
 SIGNOFF_CORES ?= 8
 
-signoff: gds backend-checks
+signoff: gds backend-checks views check-abstract check-handoff-sdc
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)

@@ -66,3 +66,17 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
          "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
 reason = "no register has a field in write-data bits 30 to 16; bit 31 selects the stash in TABLE_SELECT"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models under views/ must equal those that make views builds from the
+# layout; -D views=FOLDER compares them with another build.
+[vars]
+views = "build/views"
+
+[[rebuilt]]
+committed = "views/redbud_fss.lef"
+built = "$views/redbud_fss.lef"
+
+[[rebuilt]]
+committed = "views/redbud_fss_*.lib"
+built = "$views/redbud_fss_*.lib"
