@@ -116,10 +116,12 @@ equivalence: $(PLACED_NETLIST)
 # PICTURES
 PICTURE_DIR = build/pictures
 
-pictures: $(PLACED_DEF)
+pictures: $(PLACED_DEF) $(PNR_DIR)/final.def
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON_EXE) scripts/layout_picture.py $(TECH_DIR)/asap7_7m.lyt $(PLACED_DEF) $(MACRO_MASTER) \
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(TECH_DIR)/asap7_7m.lyt $(PNR_DIR)/final.def $(MACRO_MASTER) \
+	  $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
 
 # CONTINUOUS INTEGRATION
 ci: bench ci-flow equivalence early check-floorplan-cases
