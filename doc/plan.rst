@@ -586,7 +586,9 @@ and in both modes. The constraints set it with ``set_max_transition
   behind one stash entry's clock gate spread over about 80 by 90 um.
 * The tree is therefore built to 45 ps at the register pins, each clock port
   gets a buffer at its pin with repeaters at most 40 um apart on the way to the
-  root, and the roots of the gated branches are ``BUFx16f``.
+  root, and the roots of the gated branches are ``BUFx16f``. In run R08 the
+  worst clock pin of ``clk_core`` had 68.3 ps at SS, 58.9 ps at TT and 55.0 ps
+  at FF.
 
 The same limit holds for ``clk_reg``, whose 77 registers sit beside the register
 port and see about 20 ps.

@@ -74,10 +74,28 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 37,239 logic cells
+   * - R07
+     - f0e8b7d
+     - whole sign-off, notch obstruction stood back, 80 ps clock slew limit: routing fails
+     - +107.3
+     - 0
+     - +6.4
+     - 0
+     - 0 route markers, 11 sign-off routing violations
+     - 228.15 x 207.36 um
+   * - R08
+     - 19a3210
+     - whole sign-off with the notch pin windows and the hand-off views: SIGNOFF PASS
+     - +107.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 228.15 x 207.36 um
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
-(first sign-off of the layout), R05 (first whole sign-off) and R06 (the first
-passing one). ``runs/signoff.csv`` holds R06's main figures for the record check,
-and ``runs/redbud_fss_routed.png`` is the routed layout of R06, which repeats
-R05's layout exactly (the same slack, wire length and cell count).
+(first sign-off of the layout), R05 (first whole sign-off), R06 (the first
+passing one), and R07 with R08 (the notch markers and the clock slew limit).
+``runs/signoff.csv`` holds R08's main figures for the record check, and
+``runs/redbud_fss_routed.png`` is the routed layout of R08 (``make pictures``).
