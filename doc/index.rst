@@ -8,3 +8,4 @@ Redbud-FSS documents
    interface
    models
    design_review
+   integration

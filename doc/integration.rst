@@ -1,0 +1,619 @@
+Redbud-FSS integration notes
+============================
+
+``redbud_fss`` goes into the chip as one hard block: an L-shaped outline on ASAP7
+with the metal stack cut at M7, twenty ``fakeram_256x64`` macros inside,
+``clk_core`` at 943 ps and ``clk_reg`` at 10 ns. The chip places the inter-switch
+MAC in the block's notch, connects the pins on the block's edges and feeds the
+block's M7 straps. What the ports do is specified in the Redbud-FSS interface
+specification, and how the block is built in the Redbud-FSS specification.
+
+The figures come from run R08, the whole sign-off of commit 19a3210, which
+passed, and from the routed layout, the hand-off views and the project's own
+checks of that run.
+Figures that rest on the typical-only SRAM timing view are marked as estimates.
+
+Outline
+-------
+
+The block is an L, its bounding box less a notch at the north-east corner. The
+origin is the south-west corner of the bounding box. All coordinates in this note
+are in um from that origin, with the block in its own orientation (R0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure (run R08)
+   * - bounding box, W by H
+     - 228.150 by 207.360 um, 47,309.2 um2
+   * - notch
+     - 79.866 by 82.890 um, x from 148.284 to 228.150, y from 124.470 to 207.360
+   * - inner corner of the notch
+     - (148.284, 124.470)
+   * - area of the L
+     - 40,689.1 um2
+   * - abstract
+     - ``CLASS BLOCK``, ``ORIGIN 0 0``, ``SIZE 228.150 BY 207.360``
+
+The kit's technology LEF has its OVERLAP layer commented out, so the derived
+technology has none, and the abstract states the L only by its obstructions. On
+each of M1 to M7 they are two rectangles, (0, 0) to (228.150, 124.470) and
+(0, 124.470) to (148.284, 207.360), and the notch is left open. ``SIZE`` is that of
+the bounding box, so a tool that reads only ``SIZE`` sees a rectangle. The chip
+must therefore place the inter-switch MAC in the notch by the block's coordinates
+above, and treat the notch as free of the block's metal. The GDS of run R08 has no
+shape of the block in the notch on any layer.
+
+Nothing of the block lies above M7 (the GDS of run R08 holds no layer above it),
+and the technology has no layer above M7 either, so the chip routes nothing over
+the block. Every signal reaches the block at a pin on its edges, and the supplies
+at its M7 straps.
+
+Note that some shapes cross the outline. In the GDS of run R08, shapes on M1 to
+M5, on M7 and in the cell layers reach up to 23 nm past the south edge and past the
+north edge of the west arm. Nothing crosses the west edge, the east edge or the
+edges of the notch. A neighbour abutted on the south or north must allow for this,
+because the abstract's obstructions stop at the outline.
+
+Pins
+----
+
+The signal pins lie on four edges, as the floorplan places them (Redbud-FSS
+specification, section Pins). Every pin is a rectangle 0.024 um wide, flush with
+its edge and 0.096 um deep, on M4 along the vertical edges and on M5 along the
+horizontal ones. The span is the range of pin centres along the edge, taken from
+the routed DEF of run R08 and the same in the abstract. Bit 0 of every bus lies at
+the low end of its span (south or west).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 8 14 8
+
+   * - Interface
+     - Ports, in order along the edge
+     - Edge
+     - Layer
+     - Span
+     - Count
+   * - lookup and result
+     - ``lookup_key``, ``lookup_ready``, ``lookup_valid``, ``result_data``,
+       ``result_valid``
+     - west, x = 0
+     - M4
+     - y 4.188 to 54.108
+     - 133
+   * - learn
+     - ``learn_data``, ``learn_ready``, ``learn_valid``
+     - west, x = 0
+     - M4
+     - y 58.524 to 112.428
+     - 130
+   * - sync transmit
+     - ``sync_tx_data``, ``sync_tx_last``, ``sync_tx_ready``, ``sync_tx_valid``
+     - notch, south edge, y = 124.470
+     - M5
+     - x 152.412 to 224.028
+     - 259
+   * - sync receive
+     - ``sync_rx_data``, ``sync_rx_last``, ``sync_rx_ready``, ``sync_rx_valid``
+     - notch, west edge, x = 148.284
+     - M4
+     - y 128.604 to 203.196
+     - 259
+   * - register port
+     - ``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata``,
+       ``reg_write``
+     - south, y = 0
+     - M5
+     - x 4.572 to 100.332
+     - 83
+   * - clocks and resets
+     - ``clk_reg``, ``rst_reg_n``, ``clk_core``, ``rst_core_n``
+     - south, y = 0
+     - M5
+     - x 101.532 to 105.036
+     - 4
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
+     - south, y = 0
+     - M5
+     - x 106.188 to 144.732
+     - 34
+
+The block has 902 signal pins. The sync pins stand 0.288 um apart for the most
+part, and 0.240 um at the closest. The clocks enter at x = 103.836 (``clk_core``)
+and x = 101.532 (``clk_reg``) on the south edge.
+
+Power grid
+----------
+
+The block's supply pins are its M7 straps, vertical, 0.544 um wide and 12.8 um
+apart. The abstract gives them alone as the ``VDD`` and ``VSS`` pins. The rails on
+M1 and M2 and the straps on M5 and M6 below them are internal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - Net
+     - Strap centres
+     - Straps
+     - Length
+   * - ``VDD``
+     - x = 3.2 + 12.8 k, k = 0 to 17
+     - 18
+     - 12 full height, x = 3.2 to 144.0. 6 stop at the notch, x = 156.8 to 220.8
+   * - ``VSS``
+     - x = 9.6 + 12.8 k, k = 0 to 17
+     - 18
+     - 11 full height, x = 9.6 to 137.6. 7 stop at the notch, x = 150.4 to 227.2
+
+The full-height straps run from y = -0.009 to 207.369, and those under the notch
+from y = -0.009 to 124.398, 72 nm short of the notch's south edge.
+
+The chip feeds every M7 strap of both nets at y = 12.8 + 25.6 k um (Redbud-FSS
+specification, section Power grid). This gives 126 feed points on ``VDD`` (eight
+on each full-height strap and five on each short one, up to y = 115.2) and 123 on
+``VSS``. The list is ``signoff/redbud_fss_feed_points.toml``, written from the
+routed DEF by ``make feed-points``, and the sign-off's IR analysis takes these
+points as ideal sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Net
+     - Limit
+     - Static IR drop, run R08
+   * - ``VDD``
+     - 21 mV (3% of 0.7 V)
+     - 7.84 mV (1.12%)
+   * - ``VSS``
+     - 21 mV
+     - 8.48 mV (1.21%)
+
+Both nets drop most at the SRAM in the north-west corner, at about (8.4, 185).
+The analysis is static, at the typical corner in ``func``, with the activity of
+the testbench's workload run simulated without cell delays. In it the block draws
+125.7 mW, of which 110.1 mW in the SRAMs: 60.1 mW from their typical-only Liberty
+view and 2.5 mW a macro that the sign-off adds. The power and the drop are
+therefore estimates.
+
+The drop is counted from the feed points inward. The chip's own drop from its
+supply to the feed points adds to it, and the sum must stay within the chip's
+budget. A chip that feeds the straps at other points, or only at their ends, must
+repeat the analysis with its own points.
+
+Clocks
+------
+
+Both clocks enter on the south edge and are asynchronous to each other. Each has
+its own tree inside the block, balanced over the block's registers. The SRAM clock
+pins of ``clk_core`` hang on a branch of their own that runs ahead of the
+registers on purpose (Redbud-FSS specification, section SRAM clock lead).
+
+The table gives the insertion from the clock pin to the register clock pins of
+the final layout of run R08, from the clock report of each corner. Each arrival
+is taken midway between the early and the late arrival, under the constraints'
+derates of 5%, with the routed parasitics. The figures are the same in ``func``
+and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 24 12 10 32
+
+   * - Clock
+     - Corner
+     - Registers, min to max
+     - Mean
+     - Skew
+     - SRAM clock pins (20)
+   * - ``clk_core``
+     - SS
+     - 393.1 to 417.0 ps
+     - 406.0 ps
+     - 24.0 ps
+     - 185.3 to 241.7 ps
+   * -
+     - TT
+     - 294.1 to 312.9 ps
+     - 303.3 ps
+     - 18.8 ps
+     - 139.1 to 184.8 ps
+   * -
+     - FF
+     - 238.4 to 254.7 ps
+     - 245.7 ps
+     - 16.3 ps
+     - 113.3 to 153.3 ps
+   * - ``clk_reg``
+     - SS
+     - 75.9 to 77.0 ps
+     - 76.4 ps
+     - 1.2 ps
+     - none
+   * -
+     - TT
+     - 56.7 to 57.5 ps
+     - 57.2 ps
+     - 0.8 ps
+     - none
+   * -
+     - FF
+     - 45.9 to 46.6 ps
+     - 46.3 ps
+     - 0.6 ps
+     - none
+
+``clk_core`` reaches 11,147 registers and ``clk_reg`` 77. The SRAM clock pins lead
+the mean register arrival by 164 to 221 ps at SS and by 92 to 132 ps at FF. Their
+arrivals are estimates, because the load of the SRAM clock pins comes from the
+typical-only view.
+
+Every pin of both clock networks is held to 80 ps of transition at every corner
+and in both modes (Redbud-FSS specification, section Clock slew). No pin exceeds
+it in run R08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 39 39
+
+   * - Clock
+     - Corner
+     - Worst slew at a register or SRAM clock pin
+     - Worst slew in the clock network
+   * - ``clk_core``
+     - SS
+     - 51.5 ps, an SRAM clock pin
+     - 68.3 ps, the input of a leaf buffer
+   * -
+     - TT
+     - 44.0 ps
+     - 58.9 ps
+   * -
+     - FF
+     - 40.5 ps
+     - 55.0 ps
+   * - ``clk_reg``
+     - SS
+     - 16.6 ps
+     - 18.0 ps
+   * -
+     - TT
+     - 11.9 ps
+     - 13.7 ps
+   * -
+     - FF
+     - 9.6 ps
+     - 11.8 ps
+
+Balancing against the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the interface specification count from the mean clock arrival
+over the block's registers, not from the clock pin. The constraints measure that
+mean at each corner and take the arrival of the register nearest to it as the
+reference of every port delay, and the port registers are held within 30 ps of it
+(Redbud-FSS specification, section Ports). An input budget of 380 ps therefore
+means that the chip's side may take 380 ps after the edge as it reaches the
+block's port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 26 22 26
+
+   * - Clock
+     - Corner
+     - Mean arrival, run R08
+     - Port registers
+     - Farthest from the mean
+   * - ``clk_core``
+     - SS
+     - 405.0 ps
+     - 1,169
+     - 4.5 ps
+   * -
+     - TT
+     - 302.9 ps
+     -
+     - 4.2 ps
+   * -
+     - FF
+     - 245.7 ps
+     -
+     - 4.6 ps
+   * - ``clk_reg``
+     - SS
+     - 75.8 ps
+     - 69
+     - 0.5 ps
+   * -
+     - TT
+     - 56.7 ps
+     -
+     - 0.4 ps
+   * -
+     - FF
+     - 46.0 ps
+     -
+     - 0.3 ps
+
+The figures are the sign-off's, in ``func``. In ``shift`` the sign-off counts
+1,195 port registers on ``clk_core``, and the farthest is 8.7 ps from the mean at
+SS.
+
+Within its budgets the block's side has 201.2 ps of input setup slack and 174.4 ps
+of output setup slack at SS, and 7.1 ps of input hold slack and 45.1 ps of output
+hold slack at FF, in ``func`` over all ports (run R08, timed with the hand-off
+SDC).
+
+The Liberty models hold the block's own insertion. Their clock-to-output arcs and
+their setup and hold checks at the pins count from the clock pin, so the chip
+times its paths to and from the block with the models and its own clock arrival
+at the block's clock pin.
+
+* The chip should balance its ``clk_core`` tree to the block's ``clk_core`` pin as
+  to a sink whose own insertion is the mean arrival above (405.0 ps at SS). Its
+  registers on the far side of each interface then see the same edge as the
+  block's port registers, and the budgets of the interface specification are
+  what the chip's side may take.
+* The models' clock tree paths on ``clk_core`` span 183.6 to 427.3 ps at SS with
+  a 20 ps input slew. The low end lies with the SRAM branch, far below every
+  register, so this span is not a skew and is no target for balancing.
+* ``clk_reg`` has 75.8 ps of insertion at SS against budgets of 5 ns and 3 ns, so
+  its balance hardly matters.
+* The block's figures were made with each clock pin driven by a
+  ``BUFx4_ASAP7_75t_L``. A slower edge at the pin adds to the insertion and to the
+  slews inside, and the models give the insertion as a function of the input slew.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low. The chip may assert and release
+them at any time, without regard to a clock. Each passes through its own two-flop
+synchronizer in its own clock domain, for assertion and for release, and every
+flop behind it is reset synchronously. The logic behind a reset therefore enters
+reset two to three edges of its clock after the port falls and leaves it two to
+three edges after the port rises. In ``scan_mode`` the synchronizers are bypassed.
+
+* A reset must be held low for at least 40 ns (four ``clk_reg`` cycles) on each
+  port, alone or with the other, and both clocks must run during it.
+* After ``rst_core_n`` rises the core initializes its table for 256 cycles, and
+  ``learn_ready``, ``lookup_ready`` and ``sync_rx_ready`` rise on the 259th
+  ``clk_core`` edge. ``RESET_STATUS`` reads 1 until then.
+* ``rst_reg_n`` alone resets only the register bridge, and ``rst_core_n`` alone
+  leaves the bridge answering ``ID`` and ``RESET_STATUS``. The register master must
+  drop ``reg_req`` while it holds ``rst_reg_n`` low.
+
+What each reset clears and keeps, and how the ports behave on the first edges, is
+in the interface specification, section Resets.
+
+The constraints bound the path from each reset pin to its synchronizer to one core
+period without clock latency (943 ps in ``func``, 10 ns in ``shift``), and check
+no hold on it. The Liberty
+models show this bound as a setup arc of the reset pin against its own clock. The
+chip should treat both resets as asynchronous inputs and need not time them
+against a clock.
+
+Scan
+----
+
+The block has full scan in 16 chains. ``scan_mode`` and ``scan_en`` are static
+inputs held by mode. No capture mode is constrained or signed off (Redbud-FSS
+specification, section Clocks and modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` at 943 ps, ``clk_reg`` at 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns (100 MHz)
+
+In ``shift`` every clock gate is forced on, the SRAM enables are held off and the
+reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
+3 ns against the clock of their chain. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` inverted
+   * - 0 to 2, 4 to 10, 12 to 14
+     - ``clk_core``
+     - 743 each
+     - yes
+   * - 3 and 11
+     - ``clk_core``
+     - 744 each
+     - no
+   * - 15
+     - ``clk_reg``
+     - 77
+     - yes
+
+The chains hold all 11,224 flops. An inverted chain shows at ``scan_out`` the
+complement of each bit shifted in at ``scan_in``. The lengths and the inversion are
+those of the final netlist of run R08, as the scan shift check traced them. That
+check then shifted a random pattern through every chain at 100 MHz with the
+netlist's fast-corner delays, without timing checks, and passed. The order of the
+flops on each chain, from ``scan_in`` to ``scan_out``, is in
+``build/pnr/scan_chains.txt``, one line a flop with its chain and clock. It is not
+among the hand-off views.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final layout into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - File
+     - Contents
+     - Committed
+   * - ``redbud_fss.lef``
+     - abstract: pins, M7 straps, obstructions over the L on M1 to M7
+     - ``views/``
+   * - ``redbud_fss.v``
+     - netlist without fillers and taps
+     - no
+   * - ``redbud_fss_physical.v``
+     - netlist with every physical cell
+     - no
+   * - ``redbud_fss.gds``
+     - layout, as the sign-off's DRC and LVS judge it
+     - no
+   * - ``redbud_fss_ss.spef``, ``redbud_fss_tt.spef``, ``redbud_fss_ff.spef``
+     - parasitics of the routed layout
+     - no
+   * - ``redbud_fss_func.sdc``, ``redbud_fss_shift.sdc``
+     - standalone constraints, one per mode
+     - no
+   * - ``redbud_fss_<mode>_<corner>.lib``
+     - timing models, for ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+     - ``views/``
+
+``make copy-views`` copies the abstract and the six models to ``views/``, and the
+sign-off checks that they match a fresh build (in run R08 all seven did). The other
+views are rebuilt from the layout and not committed. ``make check-abstract``
+compares the abstract with the routed DEF. On run R08 it finds all 902 signal
+pins and 36 straps as routed, the obstructions over the L and nothing in the
+notch. The kit's RC rules hold one model, so the three SPEF
+files are one extraction under three names.
+
+Timing models
+~~~~~~~~~~~~~
+
+There is one model per mode and corner, written in a session with that corner
+alone loaded, from the routed netlist and its parasitics, under the hand-off SDC of
+the mode without its ``set_driving_cell``, because the model writer would count
+the clock port's driving cell into every arc. The arcs are tables of input slew and
+output load, so the chip's own drivers and loads apply.
+
+* The arcs through the SRAMs rest on their typical-only view at every corner, as
+  in the sign-off, and are estimates at SS and FF.
+* The models carry the block's derates of 5% and the SRAMs' of 10%. The chip
+  should not derate the block's arcs again.
+* The model writer leaves out path exceptions given with ``-to`` or ``-through``,
+  so a model may be tighter than the constraints there. In ``func`` this is the
+  false setup path to ``scan_out[0]`` to ``scan_out[14]``. The models do not carry
+  it, so the chip's timing checks setup on paths from these pins unless the chip
+  sets the exception itself.
+* ``scan_mode`` and ``scan_en`` have no arcs, because both modes hold them by case
+  analysis. In the ``func`` models ``scan_in[0]`` to ``scan_in[14]`` have a hold
+  check and no setup.
+* Load one mode in each scene. With the ``func`` and ``shift`` models of one corner
+  in one session the timer warns of a missing setup on ``scan_in``.
+
+Constraints
+~~~~~~~~~~~
+
+``redbud_fss_func.sdc`` and ``redbud_fss_shift.sdc`` are the modes' constraints
+made standalone. The constraints of the project count their port budgets from the
+clock arrival at the register nearest the mean arrival, which they measure while
+they are read. The hand-off files instead give every port delay as a number
+against the clock port, with that register's arrival at the corner added in, late
+for ``-max`` and early for ``-min``. The corner is chosen by the Tcl variable
+``redbud_fss_corner``, which must be set to ``SS``, ``TT`` or ``FF`` before the
+file is read, and the file stops with an error otherwise.
+
+.. code-block:: tcl
+
+   set redbud_fss_corner SS
+   read_sdc redbud_fss_func.sdc
+
+Everything else is as in sign-off: the clocks, propagated, with their uncertainty
+and the 80 ps clock-path limit, the case analysis of the mode, a
+``BUFx4_ASAP7_75t_L`` driver and 10 fF on every port, the derates, the reset
+bounds, the crossing of the register bridge and, in ``func``, the false setup
+paths of the core scan ports.
+
+Read with ``redbud_fss.v`` and the SPEF of the corner, the hand-off SDC must give
+the slack of the mode's own constraints and of the sign-off within 0.1 ps, in both
+modes and at every corner. ``make check-handoff-sdc`` checks this. For run R08 the
+hand-off SDC and the sign-off agree to the 1 fs that the sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Slack, run R08
+     - SS setup
+     - TT setup
+     - FF setup
+     - SS hold
+     - FF hold
+   * - ``func``
+     - 107.513 ps
+     - 282.240 ps
+     - 342.466 ps
+     - 14.495 ps
+     - 4.805 ps
+   * - ``shift``
+     - 768.994 ps
+     - 822.647 ps
+     - 850.868 ps
+     - 14.495 ps
+     - 4.805 ps
+
+Paths that touch the SRAMs are estimates. The netlist was timed with copies of the
+kit's sequential libraries from which the clock gates' condition on ``ENA`` and
+``SE`` is removed (``build/views/liberty``), as the sign-off does. With the stock
+libraries and ``scan_en`` held by case analysis, the timer loses the gated
+registers in ``shift``.
+
+Technology
+----------
+
+The product drops M8 and M9. ``tech/derive_tech.py`` derives the seven-layer
+technology from the installed ASAP7 kit at build time. It removes the layers above
+M7 (V7, M8, V8, M9, V9 and the LEF's Pad layer), the vias and via rules that use
+them (``VIA78``, ``VIA89``, ``VIA9Pad``, ``M8_M7``, ``M9_M8``, ``Pad_M9``), their
+tracks and RC values, and their GDS layers 75, 80, 85, 90 and 95 from the KLayout
+technology, and nothing else. It checks the result against the kit and writes
+into ``build/tech``:
+
+* ``asap7_7m_tech.lef``, the technology LEF
+* ``make_tracks.tcl``, ``setRC.tcl`` and ``fastroute.tcl``
+* ``asap7_7m.lyt`` and ``asap7_7m.lyp``, the KLayout technology and layer
+  properties
+* ``derive.log``, what was removed
+
+It is run by ``make tech``, or directly with ``python3 tech/derive_tech.py
+build/tech``. The kit is read from ``$FLOW_HOME/platforms/asap7``
+(``/opt/orfs/flow`` by default), and the checks need OpenROAD and KLayout's Python
+module. Because nothing else changes, the kit's DRC and LVS decks apply
+unchanged (Redbud-FSS specification, section Technology).
+
+Known limits
+------------
+
+* A local learn that is not newer than a peer delete of its key that was already
+  merged (older, or of the same version) finds no entry and is applied as a new
+  key (interface specification, section Update decisions).
+* Bringing the two tables back into agreement after any ``init`` exchange, and
+  copying a whole table to a restarted peer, are left to software. A restart loses
+  the records that either side had not had acknowledged.
+* ``INIT_RETRY`` must exceed the round trip of the sync link, through the MAC and
+  the peer. Its reset value is 512 ``clk_core`` cycles. The replay buffer covers
+  about 0.97 us of round trip before learn waits for acknowledges.
+* The SRAM view is typical only. Every path through an SRAM, in the sign-off and
+  in the models, and the block's power and IR drop, are estimates.
+* The abstract states the L only by obstructions, as described under Outline.
