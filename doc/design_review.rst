@@ -15,9 +15,9 @@ bench runs were run through the sign-off's bench check, where all twelve pass.
 Rows MO-06 and MO-07 are checked with the roles mirrored, because the bench's
 peer model holds no table of its own.
 
-Rows VR-01 to VR-04 are behaviours that the sign-off's mutants showed no bench run
-to observe. The first three now have runs that fail on the mutant. VR-04 has no
-effect that the ports constrain, and its mutant survives.
+Rows VR-01 to VR-09 are behaviours that the sign-off's mutants showed no bench run
+to observe. VR-01 to VR-03 and VR-05 now have runs that fail on the mutant. The
+others have no effect that the ports constrain, and their mutants survive.
 
 Two smaller corrections needed no row: the stage budget is about 750 ps, not
 800 ps, and the lookup latency of 6 cycles (7 off slot) was recomputed and holds.
@@ -359,3 +359,61 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        placed on one core cycle, so no run tells the two apart.
      - No run. A simulation with the change shows ``STASH_USED`` one cycle early
        after every migration and the twelve runs passing.
+   * - VR-05
+     - Two frames in sequence wait for their peer records to be retired. When
+       the first frame's records are retired, the count still to retire for the
+       second is lost, and the release point moves to the second frame's
+       ``merged`` value at once. An older peer learn of a locally deleted key in
+       that frame then finds the tombstone freeable and is inserted, while the
+       peer has applied the delete.
+     - serious
+     - None needed. The release point moves only once every peer record
+       received up to the end of the frame has been retired (Redbud-FSS
+       interface specification, section Tombstones).
+     - Bench run test=crossing: two frames of four peer records back to back,
+       the first with a ``merged`` value from before a local delete and the
+       second with one past it, ending with an older learn of the deleted key.
+       That learn is counted in ``STALE_DROPPED`` and the other seven in
+       ``PEER_APPLIED``, and a lookup of the key misses. Passes.
+   * - VR-06
+     - The idle scan reads the moving flag of stash entry 10 for whichever entry
+       it examines. In the update slot right after entry 10 migrates, the next
+       entry is taken as moving and skipped, so if it could move it does so one
+       pass of the scan later, 80 idle update slots on.
+     - none
+     - None. The Redbud-FSS interface specification lets an idle block move a
+       stash entry but fixes neither the order nor the time (section Stash and
+       migration).
+       Lookups, decisions and register reads stay correct throughout the delay.
+     - No run. A simulation with the change passes the twelve runs, and the 44
+       migrations of run test=stash fall in the same cycles, because no entry
+       there could move right after entry 10 did.
+   * - VR-07
+     - A scrub slot that finds no freeable tombstone still issues a table write,
+       with no way selected. No macro is enabled and no write data register is
+       loaded. Only the address registers at the macros take the row, and the
+       read data of the following cycle are used by no lookup or update.
+     - none
+     - None. No port, register or table entry changes.
+     - No run. A simulation with the change passes the twelve runs.
+   * - VR-08
+     - While stash entry 14 is occupied, the idle scan takes every empty stash
+       entry as occupied. The step hashes the entry's old key and reads its
+       buckets, and the decision selects the entry again, finds it empty and
+       changes nothing.
+     - none
+     - None. The extra read uses the update's own table slot, and its data reach
+       no decision, lookup or register.
+     - No run. A simulation with the change passes the twelve runs.
+   * - VR-09
+     - Stash entry 19 never shows as moving. Its migrations and lookups are
+       unchanged, and an update of its key in flight already uses the forwarded
+       table copy, so the flag would show only in ``TABLE_FLAGS`` of a
+       ``TABLE_SELECT`` read that takes the update slot right after the
+       migration's decision.
+     - none
+     - None. The Redbud-FSS interface specification lets a ``TABLE_SELECT``
+       read leave out an update decided within the previous eight cycles
+       (section Register map), so that read may show the entry as before the migration, live and
+       not moving, which is what the change gives.
+     - No run. A simulation with the change passes the twelve runs.

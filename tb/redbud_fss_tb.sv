@@ -383,7 +383,7 @@ module redbud_fss_tb;
         check_pushed(n.seq, n.record);
       end
       while (peer.delivered_acks.size() > 0) model.set_replay_acked(peer.delivered_acks.pop_front());
-      while (peer.delivered_merged.size() > 0) model.set_confirmed_ack(peer.delivered_merged.pop_front());
+      while (!merged_held && peer.delivered_merged.size() > 0) model.set_confirmed_ack(peer.delivered_merged.pop_front());
     end
     // Link traffic around a core reset belongs to the block's old state
     if (!core_running) begin
@@ -545,6 +545,11 @@ module redbud_fss_tb;
   longint frames_delivered_at_clear = 0;
   longint frames_delivered_at_up = 0;
   bit     up_since_reset = 0;
+
+  // The model takes a merged number when its frame is delivered, before the
+  // block has retired that frame's records. A run that decides a record
+  // against that release holds the numbers back from the model meanwhile.
+  bit     merged_held = 0;
 
   // BACKGROUND TRAFFIC
   bit learn_feed = 0;
@@ -2305,6 +2310,42 @@ module redbud_fss_tb;
       end
       pushes_free_order = 0;
       model.pushes_uncertain = 0;
+
+      // Two frames back to back, the first with a merged number from before a
+      // local delete and the second with one past it. The second frame's last
+      // record is an older learn of the deleted key, which must find the
+      // tombstone unfreeable and be stale, because the release waits for it.
+      begin
+        longint stale_before, stale_after, applied_before, applied_after;
+        wait_pushes_acked();
+        key = random_key();
+        learn_now(make_record(key, 14'd3, 10'd1));
+        wait_pushes_acked();
+        peer.freeze_merged();
+        learn_now(make_record(key, DELETE_BACKEND, 10'd2));
+        wait_pushes_acked();
+        read_counter(REG_STALE_DROPPED, stale_before);
+        read_counter(REG_PEER_APPLIED, applied_before);
+        merged_held = 1;
+        peer.frame_records = 4;
+        peer.thaw_merged();
+        for (int i = 0; i < 7; i++) peer_send(make_record(random_key(), 14'(30 + i), 10'd1));
+        peer_send(make_record(key, 14'd4, 10'd1));
+        wait_link_quiet();
+        cycles(60);
+        read_counter(REG_STALE_DROPPED, stale_after);
+        read_counter(REG_PEER_APPLIED, applied_after);
+        expect_equal("STALE_DROPPED for a crossing learn in the frame that releases the delete",
+                     stale_after - stale_before, 1);
+        expect_equal("PEER_APPLIED beside a crossing learn in the frame that releases the delete",
+                     applied_after - applied_before, 7);
+        merged_held = 0;
+        peer.frame_records = 16;
+        cycles(8);
+        check_lookups('{key});
+        check_key_buckets(key, "crossing learn in the releasing frame");
+      end
+
       stop_traffic();
       check_counters("crossing", 0);
     endtask
