@@ -321,7 +321,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - Bench run test=regs: a write and a read, each moved to another register
        and direction right after that edge while the access waits for the init.
        The first values are performed and the other register keeps its reset
-       value. Passes.
+       value. Passes at commit 045c06f (run R10).
    * - VR-02
      - The delete's sequence number in a stash tombstone lies past the 2^14 wrap
        of the tombstone field while the release point lies before it. Read
@@ -334,7 +334,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        to the wrap, and the peer's ``merged`` value is held below it. A new key
        with its buckets full and only the unconfirmed stash tombstone free is
        dropped, and the held re-learn follows once the delete is confirmed.
-       Passes.
+       Passes at commit 045c06f (run R10).
    * - VR-03
      - A migration clears its stash entry in the cycle before the next decision.
        If that decision counted the entry as taken, a blocked peer record retried
@@ -348,7 +348,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - Bench run test=stash: three blocked peer records, three stash keys whose
        ways are freed, and learns of a new key every 16 cycles between the
        retries. Every migrated entry goes to a blocked record, ``LEARN_DROPPED``
-       counts every learn and ``PEER_DROPPED`` stays 0. Passes.
+       counts every learn and ``PEER_DROPPED`` stays 0. Passes at commit 045c06f (run R10).
    * - VR-04
      - The stash entry of a migration is cleared one cycle early, at the edge
        before the table write. No lookup, decision or stash read changes, and
@@ -374,7 +374,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        the first with a ``merged`` value from before a local delete and the
        second with one past it, ending with an older learn of the deleted key.
        That learn is counted in ``STALE_DROPPED`` and the other seven in
-       ``PEER_APPLIED``, and a lookup of the key misses. Passes.
+       ``PEER_APPLIED``, and a lookup of the key misses. Passes at commit 045c06f (run R10).
    * - VR-06
      - The idle scan reads the moving flag of stash entry 10 for whichever entry
        it examines. In the update slot right after entry 10 migrates, the next
