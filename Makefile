@@ -130,5 +130,7 @@ ci: bench ci-flow equivalence early check-floorplan-cases
 # The whole sign-off of the layout built here, after the project's own checks on it.
 SIGNOFF_CORES ?= 8
 
+# The hand-off SDC is timed against the sign-off's own slack once its report exists.
 signoff: gds backend-checks views check-abstract check-handoff-sdc
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)
+	$(HANDOFF_CHECK) $(HANDOFF_PAIRS) --report $(SIGNOFF_REPORT) --def $(VIEWS_SOURCE).def
