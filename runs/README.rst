@@ -103,7 +103,25 @@ estimate.
      - 228.15 x 207.36 um, 37,239 logic cells
    * - R10
      - 045c06f
-     - ``signoff run --release`` after R09: SIGNOFF PASS, release 1.0
+     - ``signoff run --release`` after R09: SIGNOFF PASS
+     - +107.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,239 logic cells
+   * - R11
+     - ea0077a
+     - ``make signoff`` from a clean checkout, abstract header: SIGNOFF PASS
+     - +107.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,239 logic cells
+   * - R12
+     - ea0077a
+     - ``signoff run --release`` after R11: SIGNOFF PASS, release 1.0
      - +107.5
      - 0
      - +4.8
@@ -115,6 +133,6 @@ Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
 (first sign-off of the layout), R05 (first whole sign-off), R06 (the first
 passing one), R07 with R08 (the notch markers and the clock slew limit), and R09
-with R10 (release 1.0).
+to R12 (release 1.0).
 ``runs/signoff.csv`` holds R08's main figures for the record check, and
 ``runs/redbud_fss_routed.png`` is the routed layout of R08 (``make pictures``).
