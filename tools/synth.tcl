@@ -69,7 +69,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# The highest effort: the core stands one row inside the outline's south and north edges, and the
+# netlist of the default effort filled 50.07% of that core at the start. This one has 37 um2 less
+# cell area at the same clock (the estimate's margin fell from 33 to 3 ps, where the routed layout
+# had 107 ps), for about a minute more of run time.
+synthesize -stages $out_dir/stages -effort max
 
 # REPORTS
 report_results > $out_dir/results.rpt
