@@ -3,8 +3,10 @@ load_design $::env(NETLIST)
 set block [ord::get_db_block]
 
 # OUTLINE SIZE
-# The L's core holds cells and macros at the starting utilization. Its area is the bounding box less
-# the north-east notch, so the box follows from the netlist's own cell area.
+# The outline was sized at RTL freeze from the first netlist's cell and macro area at the starting
+# utilization, the box over the L at the specification's aspect ratio and rounded up to whole rows
+# and sites, and is frozen since: its size is a limit of the specification. The areas are printed
+# here so that the starting utilization over the core can be read off each run.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -26,28 +28,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-set notch_share [expr {$::env(NOTCH_WIDTH_SHARE) * $::env(NOTCH_HEIGHT_SHARE)}]
-set box_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) / (1.0 - $notch_share)}]
-set height [expr {sqrt($box_area / $::env(OUTLINE_ASPECT))}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {ceil($::env(OUTLINE_ASPECT) * $height / $site_width) * $site_width}]
+set width $::env(OUTLINE_WIDTH)
+set height $::env(OUTLINE_HEIGHT)
+foreach {name value step} [list width $width $site_width height $height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    flow_error "the outline $name of $value um is not a whole number of $step um steps"
+  }
+}
 set notch_width [expr {round($::env(NOTCH_WIDTH_SHARE) * $width / $site_width) * $site_width}]
 set notch_height [expr {round($::env(NOTCH_HEIGHT_SHARE) * $height / $row_height) * $row_height}]
 set corner_x [expr {$width - $notch_width}]
 set corner_y [expr {$height - $notch_height}]
-set core_area [expr {$width * $height - $notch_width * $notch_height}]
+
+# DIE, CORE AND ROWS
+# The core is the L drawn one row inside each edge that runs along the rows: the south edge, the
+# north edge of the west arm and the notch's south edge. A cell's layout reaches past its row's
+# edge (rails, their vias, gate cuts), and so do the power straps' line ends and via enclosures, so
+# a row that ran flush with the outline put shapes outside it. One row is the smallest step that
+# keeps rows, their rails and the M2 tracks on the row grid from the outline origin. The west and
+# east edges and the notch's west edge cut across the rows, where cells end on their own outline.
+set outline [list 0 0  $width 0  $width $corner_y  $corner_x $corner_y  $corner_x $height  0 $height]
+set inset [expr {$::env(CORE_INSET_ROWS) * $row_height}]
+set core_y [expr {$corner_y - $inset}]
+set core_top [expr {$height - $inset}]
+set core_outline [list 0 $inset  $width $inset  $width $core_y  $corner_x $core_y  $corner_x $core_top  0 $core_top]
+set core_area [expr {($width * ($core_y - $inset)) + $corner_x * ($core_top - $core_y)}]
 
 puts [format "Outline: W %.3f um, H %.3f um, notch %.3f by %.3f um, inner corner (%.3f, %.3f)" \
         $width $height $notch_width $notch_height $corner_x $corner_y]
-puts [format "Utilization: %.1f um2 of core, cells %.1f um2, macros %.1f um2, %.1f%%" \
+puts [format "Core: the L inset by %.3f um at the south, north and notch edges, %.1f um2" $inset $core_area]
+puts [format "Utilization: %.1f um2 of core, cells %.1f um2, macros %.1f um2, %.2f%%" \
         $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-
-# DIE, CORE AND ROWS
-# The core is the same L, but one row lower under the notch. A rail on the notch's south edge would
-# stand half outside the die, and the grid leaves it out, which would strand the row below it.
-set outline [list 0 0  $width 0  $width $corner_y  $corner_x $corner_y  $corner_x $height  0 $height]
-set core_y [expr {$corner_y - $row_height}]
-set core_outline [list 0 0  $width 0  $width $core_y  $corner_x $core_y  $corner_x $height  0 $height]
 initialize_floorplan -die_area $outline -core_area $core_outline -site $::env(PLACE_SITE)
 source $::env(TRACKS_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -107,10 +118,17 @@ proc by_name {insts} {
   return $sorted
 }
 
+# A macro's lower left corner goes to the point given. The blocks stand flush with the outline,
+# which the one-row core inset leaves outside the core, so they are placed through the database
+# (place_macro keeps macros inside the core). Their own layout ends on their outline.
 proc place_row {insts x y offsets orients} {
   foreach inst $insts offset $offsets orient $orients {
-    place_macro -macro_name [$inst getName] -location [list [expr {$x + $offset}] $y] -orientation $orient -exact
+    $inst setOrient $orient
+    $inst setLocation [dbu [expr {$x + $offset}]] [dbu $y]
     $inst setPlacementStatus FIRM
+    set bbox [$inst getBBox]
+    puts [format "Macro %s at (%.3f, %.3f) to (%.3f, %.3f), %s" [$inst getName] [microns [$bbox xMin]] \
+            [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]] $orient]
   }
 }
 

@@ -12,15 +12,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # past each multiple of 12.8 um from the outline origin, where the chip's straps land.
 set m7_spacing [expr {$::env(PDN_M7_VSS_CENTRE) - $::env(PDN_M7_VDD_CENTRE) - $::env(PDN_M7_WIDTH)}]
 
+# Stripe offsets count from the core's lower left corner, which stands one row above the outline
+# origin: the M6 straps keep their places on the outline's grid.
+set block [ord::get_db_block]
+set core_x [microns [[$block getCoreArea] xMin]]
+set core_y [microns [[$block getCoreArea] yMin]]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $::env(PDN_FOLLOW_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $::env(PDN_FOLLOW_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
-  -pitch $::env(PDN_M5_PITCH) -offset 0.3
+  -pitch $::env(PDN_M5_PITCH) -offset [expr {$::env(PDN_M5_OFFSET) - $core_x}]
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing 0.096 \
-  -pitch $::env(PDN_M6_PITCH) -offset 0.513
+  -pitch $::env(PDN_M6_PITCH) -offset [expr {$::env(PDN_M6_OFFSET) - $core_y}]
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $m7_spacing \
-  -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_VDD_CENTRE) -starts_with POWER
+  -pitch $::env(PDN_M7_PITCH) -offset [expr {$::env(PDN_M7_VDD_CENTRE) - $core_x}] -starts_with POWER \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -90,10 +90,14 @@ CHECK_MODES  = func shift
 CHECK_CORNERS = slow typical fast
 KIT_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: check-layers check-slvt check-clocks check-scan check-x backend-checks backend-check-cases feed-points
+.PHONY: check-layers check-outline check-slvt check-clocks check-scan check-x backend-checks backend-check-cases feed-points
 
 check-layers: $(PNR_DIR)/$(CHECKED).gds
 	$(PYTHON_EXE) scripts/layer_check.py $< --tech $(LAYER_TECH) --kit-tech $(KIT_LAYER_TECH)
+
+# Every shape of the GDS inside the L, on every layer
+check-outline: $(PNR_DIR)/$(CHECKED).gds
+	$(PYTHON_EXE) scripts/outline_check.py $< --tech $(LAYER_TECH)
 
 check-slvt: $(PNR_DIR)/$(CHECKED).v
 	$(PYTHON_EXE) scripts/slvt_share.py $<
@@ -119,7 +123,7 @@ check-scan: $(PNR_DIR)/$(CHECKED).v $(PNR_DIR)/$(CHECKED)_fast.sdf $(SCAN_CHAIN_
 check-x: $(PNR_DIR)/$(CHECKED).v $(PNR_DIR)/$(CHECKED)_fast.sdf
 	SIM="$(SIM)" $(PYTHON_EXE) scripts/xcheck.py $< --sdf $(PNR_DIR)/$(CHECKED)_fast.sdf --work $(CHECK_DIR)/xcheck
 
-backend-checks: check-layers check-slvt check-clocks check-scan check-x
+backend-checks: check-layers check-outline check-slvt check-clocks check-scan check-x
 
 # Each check must fail on its own bad inputs in tests/cases.
 # $(call must_fail,NAME,COMMAND,VERDICT)
@@ -137,6 +141,8 @@ backend-check-cases: $(PNR_DIR)/$(CHECKED).odb $(PNR_DIR)/$(CHECKED).spef $(PNR_
 	  --tech $(LAYER_TECH) --kit-tech $(KIT_LAYER_TECH),LAYER CHECK FAIL)
 	$(call must_fail,layer_check_strap_offset,$(PYTHON_EXE) scripts/layer_check.py tests/cases/layer_check_strap_offset.gds.txt \
 	  --tech $(LAYER_TECH) --kit-tech $(KIT_LAYER_TECH),LAYER CHECK FAIL)
+	$(call must_fail,outline_check_shapes_past_edge,$(PYTHON_EXE) scripts/outline_check.py \
+	  tests/cases/outline_check_shapes_past_edge.gds.txt --tech $(LAYER_TECH),OUTLINE CHECK FAIL)
 	$(call must_fail,slvt_share_over,$(PYTHON_EXE) scripts/slvt_share.py tests/cases/slvt_share_over.v,SLVT SHARE FAIL)
 	$(call must_fail,clock_report_slew_limit,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  clock-report-case CHECK_MODES=func CHECK_CORNERS=slow,CLOCK REPORT FAIL)

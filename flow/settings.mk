@@ -14,8 +14,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # FLOORPLAN
+# The outline, frozen at RTL freeze, and the core's inset from it in rows
 export CORE_UTILIZATION   = 50
 export OUTLINE_ASPECT     = 1.1
+export OUTLINE_WIDTH      = 228.150
+export OUTLINE_HEIGHT     = 207.360
+export CORE_INSET_ROWS    = 1
 export NOTCH_WIDTH_SHARE  = 0.35
 export NOTCH_HEIGHT_SHARE = 0.40
 export PLACE_SITE         = asap7sc7p5t
@@ -53,8 +57,10 @@ export TAPCELL_DISTANCE  = 25
 export PDN_FOLLOW_WIDTH  = 0.018
 export PDN_M5_WIDTH      = 0.12
 export PDN_M5_PITCH      = 5.4
+export PDN_M5_OFFSET     = 0.3
 export PDN_M6_WIDTH      = 0.288
 export PDN_M6_PITCH      = 5.4
+export PDN_M6_OFFSET     = 0.513
 export PDN_M7_WIDTH      = 0.544
 export PDN_M7_PITCH      = 12.8
 export PDN_M7_VDD_CENTRE = 3.2

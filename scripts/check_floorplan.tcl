@@ -127,10 +127,40 @@ foreach {item value target} [list aspect $aspect $target_aspect \
 note outline [format "%.3f by %.3f um, notch %.3f by %.3f um" [microns $width] [microns $height] \
                 [microns [expr {$width - $corner_x}]] [microns [expr {$height - $corner_y}]]]
 
+# CORE
+# The rows stand one row inside the south edge, the north edge of the west arm and the notch's
+# south edge, so that no cell's layout reaches past the outline. The core is the L that the rows
+# span.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bottom $height
+set west_top 0
+set east_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bottom [expr {min($bottom, [$box yMin])}]
+  set west_top [expr {max($west_top, [$box yMax])}]
+  if {[$box xMax] > $corner_x} {
+    set east_top [expr {max($east_top, [$box yMax])}]
+  }
+}
+set inset_faults 0
+foreach {edge gap} [list south [expr {$bottom}] "north of the west arm" [expr {$height - $west_top}] \
+                      "notch south" [expr {$corner_y - $east_top}]] {
+  if {$gap < $row_height} {
+    fail core [format "the rows come within %.3f um of the %s edge, less than a row" [microns $gap] $edge]
+    incr inset_faults
+  }
+}
+set core_area [expr {[microns $width] * [microns [expr {$east_top - $bottom}]] + \
+                     [microns $corner_x] * [microns [expr {$west_top - $east_top}]]}]
+if {$inset_faults == 0} {
+  note core [format "rows from %.3f to %.3f um in the west arm and to %.3f um in the east arm, %.1f um2" \
+               [microns $bottom] [microns $west_top] [microns $east_top] $core_area]
+}
+
 # UTILIZATION
-# The outline is sized for the starting utilization from the synthesized netlist. Scan flops and
-# repair buffers add to the cell area after that, so the placed figure may stand some points higher.
-set core_area [expr {[microns $width] * [microns $height] - [microns [expr {$width - $corner_x}]] * [microns [expr {$height - $corner_y}]]}]
+# The starting utilization is reported by the floorplan stage from the synthesized netlist. Scan
+# flops and repair buffers add to the cell area after that, so the placed figure stands higher.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
