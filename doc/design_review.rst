@@ -19,6 +19,9 @@ Rows VR-01 to VR-09 are behaviours that the sign-off's mutants showed no bench r
 to observe. VR-01 to VR-03 and VR-05 now have runs that fail on the mutant. The
 others have no effect that the ports constrain, and their mutants survive.
 
+Row PD-01 is a fault of the layout of release 1.0, found by reading its GDS
+layer by layer against the outline.
+
 Two smaller corrections needed no row: the stage budget is about 750 ps, not
 800 ps, and the lookup latency of 6 cycles (7 off slot) was recomputed and holds.
 
@@ -417,3 +420,22 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        (section Register map), so that read may show the entry as before the migration, live and
        not moving, which is what the change gives.
      - No run. A simulation with the change passes the twelve runs.
+   * - PD-01
+     - In the GDS of release 1.0 (run R08), 12,115 shapes on 17 layers lie
+       outside the L, up to 23 nm past the south edge and the north edge of the
+       west arm: the row rails with their V1 cuts and pin shapes, the cell layers
+       of the first and last rows, the M5 strap ends, the via stacks on the edge
+       rail, and the M7 straps with their pins. The abstract stops at the
+       outline, so a neighbour abutted on those edges, or the chip's own boundary
+       check, meets metal that the abstract does not show.
+     - serious
+     - The core stands one row inside the south edge and the north edge of the
+       west arm, as it did under the notch; the M7 straps are drawn on flush to
+       the outline, and the M5 and M6 straps keep their places. To keep the
+       starting utilization at 50.0% over the smaller core, the netlist is
+       synthesized at the highest effort (Redbud-FSS specification, sections
+       Core inset and Starting utilization).
+     - ``make check-outline`` in the backend checks holds every shape of the GDS
+       inside the L. It fails on the GDS of run R08 (12,115 shapes on 17 layers)
+       and on its case under ``tests/cases`` (``make backend-check-cases``), and
+       passes on the GDS of run R13.

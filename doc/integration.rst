@@ -8,9 +8,9 @@ MAC in the block's notch, connects the pins on the block's edges and feeds the
 block's M7 straps. What the ports do is specified in the Redbud-FSS interface
 specification, and how the block is built in the Redbud-FSS specification.
 
-The figures come from run R08, the whole sign-off of commit 19a3210, which
-passed, and from the routed layout, the hand-off views and the project's own
-checks of that run.
+The figures come from run R14, the whole sign-off of commit 75e9ee2 (release
+1.1), and from the routed layout, the hand-off views and the project's own checks
+of that run. Run R15 recorded the same figures on the same layout and passed.
 Figures that rest on the typical-only SRAM timing view are marked as estimates.
 
 Outline
@@ -25,7 +25,7 @@ are in um from that origin, with the block in its own orientation (R0).
    :widths: 34 66
 
    * - Item
-     - Figure (run R08)
+     - Figure (run R14)
    * - bounding box, W by H
      - 228.150 by 207.360 um, 47,309.2 um2
    * - notch
@@ -43,19 +43,24 @@ each of M1 to M7 they are two rectangles, (0, 0) to (228.150, 124.470) and
 (0, 124.470) to (148.284, 207.360), and the notch is left open. ``SIZE`` is that of
 the bounding box, so a tool that reads only ``SIZE`` sees a rectangle. The chip
 must therefore place the inter-switch MAC in the notch by the block's coordinates
-above, and treat the notch as free of the block's metal. The GDS of run R08 has no
+above, and treat the notch as free of the block's metal. The GDS of run R14 has no
 shape of the block in the notch on any layer.
 
-Nothing of the block lies above M7 (the GDS of run R08 holds no layer above it),
+Nothing of the block lies above M7 (the GDS of run R14 holds no layer above it),
 and the technology has no layer above M7 either, so the chip routes nothing over
 the block. Every signal reaches the block at a pin on its edges, and the supplies
 at its M7 straps.
 
-Note that some shapes cross the outline. In the GDS of run R08, shapes on M1 to
-M5, on M7 and in the cell layers reach up to 23 nm past the south edge and past the
-north edge of the west arm. Nothing crosses the west edge, the east edge or the
-edges of the notch. A neighbour abutted on the south or north must allow for this,
-because the abstract's obstructions stop at the outline.
+Every shape of the block lies inside the L, on every layer: the own check
+``make check-outline`` holds the GDS to the outline polygon, and passes on the
+GDS of runs R13 and R14. The core stands one row (0.270 um) inside the south edge, the
+north edge of the west arm and the notch's south edge, so the outermost rails end
+0.261 um inside those edges and the cells' layout at least 0.248 um inside. The
+M7 straps and the macros reach the outline flush. The west and east edges and the
+notch's west edge carry cells and rails up to the edge. A neighbour can therefore
+abut the block on any edge at the outline itself, subject to the spacing rules
+between its shapes and the block's edge shapes (pins, M7 straps, macros and the
+rails of the west and east edges).
 
 Pins
 ----
@@ -64,7 +69,7 @@ The signal pins lie on four edges, as the floorplan places them (Redbud-FSS
 specification, section Pins). Every pin is a rectangle 0.024 um wide, flush with
 its edge and 0.096 um deep, on M4 along the vertical edges and on M5 along the
 horizontal ones. The span is the range of pin centres along the edge, taken from
-the routed DEF of run R08 and the same in the abstract. Bit 0 of every bus lies at
+the routed DEF of run R14 and the same in the abstract. Bit 0 of every bus lies at
 the low end of its span (south or west).
 
 .. list-table::
@@ -150,8 +155,9 @@ M1 and M2 and the straps on M5 and M6 below them are internal.
      - 18
      - 11 full height, x = 9.6 to 137.6. 7 stop at the notch, x = 150.4 to 227.2
 
-The full-height straps run from y = -0.009 to 207.369, and those under the notch
-from y = -0.009 to 124.398, 72 nm short of the notch's south edge.
+The full-height straps run from y = 0 to 207.360, flush with the outline's south
+and north edges, and those under the notch from y = 0 to 124.398, 72 nm short of
+the notch's south edge.
 
 The chip feeds every M7 strap of both nets at y = 12.8 + 25.6 k um (Redbud-FSS
 specification, section Power grid). This gives 126 feed points on ``VDD`` (eight
@@ -166,18 +172,19 @@ points as ideal sources.
 
    * - Net
      - Limit
-     - Static IR drop, run R08
+     - Static IR drop, run R14
    * - ``VDD``
      - 21 mV (3% of 0.7 V)
-     - 7.84 mV (1.12%)
+     - 8.26 mV (1.18%)
    * - ``VSS``
      - 21 mV
-     - 8.48 mV (1.21%)
+     - 9.28 mV (1.33%)
 
-Both nets drop most at the SRAM in the north-west corner, at about (8.4, 185).
+Both nets drop most at the root buffers of the ``clk_core`` tree, at about
+(106.1, 75).
 The analysis is static, at the typical corner in ``func``, with the activity of
 the testbench's workload run simulated without cell delays. In it the block draws
-125.7 mW, of which 110.1 mW in the SRAMs: 60.1 mW from their typical-only Liberty
+125.8 mW, of which 110.1 mW in the SRAMs: 60.1 mW from their typical-only Liberty
 view and 2.5 mW a macro that the sign-off adds. The power and the drop are
 therefore estimates.
 
@@ -195,7 +202,7 @@ pins of ``clk_core`` hang on a branch of their own that runs ahead of the
 registers on purpose (Redbud-FSS specification, section SRAM clock lead).
 
 The table gives the insertion from the clock pin to the register clock pins of
-the final layout of run R08, from the clock report of each corner. Each arrival
+the final layout of run R14, from the clock report of each corner. Each arrival
 is taken midway between the early and the late arrival, under the constraints'
 derates of 5%, with the routed parasitics. The figures are the same in ``func``
 and ``shift``.
@@ -212,49 +219,49 @@ and ``shift``.
      - SRAM clock pins (20)
    * - ``clk_core``
      - SS
-     - 393.1 to 417.0 ps
-     - 406.0 ps
-     - 24.0 ps
-     - 185.3 to 241.7 ps
+     - 382.5 to 407.1 ps
+     - 394.5 ps
+     - 24.6 ps
+     - 169.0 to 227.3 ps
    * -
      - TT
-     - 294.1 to 312.9 ps
-     - 303.3 ps
-     - 18.8 ps
-     - 139.1 to 184.8 ps
+     - 284.4 to 305.3 ps
+     - 294.4 ps
+     - 20.9 ps
+     - 127.6 to 175.1 ps
    * -
      - FF
-     - 238.4 to 254.7 ps
-     - 245.7 ps
-     - 16.3 ps
-     - 113.3 to 153.3 ps
+     - 229.5 to 248.5 ps
+     - 238.4 ps
+     - 19.0 ps
+     - 104.3 to 146.0 ps
    * - ``clk_reg``
      - SS
-     - 75.9 to 77.0 ps
-     - 76.4 ps
-     - 1.2 ps
+     - 76.8 to 77.7 ps
+     - 77.2 ps
+     - 0.9 ps
      - none
    * -
      - TT
-     - 56.7 to 57.5 ps
-     - 57.2 ps
-     - 0.8 ps
+     - 57.4 to 58.4 ps
+     - 57.8 ps
+     - 1.0 ps
      - none
    * -
      - FF
-     - 45.9 to 46.6 ps
-     - 46.3 ps
-     - 0.6 ps
+     - 46.5 to 47.5 ps
+     - 47.0 ps
+     - 1.0 ps
      - none
 
 ``clk_core`` reaches 11,147 registers and ``clk_reg`` 77. The SRAM clock pins lead
-the mean register arrival by 164 to 221 ps at SS and by 92 to 132 ps at FF. Their
-arrivals are estimates, because the load of the SRAM clock pins comes from the
-typical-only view.
+the mean register arrival by 167.2 to 225.5 ps at SS and by 92.4 to 134.1 ps at
+FF. Their arrivals are estimates, because the load of the SRAM clock pins comes
+from the typical-only view.
 
 Every pin of both clock networks is held to 80 ps of transition at every corner
 and in both modes (Redbud-FSS specification, section Clock slew). No pin exceeds
-it in run R08.
+it in run R14.
 
 .. list-table::
    :header-rows: 1
@@ -266,28 +273,28 @@ it in run R08.
      - Worst slew in the clock network
    * - ``clk_core``
      - SS
-     - 51.5 ps, an SRAM clock pin
-     - 68.3 ps, the input of a leaf buffer
+     - 51.9 ps, an SRAM clock pin
+     - 72.8 ps, the input of a leaf buffer
    * -
      - TT
-     - 44.0 ps
-     - 58.9 ps
+     - 44.8 ps
+     - 61.1 ps
    * -
      - FF
-     - 40.5 ps
-     - 55.0 ps
+     - 41.3 ps
+     - 57.2 ps
    * - ``clk_reg``
      - SS
-     - 16.6 ps
-     - 18.0 ps
+     - 17.6 ps
+     - 17.6 ps
    * -
      - TT
-     - 11.9 ps
-     - 13.7 ps
+     - 12.7 ps
+     - 12.7 ps
    * -
      - FF
-     - 9.6 ps
-     - 11.8 ps
+     - 10.5 ps
+     - 10.5 ps
 
 Balancing against the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,47 +313,47 @@ block's port registers.
 
    * - Clock
      - Corner
-     - Mean arrival, run R08
+     - Mean arrival, run R14
      - Port registers
      - Farthest from the mean
    * - ``clk_core``
      - SS
-     - 405.0 ps
+     - 393.2 ps
      - 1,169
-     - 4.5 ps
+     - 9.2 ps
    * -
      - TT
-     - 302.9 ps
+     - 293.8 ps
      -
-     - 4.2 ps
+     - 7.1 ps
    * -
      - FF
-     - 245.7 ps
+     - 238.3 ps
      -
-     - 4.6 ps
+     - 6.7 ps
    * - ``clk_reg``
      - SS
-     - 75.8 ps
+     - 76.6 ps
      - 69
      - 0.5 ps
    * -
      - TT
-     - 56.7 ps
+     - 57.4 ps
      -
-     - 0.4 ps
+     - 0.5 ps
    * -
      - FF
-     - 46.0 ps
+     - 46.7 ps
      -
-     - 0.3 ps
+     - 0.5 ps
 
 The figures are the sign-off's, in ``func``. In ``shift`` the sign-off counts
-1,195 port registers on ``clk_core``, and the farthest is 8.7 ps from the mean at
-SS.
+1,197 port registers on ``clk_core``, and the farthest is 9.2 ps from the mean at
+SS, as in ``func``.
 
-Within its budgets the block's side has 201.2 ps of input setup slack and 174.4 ps
-of output setup slack at SS, and 7.1 ps of input hold slack and 45.1 ps of output
-hold slack at FF, in ``func`` over all ports (run R08, timed with the hand-off
+Within its budgets the block's side has 173.7 ps of input setup slack and 208.3 ps
+of output setup slack at SS, and 9.5 ps of input hold slack and 46.4 ps of output
+hold slack at FF, in ``func`` over all ports (run R14, timed with the hand-off
 SDC).
 
 The Liberty models hold the block's own insertion. Their clock-to-output arcs and
@@ -355,14 +362,14 @@ times its paths to and from the block with the models and its own clock arrival
 at the block's clock pin.
 
 * The chip should balance its ``clk_core`` tree to the block's ``clk_core`` pin as
-  to a sink whose own insertion is the mean arrival above (405.0 ps at SS). Its
+  to a sink whose own insertion is the mean arrival above (393.2 ps at SS). Its
   registers on the far side of each interface then see the same edge as the
   block's port registers, and the budgets of the interface specification are
   what the chip's side may take.
-* The models' clock tree paths on ``clk_core`` span 183.6 to 427.3 ps at SS with
+* The models' clock tree paths on ``clk_core`` span 168.1 to 416.4 ps at SS with
   a 20 ps input slew. The low end lies with the SRAM branch, far below every
   register, so this span is not a skew and is no target for balancing.
-* ``clk_reg`` has 75.8 ps of insertion at SS against budgets of 5 ns and 3 ns, so
+* ``clk_reg`` has 76.6 ps of insertion at SS against budgets of 5 ns and 3 ns, so
   its balance hardly matters.
 * The block's figures were made with each clock pin driven by a
   ``BUFx4_ASAP7_75t_L``. A slower edge at the pin adds to the insertion and to the
@@ -449,7 +456,7 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
 
 The chains hold all 11,224 flops. An inverted chain shows at ``scan_out`` the
 complement of each bit shifted in at ``scan_in``. The lengths and the inversion are
-those of the final netlist of run R08, as the scan shift check traced them. That
+those of the final netlist of run R14, as the scan shift check traced them. That
 check then shifted a random pattern through every chain at 100 MHz with the
 netlist's fast-corner delays, without timing checks, and passed. The order of the
 flops on each chain, from ``scan_in`` to ``scan_out``, is in
@@ -491,9 +498,9 @@ Hand-off views
      - ``views/``
 
 ``make copy-views`` copies the abstract and the six models to ``views/``, and the
-sign-off checks that they match a fresh build (in run R08 all seven did). The other
+sign-off checks that they match a fresh build (in run R14 all seven did). The other
 views are rebuilt from the layout and not committed. ``make check-abstract``
-compares the abstract with the routed DEF. On run R08 it finds all 902 signal
+compares the abstract with the routed DEF. On run R14 it finds all 902 signal
 pins and 36 straps as routed, the obstructions over the L and nothing in the
 notch. The kit's RC rules hold one model, so the three SPEF
 files are one extraction under three names.
@@ -547,31 +554,31 @@ paths of the core scan ports.
 
 Read with ``redbud_fss.v`` and the SPEF of the corner, the hand-off SDC must give
 the slack of the mode's own constraints and of the sign-off within 0.1 ps, in both
-modes and at every corner. ``make check-handoff-sdc`` checks this. For run R08 the
+modes and at every corner. ``make check-handoff-sdc`` checks this. For run R14 the
 hand-off SDC and the sign-off agree to the 1 fs that the sign-off reports:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Slack, run R08
+   * - Slack, run R14
      - SS setup
      - TT setup
      - FF setup
      - SS hold
      - FF hold
    * - ``func``
-     - 107.513 ps
-     - 282.240 ps
-     - 342.466 ps
-     - 14.495 ps
-     - 4.805 ps
+     - 133.435 ps
+     - 283.152 ps
+     - 341.780 ps
+     - 13.309 ps
+     - 7.624 ps
    * - ``shift``
-     - 768.994 ps
-     - 822.647 ps
-     - 850.868 ps
-     - 14.495 ps
-     - 4.805 ps
+     - 779.362 ps
+     - 830.098 ps
+     - 856.087 ps
+     - 13.309 ps
+     - 7.624 ps
 
 Paths that touch the SRAMs are estimates. The netlist was timed with copies of the
 kit's sequential libraries from which the clock gates' condition on ``ENA`` and

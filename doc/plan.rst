@@ -411,18 +411,17 @@ Outline
 
 The outline is an L: a bounding box with W = 1.1 H, less the north-east notch of
 0.35 W by 0.40 H, which is kept for the inter-switch MAC. The L's area is
-(1 - 0.35 x 0.40) W H = 0.86 W H = 0.946 H^2. The core is the same polygon,
-except that under the notch it stops one row lower, because a rail on the
-notch's south edge would stand half outside the die. Nothing is placed or routed
-over the notch.
+(1 - 0.35 x 0.40) W H = 0.86 W H = 0.946 H^2. Nothing is placed or routed over
+the notch, and no shape of the block lies outside the L on any layer.
 
-The flow sizes the box from the synthesized netlist. The L holds the macros and
-the cells at 50% starting utilization, and H and W are rounded up to the row
-height and the site width.
+The flow sized the box from the first synthesized netlist of the frozen RTL: the
+L held the macros and the cells at 50% starting utilization, and H and W were
+rounded up to the row height and the site width. The outline is frozen since and
+its area is a limit (``die_area_um2``); the flow takes W and H as settings.
 
 The RTL is frozen at commit 5181764. From then on an RTL change needs a reason
 from a report, a review or a failing test. The frozen RTL, with a 40-entry stash,
-gives this outline (layout of the whole sign-off run R05):
+gave this outline:
 
 .. list-table::
    :header-rows: 1
@@ -432,23 +431,93 @@ gives this outline (layout of the whole sign-off run R05):
      - Figure
    * - ``fakeram_256x64``, 16.72 by 42.0 um
      - 20 macros, 14,044.8 um2
-   * - standard cells after synthesis
-     - 37,256 cells (11,224 flops), 6,265.2 um2
    * - bounding box, W by H
      - 228.150 by 207.360 um, 47,309.2 um2 (``die_area_um2``)
    * - notch, 0.35 W by 0.40 H
      - 79.866 by 82.890 um, inner corner at (148.284, 124.470) um
-   * - L's core area
+   * - area of the L
      - 40,689.1 um2
-   * - starting utilization over the L's core
-     - (14,044.8 + 6,265.2) / 40,689.1 = 49.9%
-   * - instances in the final netlist
-     - 52,216, taps and fillers included, of which 37,239 logic cells
 
 The first estimate of about 50,000 instances and 7,500 um2 of cells gave a box
 of 235 by 213 um. The first synthesis at 32 entries gave 35,918 cells, so the
 stash was set to 40 entries and the planned logic size corrected to the figures
 above.
+
+Core inset
+~~~~~~~~~~
+
+The core is the L drawn one row (0.270 um) inside each edge that runs along the
+rows: the south edge, the north edge of the west arm and the notch's south edge.
+The west edge, the east edge and the notch's west edge cut across the rows, and
+there the core meets the outline.
+
+Release 1.0 had the core flush with the south edge and with the north edge of the
+west arm, and its GDS (run R08) put shapes on 17 layers outside the outline, up to
+23 nm past those two edges. Each kind has its own cause:
+
+* Row rails. The M1 and M2 follow-pins are 18 nm wide and centred on each row
+  boundary, so the rail on the outline stood 9 nm past it, with its V1 cuts (4,815
+  of them) and the pin shapes of the rails.
+* Cells of the first and last rows. A cell's layout reaches past its own outline
+  where it shares a rail with the next row: gate cuts 22 nm, local interconnect
+  8 nm, V0 9 nm, gates 5.5 nm.
+* Power straps. The power grid ends its straps at the rails' outer edge and adds
+  line-end extension and via enclosure there: the M5 straps reached 23 nm past,
+  the stacked vias from M2 to M5 on the edge rail 9 to 17 nm (M3, M4, V2 to V4),
+  and the M7 straps and their pins 9 nm.
+
+A core one row inside the edge moves every one of these inside: the outermost
+rail then lies 0.261 um inside, the gate cuts of its cells 0.248 um, and the M5
+straps end 0.247 um inside. One row is the smallest step that keeps the rows on
+the row grid from the outline origin. The M2 tracks are laid out row by row on
+that grid (seven a row, the same pattern in a flipped row), so a fraction of a
+row would put the cells' pins off their tracks. Under the notch the core has
+stopped one row low from the start, for the same reason.
+
+The power grid keeps its places on the outline's grid (section Power grid): the
+M5 and M6 straps are offset from the outline origin, not from the core's corner,
+and the M7 straps are drawn on to the outline, so they run flush with the south
+edge and with the north edge of the west arm, as the chip's grid expects. The
+macros stay where release 1.0 has them, flush with the outline, since their own
+layout ends on their outline. The pins stay in place.
+
+A check of the GDS (``make check-outline``, part of the backend checks) holds every
+shape on every layer inside the L. It fails on the GDS of run R08 with 12,115
+shapes on 17 layers, and passes on the layout of release 1.1.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The starting utilization is the area of the macros and of the synthesized
+netlist's cells over the area of the core. With the inset the core is
+
+   40,689.1 - 228.150 x 0.270 - 148.284 x 0.270 - 79.866 x 0.270 = 40,565.9 um2,
+
+the L less a row along the south edge, along the north edge of the west arm and
+under the notch. (Release 1.0 stated 49.9% over the area of the L, which counted
+the row under the notch that the core never had: 49.94% over its core.)
+
+The netlist of release 1.0, 6,265.2 um2 of cells, fills 20,310.0 um2 of this core,
+50.07%, which rounds to 50.1%, above the specification's 50%. The outline stays as
+it is, so the area came from synthesis: the netlist is now built at the highest
+effort, whose longer search of the sized cells gave 37.1 um2 less cell area at the
+same clock. Its estimate of the layout keeps 3 ps of the 33 ps that the default
+effort left, which the timing margin of release 1.0 allows (routed setup slack of
+107.5 ps at SS in run R08). No placement setting changes the starting figure,
+which is taken before placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Release 1.1
+   * - standard cells after synthesis
+     - 36,795 cells (11,224 flops), 6,228.1 um2
+   * - core area
+     - 40,565.9 um2
+   * - starting utilization over the core
+     - (14,044.8 + 6,228.1) / 40,565.9 = 49.98%, 50.0%
 
 Macros
 ~~~~~~
@@ -631,7 +700,13 @@ Power grid
 * M1 and M2 carry the follow-pins of the rows.
 * M5 vertical and M6 horizontal straps tie the rows to M7.
 * M7 vertical straps at a pitch of 12.8 um, VDD centred at x = 12.8 k + 3.2 um and
-  VSS at x = 12.8 k + 9.6 um from the outline origin. Straps stop at the notch.
+  VSS at x = 12.8 k + 9.6 um from the outline origin. They run flush with the
+  outline's south edge and, in the west arm, with its north edge. Straps stop at
+  the notch.
+* The rails and the M5 and M6 straps end inside the core, one row inside the
+  outline's south and north edges (section Core inset). The M5 and M6 straps
+  keep the places of release 1.0: their pairs repeat every 5.4 um from offsets of
+  0.3 um (M5, in x) and 0.513 um (M6, in y) from the outline origin.
 * The chip feeds every M7 strap of both nets at y = 12.8 + 25.6 k um, so no strap
   end is more than 25.6 um from a feed.
 

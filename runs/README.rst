@@ -128,11 +128,38 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 37,239 logic cells
+   * - R13
+     - acfcb00
+     - layout and own checks, core one row inside the outline: outline check passes
+     - +130.7 (flow's own timer)
+     - 0
+     - +7.5 (flow's own timer)
+     - 0
+     - 0 router markers
+     - 228.15 x 207.36 um, 52,410 cells placed
+   * - R14
+     - 75e9ee2
+     - ``make signoff`` from a clean checkout: every check passes but ``record``
+     - +133.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,778 logic cells
+   * - R15
+     - 75e9ee2
+     - ``signoff run --record`` after R14: SIGNOFF PASS, new record
+     - +133.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,778 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
 (first sign-off of the layout), R05 (first whole sign-off), R06 (the first
-passing one), R07 with R08 (the notch markers and the clock slew limit), and R09
-to R12 (release 1.0).
-``runs/signoff.csv`` holds R08's main figures for the record check, and
-``runs/redbud_fss_routed.png`` is the routed layout of R08 (``make pictures``).
+passing one), R07 with R08 (the notch markers and the clock slew limit), R09
+to R12 (release 1.0), and R13 to R15 (the core inset).
+``runs/signoff.csv`` holds R15's main figures for the record check, and
+``runs/redbud_fss_routed.png`` is the routed layout of R13 to R15 (``make pictures``).
