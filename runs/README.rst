@@ -155,11 +155,29 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 36,778 logic cells
+   * - R16
+     - e182ed5
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS
+     - +133.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,778 logic cells
+   * - R17
+     - e182ed5
+     - ``signoff run --release`` after R16: SIGNOFF PASS, release 1.1
+     - +133.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,778 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
 (first sign-off of the layout), R05 (first whole sign-off), R06 (the first
 passing one), R07 with R08 (the notch markers and the clock slew limit), R09
-to R12 (release 1.0), and R13 to R15 (the core inset).
+to R12 (release 1.0), and R13 to R17 (the core inset and release 1.1).
 ``runs/signoff.csv`` holds R15's main figures for the record check, and
-``runs/redbud_fss_routed.png`` is the routed layout of R13 to R15 (``make pictures``).
+``runs/redbud_fss_routed.png`` is the routed layout of R13 to R17 (``make pictures``).

@@ -1,5 +1,5 @@
-R13 to R15: every shape inside the outline
-==========================================
+R13 to R17: every shape inside the outline, release 1.1
+=======================================================
 
 Release 1.0 (run R08's layout) was signed off, but its GDS put shapes outside the
 L. We read the GDS of R08 layer by layer against the outline polygon, with the
@@ -142,3 +142,41 @@ rose by 26 ps at SS.
 Not checked here: the sign-off's DRC deck runs on a sample of the die's windows
 (97 of 483 in R14), as in every earlier run, and the outline check judges
 polygons, not texts.
+
+Release 1.1
+-----------
+
+R16 cloned commit e182ed5, which adds the documents and the new record to 75e9ee2,
+into an empty folder and ran ``make signoff`` with an empty HOME in 41 minutes.
+R17 then ran ``signoff run signoff/redbud_fss.toml --release -j 8`` in the same
+folder in 19 minutes. Both compared their figures with R15's record, and the
+layout, the figures and the hand-off views equal R14's.
+
+.. code-block:: text
+
+   OUTLINE CHECK PASS: every shape on 35 layers lies inside the outline
+   HANDOFF SDC PASS: 6 mode and corner sessions within 0.1 ps of the modes' own SDC and the sign-off
+   SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels, faults
+
+R17, the release run:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 6 s
+   PASS  mutants      2 of 2 items passed, 1125 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make backend-check-cases views-check-cases`` in the same folder then showed all
+eleven cases of the own checks failing on their bad inputs, the new outline case
+among them:
+
+.. code-block:: text
+
+   outline_check_shapes_past_edge: failed as expected
+   OUTLINE CHECK FAIL: 2 shapes on 2 layers cross the outline
+
+The floorplan check's new case, a row along the south edge, fails on the item
+``core`` in ``make check-floorplan-cases``, which CI ran on commits 75e9ee2 and
+e182ed5 and passed.
