@@ -180,3 +180,7 @@ among them:
 The floorplan check's new case, a row along the south edge, fails on the item
 ``core`` in ``make check-floorplan-cases``, which CI ran on commits 75e9ee2 and
 e182ed5 and passed.
+
+``make eco`` in the same folder, from R17's parasitics, then changed 2,226 cells,
+rerouted 7,552 nets with 0 markers, and its GDS also passed the outline check. The
+ECO layout was not signed off, because the finished layout needs no ECO.
