@@ -28,11 +28,16 @@ SYNTH_SDC = constraints/redbud_fss_func.sdc
 RTL_FILE_LIST = rtl/files.f
 RTL_FILES = $(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 
+# $(call SYNTHESIZE,FILE LIST,FOLDER) writes FOLDER/redbud_fss.v with the release's settings
+define SYNTHESIZE
+rm -rf $(2)
+mkdir -p $(2)
+$(SYNTH) tools/synth.tcl $(2) $(SYNTH_SDC) $(1) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
+grep -h "FLOW-04[0-2]\|PROOF-001" $(2)/synth.log || true
+endef
+
 $(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl build/tech/asap7_7m_tech.lef
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILE_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-04[0-2]\|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	$(call SYNTHESIZE,$(RTL_FILE_LIST),$(SYNTH_DIR))
 
 .PHONY: synth eqcheck-synth
 synth: $(SYNTH_NETLIST)
