@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Hold every shape of a block's GDS inside its outline polygon.
-
-The outline is the polygon on the outline layer of the seven-layer map (DIEAREA), an L for this
-block. Every box, polygon and path on every other layer, in the top cell and in every cell placed
-in it, must lie inside that polygon; a shape may end on its edge. Texts are points and are not
-judged. A neighbour abutted to the block, or the chip's boundary check, sees what crosses.
-"""
 import argparse
 import collections
 import sys
