@@ -16,7 +16,14 @@ RESET_PS = 80000
 RUN_CORE_CYCLES = 400
 
 
-def testbench(netlist, controls, sdf):
+def register_output(netlist, name):
+    for pin in ("QN", "Q"):
+        if (name, pin) in netlist.connections:
+            return f"dut.\\{name} .{pin}"
+    raise CannotRun(f"register {name} has no connected Q or QN")
+
+
+def testbench(netlist, controls, sdf, registers=()):
     lines = ["`timescale 1ps/1ps", "module xcheck_tb;"]
     inputs = []
     for port, (direction, high, low, bus) in netlist.ports.items():
@@ -59,6 +66,11 @@ def testbench(netlist, controls, sdf):
         lines.append("      unknown = unknown + 1;")
         lines.append(f"      if (unknown <= 20) $display(\"%0t ps: {port} is %b after reset\", $time, {port});")
         lines.append("    end")
+    for name in registers:
+        lines.append(f"    if ($isunknown({register_output(netlist, name)})) begin")
+        lines.append("      unknown = unknown + 1;")
+        lines.append(f"      if (unknown <= 20) $display(\"%0t ps: register {name} is unknown after reset\", $time);")
+        lines.append("    end")
     lines.append("  end")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -69,6 +81,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--sdf", help="delays of the layout")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--registers", action="append", default=[],
+                        help="flops whose names match this expression must be known too")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -80,8 +94,15 @@ def main():
         if not controls:
             raise CannotRun("the netlist has no valid, ready, last or ack output")
         print(f"  control outputs: {' '.join(controls)}")
+        registers = []
+        for pattern in args.registers:
+            matched = sorted(name for name in netlist.masters if re.search(pattern, name))
+            if not matched:
+                raise CannotRun(f"no flop of the netlist matches {pattern}")
+            print(f"  registers matching {pattern}: {len(matched)}")
+            registers += matched
         sdf = "layout.sdf" if args.sdf else None
-        (work / "xcheck_tb.sv").write_text(testbench(netlist, controls, sdf))
+        (work / "xcheck_tb.sv").write_text(testbench(netlist, controls, sdf, registers))
         copy_for_models(args.netlist, work / "netlist.v", timescale=True)
         if args.sdf:
             copy_for_models(args.sdf, work / "layout.sdf")
@@ -94,9 +115,12 @@ def main():
 
     if status != 0 or "XCHECK SIMULATION PASS" not in log:
         print("\n".join(line for line in log.splitlines() if "after reset" in line or "FAIL" in line)[:3000])
-        print(f"XCHECK FAIL: a control output is unknown after reset (exit {status}), see {work / 'xcheck_sim.log'}")
+        print(f"XCHECK FAIL: a control output or register is unknown after reset (exit {status}), "
+              f"see {work / 'xcheck_sim.log'}")
         sys.exit(1)
-    print(f"XCHECK PASS: {len(controls)} control outputs known in each of {RUN_CORE_CYCLES} core cycles after reset")
+    registers_known = f" and {len(registers)} registers" if registers else ""
+    print(f"XCHECK PASS: {len(controls)} control outputs{registers_known} known in each of {RUN_CORE_CYCLES} "
+          "core cycles after reset")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,21 @@
+module redbud_fss (clk_core, clk_reg, rst_core_n, rst_reg_n, scan_mode, scan_en, learn_valid, learn_ready, reg_ack);
+  input clk_core;
+  input clk_reg;
+  input rst_core_n;
+  input rst_reg_n;
+  input scan_mode;
+  input scan_en;
+  input learn_valid;
+  output learn_ready;
+  output reg_ack;
+  wire ready_d;
+  wire ack_d;
+  wire peak_d;
+  wire peak_n;
+  AND2x2_ASAP7_75t_L ready_reset (.A(rst_core_n), .B(rst_core_n), .Y(ready_d));
+  DFFHQNx1_ASAP7_75t_L \learn_ready_reg (.CLK(clk_core), .D(ready_d), .QN(learn_ready));
+  AND2x2_ASAP7_75t_L ack_reset (.A(rst_reg_n), .B(rst_reg_n), .Y(ack_d));
+  DFFHQNx1_ASAP7_75t_L \reg_ack_reg (.CLK(clk_reg), .D(ack_d), .QN(reg_ack));
+  INVx1_ASAP7_75t_L peak_toggle (.A(peak_n), .Y(peak_d));
+  DFFHQNx1_ASAP7_75t_L \u_regs.stash_peak[0]$_SDFFE_PP0P_ (.CLK(clk_core), .D(peak_d), .QN(peak_n));
+endmodule
