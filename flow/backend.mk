@@ -42,6 +42,10 @@ export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS          = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
 # ECO
+# The timing ECO mends only what the sign-off fails, setup or hold slack below 0 at its corners, so
+# a layout with no violation comes out unchanged.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 0
 SIGNOFF_PARASITICS   ?= build/signoff/$(DESIGN_NAME)/parasitics
 export ECO_SPEF_SLOW ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS)/*SS*.spef) $(SIGNOFF_PARASITICS)/SS.spef)
 export ECO_SPEF_FAST ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS)/*FF*.spef) $(SIGNOFF_PARASITICS)/FF.spef)
@@ -120,8 +124,11 @@ check-scan: $(PNR_DIR)/$(CHECKED).v $(PNR_DIR)/$(CHECKED)_fast.sdf $(SCAN_CHAIN_
 	SIM="$(SIM)" $(PYTHON_EXE) scripts/scan_shift.py $< --sdf $(PNR_DIR)/$(CHECKED)_fast.sdf \
 	  --chains $(SCAN_CHAIN_FILE) --work $(CHECK_DIR)/scan_shift
 
+# XCHECK_REGISTERS: expressions for flops that must be known after reset as well
+XCHECK_REGISTERS ?=
 check-x: $(PNR_DIR)/$(CHECKED).v $(PNR_DIR)/$(CHECKED)_fast.sdf
-	SIM="$(SIM)" $(PYTHON_EXE) scripts/xcheck.py $< --sdf $(PNR_DIR)/$(CHECKED)_fast.sdf --work $(CHECK_DIR)/xcheck
+	SIM="$(SIM)" $(PYTHON_EXE) scripts/xcheck.py $< --sdf $(PNR_DIR)/$(CHECKED)_fast.sdf --work $(CHECK_DIR)/xcheck \
+	  $(addprefix --registers ,$(XCHECK_REGISTERS))
 
 backend-checks: check-layers check-outline check-slvt check-clocks check-scan check-x
 
@@ -153,6 +160,8 @@ backend-check-cases: $(PNR_DIR)/$(CHECKED).odb $(PNR_DIR)/$(CHECKED).spef $(PNR_
 	$(call must_fail,route_notch_wire,$(PNR) tests/cases/route_notch_wire.tcl,FLOW ERROR: .* in the notch)
 	$(call must_fail,xcheck_unreset_ready,SIM="$(SIM)" $(PYTHON_EXE) scripts/xcheck.py tests/cases/xcheck_unreset_ready.v \
 	  --work $(CHECK_DIR)/case_xcheck,XCHECK FAIL)
+	$(call must_fail,xcheck_unreset_register,SIM="$(SIM)" $(PYTHON_EXE) scripts/xcheck.py tests/cases/xcheck_unreset_register.v \
+	  --registers 'u_regs\.stash_peak' --work $(CHECK_DIR)/case_xcheck_register,register .* is unknown after reset)
 
 # The clock report on the final layout, under constraints that limit the clock-path slew
 .PHONY: clock-report-case

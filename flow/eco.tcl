@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # LEGALIZATION OF CHANGED CELLS
 # Cells that the repair left alone are locked, so only new and resized cells move.
