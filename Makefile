@@ -66,7 +66,7 @@ $(eval $(call stage,7_detail_place,$(PNR_DIR)/6_scan_stitch.odb,PLACEMENT))
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb flow/export_def.tcl
 	STAGE=$* $(PNR) flow/export_def.tcl > $(PNR_DIR)/$*_def.log 2>&1 || { tail -20 $(PNR_DIR)/$*_def.log; exit 1; }
 
-$(SCAN_CHAIN_FILE): $(PNR_DIR)/6_scan_stitch.odb ;
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/6_scan_stitch.odb ;
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/7_detail_place.odb ;
 
 floorplan: $(PNR_DIR)/3_pdn.odb
@@ -79,6 +79,7 @@ clean-pnr:
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/backend.mk
 include flow/views.mk
+include flow/stash_peak.mk
 
 # CHECKS
 FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
@@ -124,13 +125,15 @@ pictures: $(PLACED_DEF) $(PNR_DIR)/final.def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
 
 # CONTINUOUS INTEGRATION
-ci: bench ci-flow equivalence early check-floorplan-cases
+ci: bench ci-flow equivalence early check-floorplan-cases eco-bench
 
 # SIGN-OFF
-# The whole sign-off of the layout built here, after the project's own checks on it.
+# The whole sign-off of the release 1.1 layout built here, after the project's own checks on it,
+# then the same for the ECO layout of release 1.2. Both must pass.
 SIGNOFF_CORES ?= 8
 
 # The hand-off SDC is timed against the sign-off's own slack once its report exists.
 signoff: gds backend-checks views check-abstract check-handoff-sdc
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)
 	$(HANDOFF_CHECK) $(HANDOFF_PAIRS) --report $(SIGNOFF_REPORT) --def $(VIEWS_SOURCE).def
+	$(MAKE) --no-print-directory signoff-eco
