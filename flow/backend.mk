@@ -43,9 +43,10 @@ CELL_GDS          = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t
 
 # ECO
 # The timing ECO mends only what the sign-off fails, setup or hold slack below 0 at its corners, so
-# a layout with no violation comes out unchanged.
+# a layout with no violation comes out unchanged. At a hold margin of exactly 0 the repair still pads
+# endpoints that meet hold narrowly (459 cells changed on release 1.1), and just below 0 it does not.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 0
+export ECO_HOLD_MARGIN  = -0.001
 SIGNOFF_PARASITICS   ?= build/signoff/$(DESIGN_NAME)/parasitics
 export ECO_SPEF_SLOW ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS)/*SS*.spef) $(SIGNOFF_PARASITICS)/SS.spef)
 export ECO_SPEF_FAST ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS)/*FF*.spef) $(SIGNOFF_PARASITICS)/FF.spef)
