@@ -31,7 +31,7 @@ ECO_FILES = $(addprefix $(PNR_DIR)/$(ECO_STEM),.odb .def .v .spef _slow.sdf _fas
 $(ECO_FILES) &: $(PNR_DIR)/final.odb $(ECO_NETLIST) $(START_SCAN_CHAIN_FILE) flow/stash_peak.tcl $(BACKEND_TCL)
 	$(call backend_stage,stash_peak)
 
-.PHONY: eco-source eco-synth stash-peak eco-checks eco-views eco-copy-views eco-bench eco-mutants eco-mutant-cases \
+.PHONY: eco-source eco-synth stash-peak eco-checks eco-views eco-copy-views eco-bench eco-mutants eco-mutant-cases eco-picture \
         signoff-eco
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_NETLIST)
@@ -44,10 +44,10 @@ ECO_MAKE = $(MAKE) --no-print-directory CHECKED=$(ECO_STEM) SCAN_CHAIN_FILE=$(EC
              COMMITTED_VIEWS_DIR=views
 
 # The floorplan check reads the ECO's DEF and chain list: settings, macros, pins and the chains
-# traced from scan_in to scan_out.
+# traced from scan_in to scan_out. It runs in the layout tool, which reads a routed wire's shapes.
 eco-checks: stash-peak
 	$(ECO_MAKE) backend-checks
-	PLACED_DEF=$(PNR_DIR)/$(ECO_STEM).def SCAN_CHAIN_FILE=$(ECO_SCAN_CHAIN_FILE) $(FLOORPLAN_CHECK)
+	PLACED_DEF=$(PNR_DIR)/$(ECO_STEM).def SCAN_CHAIN_FILE=$(ECO_SCAN_CHAIN_FILE) $(PNR) scripts/check_floorplan.tcl
 
 eco-views: stash-peak
 	$(ECO_MAKE) views check-abstract check-handoff-sdc
@@ -75,3 +75,10 @@ eco-mutants: $(ECO_DESIGN)
 eco-mutant-cases: $(ECO_DESIGN)
 	$(call must_fail,eco_mutant_no_effect,SIM="$(SIM)" $(PYTHON_EXE) scripts/eco_mutants.py \
 	  tests/cases/eco_mutant_no_effect.patch --work build/eco/mutant_case,ECO MUTANTS FAIL)
+
+# PICTURE
+# The new cells in red, 6 um round them, over the M2 and M3 wiring
+eco-picture: $(PNR_DIR)/$(ECO_STEM).def
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) scripts/eco_picture.py $(TECH_DIR)/asap7_7m.lyt $< 'u_eco_peak_|stash_peak' 6 \
+	  $(PICTURE_DIR)/$(DESIGN_NAME)_eco_cells.png

@@ -199,10 +199,19 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed design is read shape by shape, because a wire's bounding box is optional here.
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] $corner_x $corner_y $width $height]} {
-    fail notch "net [$net getName] is routed over the notch"
-    incr blocked
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[overlaps [$shape getBox] $corner_x $corner_y $width $height]} {
+        fail notch "net [$net getName] is routed over the notch"
+        incr blocked
+        break
+      }
+    }
   }
 }
 if {$blocked == 0} {
