@@ -74,11 +74,8 @@ foreach bit [lsort [dict keys $peak_flops]] {
 }
 
 # NETS THE CHANGE READS
-set used_flops {}
 for {set bit 0} {$bit < 6} {incr bit} {
-  set flop [register "u_stash.stash_used\[$bit\]"]
-  lappend used_flops $flop
-  set used_n($bit) [pin_net $flop QN]
+  set used_n($bit) [pin_net [register "u_stash.stash_used\[$bit\]"] QN]
 }
 set clear_n [pin_net [register u_regs.counter_clear] QN]
 set write_n [pin_net [register u_regs.access_write] QN]
@@ -466,15 +463,20 @@ detailed_route \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
 check_notch_wires [notch_areas]
-puts "ECO route: [route_markers [file join $::env(PNR_DIR) stash_peak_drc.rpt]] markers"
+set markers [route_markers [file join $::env(PNR_DIR) stash_peak_drc.rpt]]
+puts "ECO route: $markers markers"
+if {$markers > 0} {
+  eco_error "the router left $markers markers"
+}
 
 # TIMING OF THE TOUCHED ENDPOINTS
-set endpoints {}
+# The new flops' D and SI, the read data flops and the flop after the new ones in the chain are
+# timed after extraction. The stage has no repair step: a miss there stops it.
+set endpoints [list "[[$scan_next getInst] getName]/SI"]
 foreach bit {0 1 2 3 4 5} flop $rdata_flops {
   set peak [lindex [dict get $peak_flops $bit] 1]
   lappend endpoints "$peak/D" "$peak/SI" "[$flop getName]/D"
 }
-
 
 # HAND-OFF
 global_connect
@@ -486,10 +488,18 @@ foreach corner {slow fast} {
     set worst inf
     foreach endpoint $endpoints {
       with_output_to_variable text [list report_checks -to [get_pins $endpoint] -path_delay $side -scenes $corner -format slack_only]
-      foreach {- slack} [regexp -all -inline -line {\s(-?[0-9]+\.[0-9]+)$} $text] {
+      set slacks [regexp -all -inline -line {\s(-?[0-9]+\.[0-9]+)$} $text]
+      if {[llength $slacks] == 0} {
+        eco_error "no $side slack at $endpoint in corner $corner"
+      }
+      foreach {- slack} $slacks {
         set worst [expr {min($worst, $slack)}]
       }
     }
-    puts "ECO timing at $corner, [expr {$side eq "max" ? "setup" : "hold"}]: worst slack [format %.1f $worst] ps on the [llength $endpoints] touched endpoints"
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    puts "ECO timing at $corner, $check: worst slack [format %.1f $worst] ps on the [llength $endpoints] touched endpoints"
+    if {$worst < 0} {
+      eco_error "$check misses at $corner on a touched endpoint"
+    }
   }
 }
