@@ -22,6 +22,11 @@ others have no effect that the ports constrain, and their mutants survive.
 Row PD-01 is a fault of the layout of release 1.0, found by reading its GDS
 layer by layer against the outline.
 
+Rows EC-01 to EC-08 belong to the ECO of release 1.2 (Redbud-FSS specification,
+section Release 1.2 ECO). EC-01 to EC-04 come from a reading of the interface
+change and the ECO plan against the RTL, before the ECO was run. EC-05 to EC-08
+were found by the ECO's own runs.
+
 Two smaller corrections needed no row: the stage budget is about 750 ps, not
 800 ps, and the lookup latency of 6 cycles (7 off slot) was recomputed and holds.
 
@@ -439,3 +444,83 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        inside the L. It fails on the GDS of run R08 (12,115 shapes on 17 layers)
        and on its case under ``tests/cases`` (``make backend-check-cases``), and
        passes on the GDS of run R13.
+   * - EC-01
+     - The kit's scan flop has only QN. Had synthesis stored a tapped register
+       inverted, ``old D OR (select AND peak)`` would force an inverted
+       ``core_rdata`` bit to 1 at 0x01C, and the compare would read
+       ``stash_used`` with the wrong sense. Every other address would still
+       read correctly, so no old test would notice.
+     - serious
+     - Synthesis keeps every register's polarity, so each QN is the complement
+       of the RTL value. The plan states the sense of every tapped net, and the
+       reset is taken only through non-inverting buffers.
+     - The sign-off's equivalence of the ECO netlist with the patched netlist
+       and its register check against the patched RTL, both in run R19. Bench
+       runs test=stash and test=regs read peaks from 1 to 40 on the RTL and on
+       both netlists (gate simulation in run R19).
+   * - EC-02
+     - The ECO plan named no checks, only cell counts.
+     - serious
+     - The plan lists the whole sign-off of the ECO configuration and the own
+       checks on the ECO layout (section Release 1.2 ECO, Checks).
+     - Run R19 (whole sign-off of the ECO configuration) and the own checks of
+       ``make signoff-eco``.
+   * - EC-03
+     - The plan timed only the endpoints that the ECO touched. Nets that gain a
+       load (the clock leaf, ``counter_clear``, which enables the counters'
+       clock gates, the read gate's enable, ``stash_used`` and the reset branch)
+       move old paths too.
+     - serious
+     - The whole block is timed in both modes at every corner by the sign-off,
+       and the clock report covers slew on every clock net. The run record
+       compares setup, hold and clock figures before and after.
+     - Run R19, checks slack, clocks and electrical; ``make signoff-eco`` clock
+       report at three corners in both modes.
+   * - EC-04
+     - The interface text said that ``STASH_PEAK`` shows the stash's use
+       between two reads, but a read does not restart it, and a peak of
+       ``STASH_DEPTH`` was read as a full stash, while freeable tombstones
+       count as used.
+     - serious
+     - The text says that the register covers the time since the last core
+       reset or ``COUNTER_CLEAR``, that a read leaves it alone, and that only a
+       value below ``STASH_DEPTH`` allows a conclusion. It gives the bounds of
+       a read against ``STATUS`` reads.
+     - Bench run test=stash: the peak holds 40 while the stash empties, a clear
+       with 37 used reads 37, and three reads during a burst stay between the
+       ``STASH_USED`` read before and the use after. Run test=regs: reset value,
+       ignored writes, the clear with one entry reads 1. Pass in run R19.
+   * - EC-05
+     - The new flops were first spread over six chains, one each, to keep every
+       chain within one flop of the others. The hops from the new flops on an
+       ungated leaf into flops on gated branches missed hold at FF by up to
+       11 ps in the ECO's timing, and the hops ran up to 78 um.
+     - serious
+     - The six flops join chain 0 as one group, between two neighbouring flops
+       on one ungated leaf, and take that leaf. Chain 0 holds 749 flops and the
+       others 743 or 744.
+     - ECO stage timing of the touched endpoints; ``make signoff-eco`` scan
+       shift through all 16 chains from the ECO's chain list; run R19 slack in
+       mode shift.
+   * - EC-06
+     - The first reset tap was the net straight out of the reset block. It
+       carries the ``scan_mode`` bypass from the port, whose path into a new
+       flop missed hold at FF by 0.4 ps in the flow's view, where the test
+       inputs are free.
+     - minor
+     - The new flops take the nearest buffered branch of the reset tree.
+     - ECO stage timing of the touched endpoints (hold at FF +12.3 ps).
+   * - EC-07
+     - A new cell and its output net had the same name, which the sign-off's
+       netlist reader refuses.
+     - minor
+     - New cells are named ``u_eco_peak_*`` and their nets ``eco_peak_*``.
+     - Run R19, checks structure and equiv.
+   * - EC-08
+     - A clear that loads 0 in place of the present use changes the register
+       for one core cycle only, when no register read can sample it. The bench
+       cannot catch that mutant.
+     - note
+     - None. The interface specification states the restart from the present
+       use, which the RTL implements.
+     - ``make eco-mutants``: listed as the one survivor of ten hand mutants.

@@ -13,6 +13,26 @@ The figures come from run R14, the whole sign-off of commit 75e9ee2 (release
 of that run. Run R15 recorded the same figures on the same layout and passed.
 Figures that rest on the typical-only SRAM timing view are marked as estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of release 1.1 with one functional ECO, the read-only
+register ``STASH_PEAK`` at 0x01C (interface specification, section Register
+map). For the chip:
+
+* The register map gains ``STASH_PEAK``. ``ID`` is unchanged, so software must
+  know the release from the system.
+* Ports, pins, outline, power grid, macros and the abstract LEF are unchanged.
+  The abstract under ``views/`` is byte for byte that of release 1.1.
+* The netlist gains 52 cells next to ``core_rdata[5:0]`` near the south edge,
+  six of them flops on an ungated ``clk_core`` leaf. No start cell moved.
+* Chain 0 holds 749 flops, six more than in release 1.1 (section Scan).
+* The timing models under ``views/`` are rebuilt from the ECO layout, with arcs
+  that differ from release 1.1's by fractions of a ps. Release 1.1's stay under
+  ``views/release_1.1``.
+
+The figures below come from release 1.1 unless a row names an ECO run.
+
 Outline
 -------
 
@@ -441,7 +461,11 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - Clock
      - Flops
      - ``scan_out`` inverted
-   * - 0 to 2, 4 to 10, 12 to 14
+   * - 0
+     - ``clk_core``
+     - 749 (743 in release 1.1)
+     - yes
+   * - 1, 2, 4 to 10, 12 to 14
      - ``clk_core``
      - 743 each
      - yes
@@ -454,19 +478,24 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - 77
      - yes
 
-The chains hold all 11,224 flops. An inverted chain shows at ``scan_out`` the
-complement of each bit shifted in at ``scan_in``. The lengths and the inversion are
-those of the final netlist of run R14, as the scan shift check traced them. That
-check then shifted a random pattern through every chain at 100 MHz with the
-netlist's fast-corner delays, without timing checks, and passed. The order of the
-flops on each chain, from ``scan_in`` to ``scan_out``, is in
-``build/pnr/scan_chains.txt``, one line a flop with its chain and clock. It is not
-among the hand-off views.
+The chains hold all 11,230 flops of release 1.2 (11,224 in release 1.1). An
+inverted chain shows at ``scan_out`` the complement of each bit shifted in at
+``scan_in``. The lengths and the inversion are those of the ECO netlist of run
+R19 (release 1.1: run R14), as the scan shift check traced them. That check then
+shifted a random pattern through every chain at 100 MHz with the netlist's
+fast-corner delays, without timing checks, and passed. The order of the flops on
+each chain, from ``scan_in`` to ``scan_out``, is in
+``build/pnr/stash_peak_scan_chains.txt`` (release 1.1:
+``build/pnr/scan_chains.txt``), one line a flop with its chain and clock. It is
+not among the hand-off views.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of the final layout into ``build/views``.
+``make eco-views`` builds the views of the release 1.2 (ECO) layout into
+``build/views_eco``, and ``make views`` those of the release 1.1 layout into
+``build/views``. The committed abstract and models of release 1.2 are under
+``views/``, those of release 1.1 under ``views/release_1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -624,3 +653,5 @@ Known limits
 * The SRAM view is typical only. Every path through an SRAM, in the sign-off and
   in the models, and the block's power and IR drop, are estimates.
 * The abstract states the L only by obstructions, as described under Outline.
+* ``ID`` reads the same in releases 1.1 and 1.2, and ``STASH_PEAK`` reads 0 in
+  release 1.1, so the register alone does not tell the releases apart.

@@ -767,7 +767,7 @@ clear. Bits not named read 0.
      - RW, W1
      - 0x0
      - [0] ``LINK_HOLD`` (RW), [1] ``LINK_DOWN`` (W1), [2] ``LINK_RESTART`` (W1),
-       [8] ``COUNTER_CLEAR`` (W1)
+       [8] ``COUNTER_CLEAR`` (W1), which also restarts ``STASH_PEAK``
    * - 0x014
      - ``STATUS``
      - RO
@@ -779,6 +779,13 @@ clear. Bits not named read 0.
      - W1C
      - 0x0
      - [4] clears ``OUT_OF_SYNC``
+   * - 0x01C
+     - ``STASH_PEAK``
+     - RO
+     - 0x0
+     - [5:0] highest ``STASH_USED`` since the core reset or the last
+       ``COUNTER_CLEAR``, 0 to ``STASH_DEPTH``. From release 1.2 on. Release
+       1.1 reads 0 here
    * - 0x020
      - ``FRAME_TIMEOUT``
      - RW
@@ -843,6 +850,29 @@ core's ready ports rise. ``INIT_DONE`` always reads 1, because a core access
 waits for the init. ``OUT_OF_SYNC`` is sticky and is set only by a peer record
 dropped at ``MERGE_STALL_LIMIT``. A timer register written with 0 acts as 1.
 
+``STASH_PEAK`` holds the highest ``STASH_USED`` since the later of the last core
+reset and the last ``COUNTER_CLEAR``. Software that sets ``MERGE_STALL_LIMIT``
+and watches ``OUT_OF_SYNC`` can see from it how close the stash came to full
+since it last cleared the counters. A read does not change it, and writes to it
+are ignored.
+
+The register follows ``STASH_USED`` one cycle later, taking its value in every
+cycle in which it is higher. A core reset sets it to 0. ``COUNTER_CLEAR``
+restarts it from the ``STASH_USED`` of the cycle in which the clear takes effect,
+so it is never below the use of the cycle before. A read of ``STASH_PEAK``
+therefore returns at least the ``STASH_USED`` of every read whose ``reg_ack``
+rose after the clear and before this read's ``reg_req``, and at most the highest
+use since the clear.
+
+``STASH_USED`` counts live entries and tombstones, freeable ones included until
+they are rewritten. A ``STASH_PEAK`` below ``STASH_DEPTH`` therefore means that
+the stash had a free entry in every cycle since the clear. A value of
+``STASH_DEPTH`` does not mean that a record found the stash full.
+
+``ID`` is the same in releases 1.1 and 1.2. Software that needs ``STASH_PEAK``
+must know the release from the system, because a reading of 0 is also what
+release 1.1 returns.
+
 Writing ``TABLE_SELECT`` starts a read of the named entry, and that write's
 ``reg_ack`` comes only once ``TABLE_FLAGS`` and ``TABLE_DATA0`` to ``TABLE_DATA3``
 hold it. Reading ``TABLE_SELECT`` returns the fields written. The read shows the
@@ -855,7 +885,7 @@ Counters
 ~~~~~~~~
 
 Counters are 32 bits and wrap. They clear on a core reset and on
-``COUNTER_CLEAR``. An event within a cycle of ``COUNTER_CLEAR`` taking
+``COUNTER_CLEAR``, which also restarts ``STASH_PEAK``. An event within a cycle of ``COUNTER_CLEAR`` taking
 effect may be counted or lost.
 
 .. list-table::
@@ -941,7 +971,8 @@ after the port rises. In ``scan_mode`` the synchronizers are bypassed.
    * - ``rst_core_n`` alone
      - Table (by the init that follows), stash, learn and merge queues, replay
        buffer, link state, sequence numbers, the tombstone release point,
-       ``CONTROL``, timers, counters, ``OUT_OF_SYNC``, ``TABLE_*``. Frames in
+       ``CONTROL``, timers, counters, ``STASH_PEAK``, ``OUT_OF_SYNC``,
+       ``TABLE_*``. Frames in
        progress are cut off.
      - The register bridge. ``ID`` and ``RESET_STATUS`` answer throughout, and
        ``RESET_STATUS`` reads 1. Core accesses wait.
@@ -1022,3 +1053,11 @@ Where requests meet
      - The value at some cycle within the access.
    * - ``COUNTER_CLEAR`` with an event in the same cycle
      - Order free: the event may be counted after the clear or lost.
+   * - ``COUNTER_CLEAR`` while the stash changes
+     - ``STASH_PEAK`` restarts from the use of one cycle within the write
+       access. An insert is never lost. An entry freed in that cycle, by a
+       migration, a scrub or a delete, may still be counted, so the register
+       can read one above every later use.
+   * - ``STASH_PEAK`` read during a burst of stash inserts
+     - The highest use up to the cycle before the core samples the read. A
+       ``STATUS`` read after it may show a higher use.

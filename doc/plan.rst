@@ -720,3 +720,118 @@ block draws about 29 mA through the six strap pairs over it. The IR run at the
 typical corner, with the feed points as sources, sets the strap widths, and the M7
 share they take is charged to the signal tracks around the inner corner. The SRAM
 power figure rests on the typical model and is an estimate.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the read-only register ``STASH_PEAK`` at 0x01C (interface
+specification, section Register map). The layout of release 1.1 is frozen, so the
+change is made on its routed database and not by a new run of the flow.
+
+Logic
+~~~~~
+
+The register is six flops in ``fss_regs``, named ``stash_peak`` as in the
+patched RTL, with a synchronous reset like their neighbours:
+
+* ``stash_peak`` loads ``stash_used`` when ``counter_clear`` is 1 or when
+  ``stash_used`` is greater than ``stash_peak``, and is 0 after a core reset.
+  The compare is the carry out of ``stash_used + ~stash_peak``, an AND2 and five
+  MAJ cells, which is 1 exactly when ``stash_used`` is the greater.
+* Each flop's D is ``rst_n AND (load ? stash_used : stash_peak)``, one AOI22 and
+  one AND2 a bit.
+* The read data flops ``core_rdata[5:0]`` take ``old D OR (select AND
+  stash_peak)``. ``select`` decodes all 16 bits of ``access_addr`` for 0x01C,
+  with ``access_write`` low and the enable of the read data clock gate (the
+  DECODE state) high. The old logic gives 0 in these bits at 0x01C, and
+  ``select`` is 0 at every other address and in every other state, so the OR
+  changes nothing else.
+
+Synthesis keeps every register's polarity, so each flop holds its RTL value and
+its QN carries the complement. The logic reads ``stash_used``, ``stash_peak``,
+``counter_clear``, ``access_write`` and ``access_addr`` from QN and takes the
+true ``rst_n`` from a buffered branch of the reset tree. The 52 new cells are 6
+flops, 15 cells of compare and load, 12 of the register's D and 19 of the read
+path. The longest new path has 10 cells, from ``stash_used`` through the
+compare, the load OR, the AOI22 and the AND2 into ``stash_peak``.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL gives the register no clock gate, so no gate is added. The flops go on
+  an ungated ``clk_core`` leaf, that of their scan neighbours below
+  (``clknet_leaf_108_clk_core``, which also clocks the register block's state
+  flops).
+* The reset is the core's synchronized ``rst_n``, from the buffered branch of
+  its tree whose driver is nearest to the new cells. The net straight out of the
+  reset block carries the ``scan_mode`` bypass from the port, whose path to a
+  new flop missed hold at FF by 0.4 ps in the flow's view, where the test inputs
+  are free.
+* The flops join a chain as one group, between the pair of neighbouring flops
+  that share an ungated leaf and stand nearest to the new cells. That pair is the
+  core reset synchronizer's second stage and its successor in chain 0, 24 um
+  from the new cells. Both new hops
+  stay on that leaf, and a hold buffer on the old hop stays in front of the
+  group. A first try spread the flops over six chains to keep them within one
+  flop of each other, but hops from the ungated leaf into gated branches missed
+  hold at FF by up to 11 ps, and the hops were up to 78 um long. Chain 0 now
+  holds 749 flops and the others 743 or 744, so a shift takes 6 cycles more.
+* After a scan test the new flops hold pattern data until a core reset, like
+  every other register.
+
+Placement
+~~~~~~~~~
+
+* Every new cell stands beside ``core_rdata[5:0]`` at the south edge.
+  ``stash_used`` already runs there for ``STATUS``, ``counter_clear`` and the
+  reset have branches nearby, and the register's loop stays short.
+* Every start cell is locked. Fill and decap are taken out only in a window
+  around that place, nine rows high and wide enough to free twice the new
+  cells' width, and the new cells are legalized into it. Fill that no new cell
+  covers is put back under its own name, and the gaps left get new fill. Tap
+  cells stay.
+* Only the nets of new cells and the nets that lost a pin are routed again.
+
+Timing
+~~~~~~
+
+The ECO stage times its touched endpoints (the new flops' D and SI,
+``core_rdata[5:0]`` and the flop after the new ones in the chain) after
+extraction, and the sign-off then times the whole block in both modes at every
+corner. Nets that gain a load (``stash_used``, ``counter_clear``, the read gate's
+enable, the reset branch and the clock leaf) move the paths through them, and
+only the whole-block timing judges those. The stage has no repair step, because
+the change needed none: it stops with an error when a touched endpoint misses
+setup or hold at zero slack, or when the router leaves a marker, and a repair
+would then be added for those endpoints alone.
+
+Checks
+~~~~~~
+
+* The whole sign-off of the ECO configuration: equivalence with the patched
+  netlist, the register-by-register check against the patched RTL, the patched
+  bench on the RTL and on both netlists, coverage, mutants over every module,
+  timing of both modes at every corner, the layout, DRC, LVS, IR and power, and
+  the frozen comparison with release 1.1.
+* The own checks on the ECO layout: scan shift through every chain from the ECO's
+  chain list, unknowns after reset with ``stash_peak`` held to be known as well,
+  layers and M7 straps, the outline, clock-path slew, SLVT share, and the
+  hand-off SDC and abstract, whose pins and obstructions must not change.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+The ECO sign-off compares the layout with release 1.1's and keeps ports, pins,
+pin order, outline, placement and the clock tree, except the new flops, which are
+new sinks of the tree. Its goals follow from the counts above and were set before
+the first run. The comparison turned out to count no fill, which the ECO stage
+reports instead.
+
+
+* Cells added: the 52 cells, up to 8 repair buffers, and at most one piece of
+  new fill for each new cell, 112 in all.
+* Cells removed: the fill under about 21 um of new cells at 0.33 um a fill cell,
+  plus the pieces cut at the ends of each run, 120 at most.
+* Cells moved or resized: none.
+* Nets routed again: about 34 old nets that gain or lose a pin and 50 new
+  ones, 100 at most.

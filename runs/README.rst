@@ -173,11 +173,32 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 36,778 logic cells
+   * - R18
+     - a8470bb
+     - ``make signoff`` of release 1.1 in the working tree: SIGNOFF PASS
+     - +133.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,778 logic cells
+   * - R19
+     - 4fa09b0
+     - ``make signoff-eco``, ECO layout of release 1.2, with ``--record``: SIGNOFF PASS
+     - +132.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,785 logic cells, 52 added
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
 (first sign-off of the layout), R05 (first whole sign-off), R06 (the first
 passing one), R07 with R08 (the notch markers and the clock slew limit), R09
-to R12 (release 1.0), and R13 to R17 (the core inset and release 1.1).
-``runs/signoff.csv`` holds R15's main figures for the record check, and
-``runs/redbud_fss_routed.png`` is the routed layout of R13 to R17 (``make pictures``).
+to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), and R18 on
+(the ``STASH_PEAK`` ECO and release 1.2). ``runs/signoff.csv`` holds R15's main
+figures for the record check of ``redbud_fss`` and R19's for ``redbud_fss_eco``.
+``runs/redbud_fss_routed.png`` is the routed layout of R13 to R18 (``make
+pictures``), and ``runs/redbud_fss_eco_cells.png`` the ECO's new cells in R19's
+layout (``make eco-picture``).
