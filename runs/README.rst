@@ -191,6 +191,33 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 36,785 logic cells, 52 added
+   * - R20
+     - a53e6a7
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for release 1.1 and for the ECO
+     - +132.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,785 logic cells, 52 added
+   * - R21
+     - a53e6a7
+     - ``signoff run signoff/redbud_fss.toml --release`` after R20: SIGNOFF PASS
+     - +133.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,778 logic cells
+   * - R22
+     - a53e6a7
+     - ``signoff run signoff/redbud_fss_eco.toml --release`` after R20: SIGNOFF PASS, release 1.2
+     - +132.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,785 logic cells, 52 added
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04

@@ -38,6 +38,26 @@ by cause:
    :width: 480
    :alt: The 52 new cells in red, a few rows above the register block's read data flops near the south edge
 
+By kind, from the DEFs of R18 and R19:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Change
+     - Cells
+   * - Added, logic
+     - 52: 6 ``SDFHx1``, 8 ``INVx1``, 7 ``AND2x2``, 7 ``NOR2x1``, 7 ``OR2x2``,
+       6 ``AOI22x1``, 5 ``MAJx2``, 5 ``AND4x1``, 1 ``NOR3x1``
+   * - Removed, fill
+     - 36: 19 ``DECAPx10``, 4 ``DECAPx6``, 1 ``DECAPx4``, 3 ``DECAPx2``,
+       1 ``DECAPx1``, 4 ``FILLER``, 4 ``FILLERxp5``
+   * - Added, fill
+     - 13: 3 ``DECAPx4``, 1 ``DECAPx6``, 2 ``DECAPx2``, 4 ``FILLER``,
+       3 ``FILLERxp5``
+   * - Moved or resized
+     - none
+
 The picture (``make eco-picture``) shows the new cells in red, 6 um round them,
 over the M2 and M3 wiring. The south edge and the register port's dense logic lie
 below them.
@@ -177,3 +197,31 @@ again (89) exceed the stage's own count of old wires taken up (35) and new nets
 Not checked: the floorplan check's test of routed wires over the notch has no
 failing case, and no failing case shows the ECO stage stopping on a miss at a
 touched endpoint.
+
+Release runs
+------------
+
+R20 cloned commit a53e6a7 into an empty folder and ran ``make signoff`` with an
+empty HOME in 88 minutes. It rebuilt release 1.1 and signed it off, then ran the
+ECO from that database and signed the ECO layout off:
+
+.. code-block:: text
+
+   SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels, faults
+   HANDOFF SDC PASS: 6 mode and corner sessions within 0.1 ps of the modes' own SDC and the sign-off
+   ECO MUTANTS PASS: 9 of 10 caught, 1 listed survivor
+   ECO placement: 52 new cells, 0 start cells moved, 36 fill cells removed under them, 50 put back, 13 new fill cells in the gaps
+   SCAN SHIFT PASS: 16 chains, 11230 flops, 1506 shift cycles
+   FLOORPLAN CHECK PASS
+   PASS  frozen       7 of 7 items passed, 190 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS redbud_fss_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its release 1.1 DEF equals R18's, and its ECO DEF and views equal R19's, byte for
+byte. R21 then ran ``signoff run signoff/redbud_fss.toml --release`` in the same
+folder (SIGNOFF PASS, 30 checks, 31 minutes beside the ECO part of R20) and R22
+``signoff run signoff/redbud_fss_eco.toml --release`` (SIGNOFF PASS, 31 checks,
+20 minutes). R22's figures equal R19's in every entry but the bench's simulation
+time. CI passed
+on a53e6a7 from a clean clone with an empty HOME in 1,032 s, the patched bench and
+the hand mutants included.
