@@ -79,7 +79,6 @@ clean-pnr:
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/backend.mk
 include flow/views.mk
-include flow/stash_peak.mk
 
 # CHECKS
 FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
@@ -125,15 +124,14 @@ pictures: $(PLACED_DEF) $(PNR_DIR)/final.def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
 
 # CONTINUOUS INTEGRATION
-ci: bench ci-flow equivalence early check-floorplan-cases eco-bench
+ci: bench ci-flow equivalence early check-floorplan-cases
 
 # SIGN-OFF
-# The whole sign-off of the release 1.1 layout built here, after the project's own checks on it,
-# then the same for the ECO layout of release 1.2. Both must pass.
+# The whole sign-off of the layout built here, after the project's own checks on it and on its
+# hand-off views.
 SIGNOFF_CORES ?= 8
 
 # The hand-off SDC is timed against the sign-off's own slack once its report exists.
 signoff: gds backend-checks views check-abstract check-handoff-sdc
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)
 	$(HANDOFF_CHECK) $(HANDOFF_PAIRS) --report $(SIGNOFF_REPORT) --def $(VIEWS_SOURCE).def
-	$(MAKE) --no-print-directory signoff-eco

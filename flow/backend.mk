@@ -126,7 +126,7 @@ check-scan: $(PNR_DIR)/$(CHECKED).v $(PNR_DIR)/$(CHECKED)_fast.sdf $(SCAN_CHAIN_
 	  --chains $(SCAN_CHAIN_FILE) --work $(CHECK_DIR)/scan_shift
 
 # XCHECK_REGISTERS: expressions for flops that must be known after reset as well
-XCHECK_REGISTERS ?=
+XCHECK_REGISTERS ?= u_regs.stash_peak
 check-x: $(PNR_DIR)/$(CHECKED).v $(PNR_DIR)/$(CHECKED)_fast.sdf
 	SIM="$(SIM)" $(PYTHON_EXE) scripts/xcheck.py $< --sdf $(PNR_DIR)/$(CHECKED)_fast.sdf --work $(CHECK_DIR)/xcheck \
 	  $(addprefix --registers ,$(XCHECK_REGISTERS))

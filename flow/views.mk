@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# They follow the layout that the own checks judge: the final one, or the ECO's with make CHECKED=eco.
+# They follow the layout that the own checks judge: the final one, or the timing ECO's with make CHECKED=eco.
 VIEWS_DIR     ?= build/views
 VIEWS_SOURCE   = $(PNR_DIR)/$(CHECKED)
 VIEW_MODES     = func shift
@@ -7,7 +7,7 @@ VIEW_CORNERS   = ss tt ff
 VIEW_LOG_DIR   = $(VIEWS_DIR)/logs
 VIEW_TIMING_DIR = $(VIEWS_DIR)/timing
 VIEW_MODEL_DIR = $(VIEWS_DIR)/model
-COMMITTED_VIEWS_DIR ?= views/release_1.1
+COMMITTED_VIEWS_DIR ?= views
 export VIEWS_DIR
 
 VIEW_LEF      = $(VIEWS_DIR)/$(DESIGN_NAME).lef
@@ -106,8 +106,7 @@ endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
 
 # COMMITTED COPIES
-# The abstract and the timing models are committed for the sign-off's rebuilt check: those of the
-# release 1.1 layout under views/release_1.1, those of the ECO layout, the one released, under views/.
+# The abstract and the timing models are committed under views/ for the sign-off's rebuilt check.
 # Copy them again after any change of the layout or the constraints.
 copy-views: $(VIEW_LEF) $(VIEW_LIBERTY)
 	@mkdir -p $(COMMITTED_VIEWS_DIR)

@@ -64,6 +64,7 @@ module fss_regs (
   localparam logic [15:0] ADDR_CONTROL           = 16'h0010;
   localparam logic [15:0] ADDR_STATUS            = 16'h0014;
   localparam logic [15:0] ADDR_STATUS_CLEAR      = 16'h0018;
+  localparam logic [15:0] ADDR_STASH_PEAK        = 16'h001C;
   localparam logic [15:0] ADDR_FRAME_TIMEOUT     = 16'h0020;
   localparam logic [15:0] ADDR_ACK_TIMEOUT       = 16'h0024;
   localparam logic [15:0] ADDR_REPLAY_TIMEOUT    = 16'h0028;
@@ -106,6 +107,7 @@ module fss_regs (
   logic [COUNTERS-1:0]        event_seen;
   logic [8:0]                 lost_seen;
   logic [COUNTERS-1:0][31:0]  counter_value;
+  logic [5:0]                 stash_peak;
 
   logic         table_clk;
   logic         table_load;
@@ -195,6 +197,7 @@ module fss_regs (
     case (access_addr)
       ADDR_CONTROL:           read_value = {31'd0, cfg_link_hold};
       ADDR_STATUS:            read_value = {7'd0, replay_used, 2'd0, stash_used, 2'd0, init_done, out_of_sync, 2'd0, link_state};
+      ADDR_STASH_PEAK:        read_value = {26'd0, stash_peak};
       ADDR_FRAME_TIMEOUT:     read_value = {16'd0, cfg_frame_timeout};
       ADDR_ACK_TIMEOUT:       read_value = {16'd0, cfg_ack_timeout};
       ADDR_REPLAY_TIMEOUT:    read_value = {16'd0, cfg_replay_timeout};
@@ -302,6 +305,15 @@ module fss_regs (
     end else begin
       table_flags <= tbl_flags;
       table_data  <= tbl_data;
+    end
+  end
+
+  // STASH HIGH-WATER MARK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stash_peak <= 6'd0;
+    end else if (counter_clear || stash_used > stash_peak) begin
+      stash_peak <= stash_used;
     end
   end
 

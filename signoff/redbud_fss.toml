@@ -68,15 +68,15 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "no register has a field in write-data bits 30 to 16; bit 31 selects the stash in TABLE_SELECT"
 
 # HAND-OFF VIEWS
-# The abstract and the timing models of release 1.1 under views/release_1.1 must equal those that
-# make views builds from the layout; -D views=FOLDER compares them with another build.
+# The committed abstract and timing models under views/ must equal those that make views builds
+# from the layout; -D views=FOLDER compares them with another build.
 [vars]
 views = "build/views"
 
 [[rebuilt]]
-committed = "views/release_1.1/redbud_fss.lef"
+committed = "views/redbud_fss.lef"
 built = "$views/redbud_fss.lef"
 
 [[rebuilt]]
-committed = "views/release_1.1/redbud_fss_*.lib"
+committed = "views/redbud_fss_*.lib"
 built = "$views/redbud_fss_*.lib"

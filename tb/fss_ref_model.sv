@@ -226,6 +226,7 @@ package fss_ref_pkg;
     longint      stale_dropped;
     longint      records_lost;
     bit          out_of_sync;
+    int          stash_peak;      // highest stash_used() since the reset or the last clear
 
     // Records waiting for a decision (head held or blocked)
     record_t     local_queue[$];
@@ -282,6 +283,7 @@ package fss_ref_pkg;
       stale_dropped = 0;
       records_lost = 0;
       out_of_sync = 0;
+      stash_peak = 0;
       local_queue.delete();
       peer_queue.delete();
       peer_blocked_since = -1;
@@ -308,6 +310,7 @@ package fss_ref_pkg;
       peer_dropped = 0;
       stale_dropped = 0;
       records_lost = 0;
+      stash_peak = stash_used();
     endfunction
 
     // TOMBSTONE LIFETIME
@@ -383,8 +386,12 @@ package fss_ref_pkg;
     endfunction
 
     function void put_slot(int where, int way, int index, slot_t s);
-      if (where == 1) table_slot[way][index] = s;
-      else stash[index] = s;
+      if (where == 1) begin
+        table_slot[way][index] = s;
+      end else begin
+        stash[index] = s;
+        note_stash_use();
+      end
     endfunction
 
     // Placement of a new key: returns 0 when there is no room
@@ -404,6 +411,7 @@ package fss_ref_pkg;
       for (int i = 0; i < STASH_DEPTH; i++) begin
         if (slot_free(stash[i])) begin
           stash[i] = s;
+          note_stash_use();
           return 1;
         end
       end
@@ -814,6 +822,15 @@ package fss_ref_pkg;
       used = 0;
       foreach (stash[i]) if (stash[i].live || stash[i].tomb) used++;
       return used;
+    endfunction
+
+    // STASH_PEAK as decided here. The block takes each decision a few cycles
+    // later and migrates and scrubs on its own schedule, so the two agree
+    // only where the stash has changed by inserts and deletes alone.
+    function void note_stash_use();
+      int used;
+      used = stash_used();
+      if (used > stash_peak) stash_peak = used;
     endfunction
 
     // Where the key lives: 0 none, 1 table, 2 stash
