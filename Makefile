@@ -6,7 +6,7 @@ include flow/settings.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci tech floorplan place ci-flow equivalence early signoff check-floorplan check-floorplan-cases \
+.PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl early signoff check-floorplan check-floorplan-cases \
         bench pictures clean-pnr FORCE
 
 all: place
@@ -112,6 +112,21 @@ bench:
 # EQUIVALENCE
 equivalence: $(PLACED_NETLIST)
 	$(call PROVE_EQUIVALENT,$(PLACED_NETLIST),build/equivalence/placed)
+
+# The RTL of release 1.2 with STASH_PEAK folded in, from the repository's history, for proofs that
+# the speed grade's rewrites keep every register and output
+RELEASE_RTL_COMMIT = 478b4f1
+RELEASE_RTL_DIR = build/release_rtl
+RELEASE_RTL_LIST = $(RELEASE_RTL_DIR)/files.f
+
+$(RELEASE_RTL_LIST):
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	sed 's|^rtl/|$(RELEASE_RTL_DIR)/rtl/|' $(RELEASE_RTL_DIR)/rtl/files.f > $@
+
+equivalence-release-rtl: $(SYNTH_NETLIST) $(RELEASE_RTL_LIST)
+	$(call PROVE_EQUIVALENT,$(SYNTH_NETLIST),build/equivalence/release_rtl,$(RELEASE_RTL_LIST))
 
 # PICTURES
 PICTURE_DIR = build/pictures
