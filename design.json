@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.769,
+      "target_ns": 0.769
     },
     {
       "port": "clk_reg",

@@ -104,8 +104,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # The request and acknowledge cross through two-flop synchronizers, and the address, write data and
 # read data are held until the synchronized level has been seen. The functional core period bounds
 # every path in both modes, so held data settles before the second stage can enable its capture.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set functional_core_period 769
+set_max_delay -ignore_clock_latency $functional_core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $functional_core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,5 +1,5 @@
 # FUNCTIONAL MODE
-set core_period 943
+set core_period 769
 set scan_mode_value 0
 set scan_en_value 0
 source [file join [file dirname [info script]] redbud_fss_common.sdc]

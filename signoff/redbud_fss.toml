@@ -80,3 +80,9 @@ built = "$views/redbud_fss.lef"
 [[rebuilt]]
 committed = "views/redbud_fss_*.lib"
 built = "$views/redbud_fss_*.lib"
+
+# SPEED GRADE
+# The specification's 943 ps is the longest period allowed. Release 2.0 is the 1.30 GHz grade.
+[[goal]]
+figure = "period_ns"
+max = 0.769
