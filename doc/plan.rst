@@ -8,7 +8,9 @@ mirrors every change to the matching unit in the peer, so either switch can
 take over without breaking connections.
 
 We build it as one flat block, ``redbud_fss``, on ASAP7 with the metal stack cut
-at M7, at 943 ps (1.06 GHz) on the core clock at SS, 0.63 V, 100 C. What is seen
+at M7, at 769 ps (1.30 GHz) on the core clock at SS, 0.63 V, 100 C, the speed
+grade of release 2.0 (section Release 2.0 speed grade). Releases 1.0 to 1.2 ran
+at 943 ps (1.06 GHz), the longest period that the requirements allow. What is seen
 at the ports and registers is specified in the Redbud-FSS interface
 specification. This note covers how the block is built and where it sits.
 
@@ -45,7 +47,7 @@ Clocks and modes
      - Uncertainty setup / hold
      - Domain
    * - ``clk_core``
-     - 943 ps
+     - 769 ps (943 ps up to release 1.2)
      - 10 ns
      - 28 / 8 ps
      - everything but the register bridge
@@ -589,6 +591,9 @@ lengths are those of the first placed outline.
 Budgets
 -------
 
+The budgets below are those of releases 1.0 to 1.2 at 943 ps. Section Release
+2.0 speed grade gives them again at 769 ps.
+
 Stage
 ~~~~~
 
@@ -721,117 +726,144 @@ typical corner, with the feed points as sources, sets the strap widths, and the 
 share they take is charged to the signal tracks around the inner corner. The SRAM
 power figure rests on the typical model and is an estimate.
 
-Release 1.2 ECO
----------------
+Release 1.2
+-----------
 
-Release 1.2 adds the read-only register ``STASH_PEAK`` at 0x01C (interface
-specification, section Register map). The layout of release 1.1 is frozen, so the
-change is made on its routed database and not by a new run of the flow.
+Release 1.2 added the read-only register ``STASH_PEAK`` at 0x01C (interface
+specification, section Register map) by a functional ECO on the routed database
+of release 1.1. From release 2.0 on the register stands in the RTL of
+``fss_regs`` (six flops ``stash_peak``, loaded with ``stash_used`` on
+``counter_clear`` or when ``stash_used`` is greater, 0 after a core reset), and
+the layout is built by the flow like every other register. Release 1.2 is
+rebuilt from its own commit.
 
-Logic
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 is release 1.2's function with ``clk_core`` at 769 ps (1.30 GHz) at
+SS in ``func``. Every port, register and cycle behaves as in release 1.2, and the
+outline, pins, macros and power grid do not move. ``clk_reg`` and the scan shift
+stay at 10 ns, and the port budgets stay in ps, since the neighbouring blocks'
+budgets do not shrink with this block's period. The specification's 943 ps is the
+longest period allowed, and the sign-off configuration holds the grade to its
+own goal of 0.769 ns.
+
+Stage
 ~~~~~
 
-The register is six flops in ``fss_regs``, named ``stash_peak`` as in the
-patched RTL, with a synchronous reset like their neighbours:
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
-* ``stash_peak`` loads ``stash_used`` when ``counter_clear`` is 1 or when
-  ``stash_used`` is greater than ``stash_peak``, and is 0 after a core reset.
-  The compare is the carry out of ``stash_used + ~stash_peak``, an AND2 and five
-  MAJ cells, which is 1 exactly when ``stash_used`` is the greater.
-* Each flop's D is ``rst_n AND (load ? stash_used : stash_peak)``, one AOI22 and
-  one AND2 a bit.
-* The read data flops ``core_rdata[5:0]`` take ``old D OR (select AND
-  stash_peak)``. ``select`` decodes all 16 bits of ``access_addr`` for 0x01C,
-  with ``access_write`` low and the enable of the read data clock gate (the
-  DECODE state) high. The old logic gives 0 in these bits at 0x01C, and
-  ``select`` is 0 at every other address and in every other state, so the OR
-  changes nothing else.
+   * - Item
+     - 943 ps
+     - 769 ps
+   * - period
+     - 943
+     - 769
+   * - setup uncertainty
+     - -28
+     - -28
+   * - 5% OCV on the data path and the unshared clock path
+     - -40
+     - -35
+   * - clock-to-output and setup
+     - -100
+     - -100
+   * - skew left to the clock tree
+     - -25
+     - -25
+   * - logic and wire per stage
+     - about 750
+     - about 580
 
-Synthesis keeps every register's polarity, so each flop holds its RTL value and
-its QN carries the complement. The logic reads ``stash_used``, ``stash_peak``,
-``counter_clear``, ``access_write`` and ``access_addr`` from QN and takes the
-true ``rst_n`` from a buffered branch of the reset tree. The 52 new cells are 6
-flops, 15 cells of compare and load, 12 of the register's D and 19 of the read
-path. The longest new path has 10 cells, from ``stash_used`` through the
-compare, the load OR, the AOI22 and the AND2 into ``stash_peak``.
+OCV counts 5% of a data path of up to 600 ps and the difference of the late
+launch and early capture clocks below their common point. The timer credits the
+common part of the tree back (about 26 to 31 ps of reconvergence pessimism in run
+R24), so the unshared part costs about 5 ps. Flop overhead does not scale with the
+period, so the grade leaves 23% less logic and wire per stage for 18% less period.
 
-Clock, reset and scan
-~~~~~~~~~~~~~~~~~~~~~
+At 769 ps the release 1.2 layout, timed from its routed database and parasitics
+(run R23), misses on 138 ``clk_core`` endpoints by up to 44 ps, and 1,240
+endpoints lie within 100 ps of failing. The lookup datapath is not among them.
+The misses are control and bookkeeping cones of 14 to 24 cells:
 
-* The RTL gives the register no clock gate, so no gate is added. The flops go on
-  an ungated ``clk_core`` leaf, that of their scan neighbours below
-  (``clknet_leaf_108_clk_core``, which also clocks the register block's state
-  flops).
-* The reset is the core's synchronized ``rst_n``, from the buffered branch of
-  its tree whose driver is nearest to the new cells. The net straight out of the
-  reset block carries the ``scan_mode`` bypass from the port, whose path to a
-  new flop missed hold at FF by 0.4 ps in the flow's view, where the test inputs
-  are free.
-* The flops join a chain as one group, between the pair of neighbouring flops
-  that share an ungated leaf and stand nearest to the new cells. That pair is the
-  core reset synchronizer's second stage and its successor in chain 0, 24 um
-  from the new cells. Both new hops
-  stay on that leaf, and a hold buffer on the old hop stays in front of the
-  group. A first try spread the flops over six chains to keep them within one
-  flop of each other, but hops from the ungated leaf into gated branches missed
-  hold at FF by up to 11 ps, and the hops were up to 78 um long. Chain 0 now
-  holds 749 flops and the others 743 or 744, so a shift takes 6 cycles more.
-* After a scan test the new flops hold pattern data until a core reset, like
-  every other register.
+* carry chains synthesized as ripple adders at the old clock (statistics counters,
+  the merge queue's free count and retire sequence, the framer's credit and
+  room counts, the version compare of ``c_wins``, ``stash_used``);
+* wide compares built as chains (the replay and acknowledge timers against their
+  configuration registers, ``nak_behind``);
+* enable cones into the stash entries' clock gates and into ``a_record``, whose
+  last stage has a fanout of 23 to 29;
+* the ``lookup_ready`` register, which drives about 130 internal loads as well as
+  its port, so the port path waits for a buffer tree of four stages.
 
-Placement
-~~~~~~~~~
+The lookup stages (key, hash, address, SRAM read, read data, compare, select)
+each hold 300 to 500 ps of logic, inside the 580 ps budget.
 
-* Every new cell stands beside ``core_rdata[5:0]`` at the south edge.
-  ``stash_used`` already runs there for ``STATUS``, ``counter_clear`` and the
-  reset have branches nearby, and the register's loop stays short.
-* Every start cell is locked. Fill and decap are taken out only in a window
-  around that place, nine rows high and wide enough to free twice the new
-  cells' width, and the new cells are legalized into it. Fill that no new cell
-  covers is put back under its own name, and the gaps left get new fill. Tap
-  cells stay.
-* Only the nets of new cells and the nets that lost a pin are routed again.
+SRAM clock lead
+~~~~~~~~~~~~~~~
 
-Timing
-~~~~~~
+The lead is set by hold at FF, which does not depend on the period, so the 75 ps
+asked at FF stays. At SS the tree of run R24 leads the SRAM drivers by 149 to
+218 ps. SRAM input setup then has 769 - 28 - 55 - 218 - 35 = 433 ps for
+clock-to-output, logic and wire from the address and write data registers, which
+stand beside the macros and use under 150 ps of it. The lead moves the read data
+earlier by the same amount, which the read stage keeps. These figures rest on the
+typical-only SRAM view and are estimates.
 
-The ECO stage times its touched endpoints (the new flops' D and SI,
-``core_rdata[5:0]`` and the flop after the new ones in the chain) after
-extraction, and the sign-off then times the whole block in both modes at every
-corner. Nets that gain a load (``stash_used``, ``counter_clear``, the read gate's
-enable, the reset branch and the clock leaf) move the paths through them, and
-only the whole-block timing judges those. The stage has no repair step, because
-the change needed none: it stops with an error when a touched endpoint misses
-setup or hold at zero slack, or when the router leaves a marker, and a repair
-would then be added for those endpoints alone.
+Ports
+~~~~~
 
-Checks
-~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
 
-* The whole sign-off of the ECO configuration: equivalence with the patched
-  netlist, the register-by-register check against the patched RTL, the patched
-  bench on the RTL and on both netlists, coverage, mutants over every module,
-  timing of both modes at every corner, the layout, DRC, LVS, IR and power, and
-  the frozen comparison with release 1.1.
-* The own checks on the ECO layout: scan shift through every chain from the ECO's
-  chain list, unknowns after reset with ``stash_peak`` held to be known as well,
-  layers and M7 straps, the outline, clock-path slew, SLVT share, and the
-  hand-off SDC and abstract, whose pins and obstructions must not change.
+   * - Interface
+     - External delay
+     - Inside the block at 769 ps
+   * - learn, lookup, result
+     - 380 ps
+     - 769 - 28 - 380 = 361 ps to or from the port flop
+   * - sync link
+     - 330 ps
+     - 411 ps
+   * - register port
+     - 5 ns
+     - 4.7 ns on ``clk_reg``, as before
+   * - scan in and out
+     - 3 ns
+     - 7 ns in ``shift``, as before
 
-Frozen figures
-~~~~~~~~~~~~~~
+An output port has the flop's clock-to-output (about 80 ps), the port buffer and
+the wire to the pin, under 150 ps when the flop drives nothing but the port. The
+port registers stay within 30 ps of the mean clock arrival.
 
-The ECO sign-off compares the layout with release 1.1's and keeps ports, pins,
-pin order, outline, placement and the clock tree, except the new flops, which are
-new sinks of the tree. Its goals follow from the counts above and were set before
-the first run. The comparison turned out to count no fill, which the ECO stage
-reports instead.
+Clock gates
+~~~~~~~~~~~
 
+An ``ICGx1`` asks 54 ps of enable setup at SS, and it stands at the root of its
+gated branch, so its clock arrives about 170 ps before the flops that launch its
+enable. The enable therefore has 769 - 28 - 54 - 170 + 30 - 90 = about 460 ps of
+logic from a flop's clock pin, where the 30 ps is the reconvergence credit of the
+shared trunk and 90 ps the launching flop's clock-to-output. The stash entries'
+enables need 300 to 400 ps, so their cones must not grow.
 
-* Cells added: the 52 cells, up to 8 repair buffers, and at most one piece of
-  new fill for each new cell, 112 in all.
-* Cells removed: the fill under about 21 um of new cells at 0.33 um a fill cell,
-  plus the pieces cut at the ends of each run, 120 at most.
-* Cells moved or resized: none.
-* Nets routed again: about 34 old nets that gain or lose a pin and 50 new
-  ones, 100 at most.
+Closure
+~~~~~~~
+
+We close the grade in this order, and judge each step at placement:
+
+* RTL restructuring that keeps every cycle at the ports and registers:
+  precomputed compares and next-state terms, duplicated registers for fanout,
+  and carries split only where no read can see it. A rewrite that keeps every
+  register is proven equal to release 1.2's RTL by the equivalence checker
+  (``make equivalence-release-rtl``). A new register carries an assertion of the
+  invariant that makes it equal to the old logic.
+* Synthesis at 769 ps.
+* Placement guided by the data flow, and only then SLVT on cells of paths that
+  still miss, under 32% of instances and with hold checked at FF.
+
+The starting utilization over the same core may rise from 50.0% to at most 53%,
+which the floorplan check holds, so the speed comes from structure and not from
+upsizing. No multicycle or false path is added inside ``clk_core``.
