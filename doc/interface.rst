@@ -10,6 +10,14 @@ software reaches it through a four-phase register port on the south edge.
 This note says what can be seen at the ports and registers. How the block is
 built is in the Redbud-FSS specification.
 
+Release 2.0 is a speed grade of release 1.2. ``clk_core`` runs at 769 ps
+(1.30 GHz) where releases 1.0 to 1.2 ran at 943 ps, and nothing else that this
+note states changes: every port, register, field, reset value and latency is the
+same, counted in ``clk_core`` edges. Times that software sets in cycles
+(``FRAME_TIMEOUT``, ``ACK_TIMEOUT``, ``REPLAY_TIMEOUT``, ``DOWN_PROBE`` and
+``MERGE_STALL_LIMIT``) are therefore 18% shorter in time at the grade's clock, and
+software that means a fixed time must scale them by 943/769.
+
 Conventions
 -----------
 
@@ -49,7 +57,7 @@ for its slot, so every ``ready`` is registered and never waits for ``valid``.
    * - ``clk_core``
      - 1
      - in
-     - 943 ps
+     - 769 ps (943 ps up to release 1.2)
      - none
      - south
    * - ``rst_core_n``
@@ -869,9 +877,9 @@ they are rewritten. A ``STASH_PEAK`` below ``STASH_DEPTH`` therefore means that
 the stash had a free entry in every cycle since the clear. A value of
 ``STASH_DEPTH`` does not mean that a record found the stash full.
 
-``ID`` is the same in releases 1.1 and 1.2. Software that needs ``STASH_PEAK``
-must know the release from the system, because a reading of 0 is also what
-release 1.1 returns.
+``ID`` is the same in releases 1.1, 1.2 and 2.0. Software that needs
+``STASH_PEAK`` must know the release from the system, because a reading of 0 is
+also what release 1.1 returns, and no register tells the grade.
 
 Writing ``TABLE_SELECT`` starts a read of the named entry, and that write's
 ``reg_ack`` comes only once ``TABLE_FLAGS`` and ``TABLE_DATA0`` to ``TABLE_DATA3``
