@@ -36,6 +36,37 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
+# The boxes of a routed wire's segments and patches as {x1 y1 x2 y2}, each segment as wide as its
+# layer's default width and running half of it past its points. The wire is decoded path by path
+# because OpenROAD's Tcl has no shape iterator.
+proc wire_boxes {wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set half 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+      set half [expr {[[$decoder getLayer] getWidth] / 2}]
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set half [expr {[[$decoder getLayer] getWidth] / 2}]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1] x y
+      lassign [expr {$last eq "" ? [list $x $y] : $last}] from_x from_y
+      lappend boxes [list [expr {min($x, $from_x) - $half}] [expr {min($y, $from_y) - $half}] \
+                       [expr {max($x, $from_x) + $half}] [expr {max($y, $from_y) + $half}]]
+      set last [list $x $y]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT && $last ne ""} {
+      lassign [$decoder getRect] left bottom right top
+      lassign $last x y
+      lappend boxes [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+    }
+  }
+  return $boxes
+}
+
 # DESIGN
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -202,11 +233,9 @@ foreach net [$block getNets] {
   # A routed design is read shape by shape, because a wire's bounding box is optional here.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[overlaps [$shape getBox] $corner_x $corner_y $width $height]} {
+    foreach box [wire_boxes $wire] {
+      lassign $box x1 y1 x2 y2
+      if {$x1 < $width && $x2 > $corner_x && $y1 < $height && $y2 > $corner_y} {
         fail notch "net [$net getName] is routed over the notch"
         incr blocked
         break
