@@ -87,18 +87,20 @@ check-floorplan: $(PLACED_DEF) $(SCAN_CHAIN_FILE)
 	$(FLOORPLAN_CHECK)
 
 # Each case edits the placed design in memory before the check, which must then fail on the item
-# that the case names in its first line.
+# that the case names in its first line. A case with a "# message:" line must fail with that text,
+# where one item has several tests.
 check-floorplan-cases: $(PLACED_DEF) $(SCAN_CHAIN_FILE)
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  log=$(PNR_DIR)/$$(basename $$case .tcl).log; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  message=$$(sed -n 's/^# message: //p' $$case); \
 	  if FLOORPLAN_CASE=$$case $(FLOORPLAN_CHECK) > $$log 2>&1; then \
 	    echo "$$case: the floorplan check passed a bad design"; exit 1; \
 	  fi; \
-	  if ! grep -q "FLOORPLAN CHECK FAIL" $$log || ! grep -q "FAIL $$expect:" $$log; then \
-	    echo "$$case: the check did not fail on $$expect"; tail -20 $$log; exit 1; \
+	  if ! grep -q "FLOORPLAN CHECK FAIL" $$log || ! grep "FAIL $$expect:" $$log | grep -qF -- "$$message"; then \
+	    echo "$$case: the check did not fail on $$expect $$message"; tail -20 $$log; exit 1; \
 	  fi; \
-	  echo "$$case: failed as expected"; grep "FAIL $$expect:" $$log | head -3; \
+	  echo "$$case: failed as expected"; grep "FAIL $$expect:" $$log | grep -F -- "$$message" | head -3; \
 	done
 
 early: $(PLACED_DEF)
