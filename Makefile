@@ -81,15 +81,15 @@ include flow/backend.mk
 include flow/views.mk
 
 # CHECKS
-FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+FLOORPLAN_CHECK = STARTING_NETLIST=$(NETLIST) openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
-check-floorplan: $(PLACED_DEF) $(SCAN_CHAIN_FILE)
+check-floorplan: $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
 	$(FLOORPLAN_CHECK)
 
 # Each case edits the placed design in memory before the check, which must then fail on the item
 # that the case names in its first line. A case with a "# message:" line must fail with that text,
 # where one item has several tests.
-check-floorplan-cases: $(PLACED_DEF) $(SCAN_CHAIN_FILE)
+check-floorplan-cases: $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  log=$(PNR_DIR)/$$(basename $$case .tcl).log; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \

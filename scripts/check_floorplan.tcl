@@ -7,6 +7,7 @@ set target_aspect 1.1
 set target_notch_width 0.35
 set target_notch_height 0.40
 set target_utilization 50
+set target_starting_utilization 53
 set target_layers {M2 M7}
 set target_strap_pitch 12.8
 set target_strap_centres {VDD 3.2 VSS 9.6}
@@ -89,7 +90,19 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# A test case may change the design or the chain list here, to show that the check catches it.
+# Instances of the synthesized netlist by master, counted from the text so that the placed design
+# stays the only one in the database
+set starting_cells [dict create]
+set handle [open $::env(STARTING_NETLIST)]
+foreach {- master} [regexp -all -inline -line {^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(} [read $handle]] {
+  if {$master ne "module"} {
+    dict incr starting_cells $master
+  }
+}
+close $handle
+
+# A test case may change the design, the chain list or the netlist's instances here, to show that
+# the check catches it.
 if {[info exists ::env(FLOORPLAN_CASE)]} {
   puts "Applying $::env(FLOORPLAN_CASE)"
   source $::env(FLOORPLAN_CASE)
@@ -205,6 +218,38 @@ if {$utilization < 48.0 || $utilization > 62.0} {
   fail utilization [format "%.1f%% of the core is used, outside 48%% to 62%%" $utilization]
 } else {
   note utilization [format "%.1f%% of %.1f um2 (cells and macros)" $utilization $core_area]
+}
+
+# STARTING UTILIZATION
+# The floorplan stage's figure: the synthesized netlist's cells and macros at their LEF masters'
+# areas over the core that the rows span. The speed grade keeps release 1.2's core and may start at
+# 53% at most, so that its speed comes from the logic's structure and not from larger cells.
+set cell_area 0.0
+set macro_area 0.0
+set unknown {}
+dict for {name count} $starting_cells {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    lappend unknown $name
+    continue
+  }
+  set area [expr {$count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set starting [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set areas [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+if {[llength $unknown] > 0} {
+  fail starting_utilization "the synthesized netlist instantiates [join $unknown {, }], which no LEF holds"
+} elseif {$starting > $target_starting_utilization} {
+  fail starting_utilization [format "%.2f%% of %.1f um2 at the start (%s), above %s%%" \
+                               $starting $core_area $areas $target_starting_utilization]
+} else {
+  note starting_utilization [format "%.2f%% of %.1f um2 at the start (%s), at most %s%%" \
+                               $starting $core_area $areas $target_starting_utilization]
 }
 
 # KEEP-OUT OVER THE NOTCH
