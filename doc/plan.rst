@@ -497,6 +497,11 @@ the L less a row along the south edge, along the north edge of the west arm and
 under the notch. (Release 1.0 stated 49.9% over the area of the L, which counted
 the row under the notch that the core never had: 49.94% over its core.)
 
+The floorplan check (``make check-floorplan``) sums the same areas from the
+synthesized netlist's LEF masters over the core that the rows span and fails
+above 53%, the bound of the faster grade on this floorplan, whose speed is to
+come from structure rather than from larger cells.
+
 The netlist of release 1.0, 6,265.2 um2 of cells, fills 20,310.0 um2 of this core,
 50.07%, which rounds to 50.1%, above the specification's 50%. The outline stays as
 it is, so the area came from synthesis: the netlist is now built at the highest
