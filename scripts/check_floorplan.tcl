@@ -7,6 +7,7 @@ set target_aspect 1.1
 set target_notch_width 0.35
 set target_notch_height 0.40
 set target_utilization 50
+set target_starting_utilization 53
 set target_layers {M2 M7}
 set target_strap_pitch 12.8
 set target_strap_centres {VDD 3.2 VSS 9.6}
@@ -36,6 +37,37 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
+# The boxes of a routed wire's segments and patches as {x1 y1 x2 y2}, each segment as wide as its
+# layer's default width and running half of it past its points. The wire is decoded path by path
+# because OpenROAD's Tcl has no shape iterator.
+proc wire_boxes {wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set half 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+      set half [expr {[[$decoder getLayer] getWidth] / 2}]
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set half [expr {[[$decoder getLayer] getWidth] / 2}]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1] x y
+      lassign [expr {$last eq "" ? [list $x $y] : $last}] from_x from_y
+      lappend boxes [list [expr {min($x, $from_x) - $half}] [expr {min($y, $from_y) - $half}] \
+                       [expr {max($x, $from_x) + $half}] [expr {max($y, $from_y) + $half}]]
+      set last [list $x $y]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT && $last ne ""} {
+      lassign [$decoder getRect] left bottom right top
+      lassign $last x y
+      lappend boxes [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+    }
+  }
+  return $boxes
+}
+
 # DESIGN
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -58,7 +90,19 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# A test case may change the design or the chain list here, to show that the check catches it.
+# Instances of the synthesized netlist by master, counted from the text so that the placed design
+# stays the only one in the database
+set starting_cells [dict create]
+set handle [open $::env(STARTING_NETLIST)]
+foreach {- master} [regexp -all -inline -line {^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(} [read $handle]] {
+  if {$master ne "module"} {
+    dict incr starting_cells $master
+  }
+}
+close $handle
+
+# A test case may change the design, the chain list or the netlist's instances here, to show that
+# the check catches it.
 if {[info exists ::env(FLOORPLAN_CASE)]} {
   puts "Applying $::env(FLOORPLAN_CASE)"
   source $::env(FLOORPLAN_CASE)
@@ -176,6 +220,38 @@ if {$utilization < 48.0 || $utilization > 62.0} {
   note utilization [format "%.1f%% of %.1f um2 (cells and macros)" $utilization $core_area]
 }
 
+# STARTING UTILIZATION
+# The floorplan stage's figure: the synthesized netlist's cells and macros at their LEF masters'
+# areas over the core that the rows span. The speed grade keeps release 1.2's core and may start at
+# 53% at most, so that its speed comes from the logic's structure and not from larger cells.
+set cell_area 0.0
+set macro_area 0.0
+set unknown {}
+dict for {name count} $starting_cells {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    lappend unknown $name
+    continue
+  }
+  set area [expr {$count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set starting [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set areas [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+if {[llength $unknown] > 0} {
+  fail starting_utilization "the synthesized netlist instantiates [join $unknown {, }], which no LEF holds"
+} elseif {$starting > $target_starting_utilization} {
+  fail starting_utilization [format "%.2f%% of %.1f um2 at the start (%s), above %s%%" \
+                               $starting $core_area $areas $target_starting_utilization]
+} else {
+  note starting_utilization [format "%.2f%% of %.1f um2 at the start (%s), at most %s%%" \
+                               $starting $core_area $areas $target_starting_utilization]
+}
+
 # KEEP-OUT OVER THE NOTCH
 set blocked 0
 foreach inst [$block getInsts] {
@@ -202,11 +278,9 @@ foreach net [$block getNets] {
   # A routed design is read shape by shape, because a wire's bounding box is optional here.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[overlaps [$shape getBox] $corner_x $corner_y $width $height]} {
+    foreach box [wire_boxes $wire] {
+      lassign $box x1 y1 x2 y2
+      if {$x1 < $width && $x2 > $corner_x && $y1 < $height && $y2 > $corner_y} {
         fail notch "net [$net getName] is routed over the notch"
         incr blocked
         break
