@@ -6,7 +6,7 @@ include flow/settings.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl early signoff check-floorplan check-floorplan-cases \
+.PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl early check-floorplan-routed signoff check-floorplan check-floorplan-cases \
         bench pictures clean-pnr FORCE
 
 all: place
@@ -86,6 +86,10 @@ FLOORPLAN_CHECK = STARTING_NETLIST=$(NETLIST) openroad -exit -no_init -no_splash
 check-floorplan: $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
 	$(FLOORPLAN_CHECK)
 
+# The same check on the routed layout, whose signal wires it reads segment by segment
+check-floorplan-routed: $(PNR_DIR)/$(CHECKED).def $(SCAN_CHAIN_FILE) $(NETLIST)
+	PLACED_DEF=$< $(FLOORPLAN_CHECK)
+
 # Each case edits the placed design in memory before the check, which must then fail on the item
 # that the case names in its first line. A case with a "# message:" line must fail with that text,
 # where one item has several tests.
@@ -149,6 +153,6 @@ ci: bench ci-flow equivalence early check-floorplan-cases
 SIGNOFF_CORES ?= 8
 
 # The hand-off SDC is timed against the sign-off's own slack once its report exists.
-signoff: gds backend-checks views check-abstract check-handoff-sdc
+signoff: gds backend-checks check-floorplan-routed views check-abstract check-handoff-sdc
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)
 	$(HANDOFF_CHECK) $(HANDOFF_PAIRS) --report $(SIGNOFF_REPORT) --def $(VIEWS_SOURCE).def

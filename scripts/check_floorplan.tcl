@@ -60,9 +60,10 @@ proc wire_boxes {wire} {
                        [expr {max($x, $from_x) + $half}] [expr {max($y, $from_y) + $half}]]
       set last [list $x $y]
     } elseif {$opcode == $odb::dbWireDecoder_RECT && $last ne ""} {
-      lassign [$decoder getRect] left bottom right top
+      # The layout tool's decoder returns a patch's offsets, OpenROAD's can't, so a patch counts
+      # as a square of twice the layer's width round its point.
       lassign $last x y
-      lappend boxes [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+      lappend boxes [list [expr {$x - 2 * $half}] [expr {$y - 2 * $half}] [expr {$x + 2 * $half}] [expr {$y + 2 * $half}]]
     }
   }
   return $boxes
