@@ -769,24 +769,31 @@ Stage
    * - setup uncertainty
      - -28
      - -28
-   * - 5% OCV on the data path and the unshared clock path
+   * - 5% OCV on the data path
      - -40
-     - -35
-   * - clock-to-output and setup
-     - -100
-     - -100
-   * - skew left to the clock tree
+     - -30
+   * - clock: skew and the OCV of the unshared tree
      - -25
-     - -25
-   * - logic and wire per stage
+     - -50
+   * - scan flop clock-to-output and setup
+     - -100
+     - -115
+   * - logic and wire per stage, derated
      - about 750
-     - about 580
+     - about 575
+   * - the same at nominal delay
+     -
+     - about 550
 
-OCV counts 5% of a data path of up to 600 ps and the difference of the late
-launch and early capture clocks below their common point. The timer credits the
-common part of the tree back (about 26 to 31 ps of reconvergence pessimism in run
-R24), so the unshared part costs about 5 ps. Flop overhead does not scale with the
-period, so the grade leaves 23% less logic and wire per stage for 18% less period.
+The launch clock is late and the capture clock early by the derate of every cell
+and net below their common point, and the timer credits back only the shared
+part. Flops that share no more than the clock root get 26 ps of credit, and the
+unshared half of the tree then costs about as much as the credited half, 35 to
+48 ps in run R23 with the skew included. The scan flop (``SDFHx1``) has 105 to
+128 ps of clock-to-output and setup at SS. At 943 ps the first budget counted
+25 ps for the clock and 100 ps for the flop, which the margin of release 1.2 hid.
+Flop and clock overhead do not scale with the period, so the grade leaves about
+27% less logic and wire per stage for 18% less period.
 
 At 769 ps the release 1.2 layout, timed from its routed database and parasitics
 (run R23), misses on 138 ``clk_core`` endpoints by up to 44 ps, and 1,240
@@ -804,18 +811,34 @@ The misses are control and bookkeeping cones of 14 to 24 cells:
   its port, so the port path waits for a buffer tree of four stages.
 
 The lookup stages (key, hash, address, SRAM read, read data, compare, select)
-each hold 300 to 500 ps of logic, inside the 580 ps budget.
+each hold 300 to 500 ps of logic, inside the 550 ps budget.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
 The lead is set by hold at FF, which does not depend on the period, so the 75 ps
 asked at FF stays. At SS the tree of run R24 leads the SRAM drivers by 149 to
-218 ps. SRAM input setup then has 769 - 28 - 55 - 218 - 35 = 433 ps for
-clock-to-output, logic and wire from the address and write data registers, which
-stand beside the macros and use under 150 ps of it. The lead moves the read data
-earlier by the same amount, which the read stage keeps. These figures rest on the
-typical-only SRAM view and are estimates.
+218 ps, measured from the earliest driver, and the latest driver of a pair sits up
+to 23 ps later. The SRAM branches split from the register tree at the root, so the
+clock OCV is that of an unshared tree, about 50 ps with the data path's.
+
+* SRAM input setup has 769 - 28 - 55 - 241 - 50 = about 395 ps for clock-to-output,
+  logic and wire.
+* The 16 table macros take their address, write data and enables from registers
+  beside them, which use under 150 ps of it.
+* The replay and merge-queue pairs take theirs from logic: the address is an
+  8-bit add and a mux (``frame_seq + issue_index`` or ``next_seq`` in the framer,
+  ``write_base + record_index`` or ``read_pointer`` in the merge unit), the enable
+  a cone of about seven levels, and the write data a mux of registers in the
+  body. These cones take 330 to 370 ps at SS, so they keep only 25 to 65 ps of the
+  budget. Run R24 measured 65 ps on ``addr_in`` of both pairs.
+* The lead also moves the read data earlier, so the lead has an upper bound as
+  well. The SRAM's shortest read is 218 x 0.90 = 196 ps, and a lead of 218 ps
+  lets new read data reach the read data registers' input 22 ps before their own
+  edge. The bank select and the wire must then give hold at SS, which the
+  sign-off times at every corner. Run R24 had 12.9 ps of hold at SS there.
+
+These figures rest on the typical-only SRAM view and are estimates.
 
 Ports
 ~~~~~
@@ -840,9 +863,14 @@ Ports
      - 3 ns
      - 7 ns in ``shift``, as before
 
-An output port has the flop's clock-to-output (about 80 ps), the port buffer and
-the wire to the pin, under 150 ps when the flop drives nothing but the port. The
-port registers stay within 30 ps of the mean clock arrival.
+The budget counts from the mean clock arrival at the registers, while the port
+flop launches on its late clock and captures on its early one, and may sit up to
+30 ps from the mean. An output therefore has about 335 ps from a flop at the mean
+and 300 ps from one at the limit, and an input 280 to 310 ps after setup. The flop's
+clock-to-output (about 90 ps), the port buffer and the wire to the pin take under
+150 ps when the flop drives nothing but its port. A flop that also drives internal
+loads waits for their buffer tree, which made ``lookup_ready`` miss by 9.6 ps in
+run R23.
 
 Clock gates
 ~~~~~~~~~~~
@@ -870,5 +898,7 @@ We close the grade in this order, and judge each step at placement:
   still miss, under 32% of instances and with hold checked at FF.
 
 The starting utilization over the same core may rise from 50.0% to at most 53%,
-which the floorplan check holds, so the speed comes from structure and not from
-upsizing. No multicycle or false path is added inside ``clk_core``.
+which the floorplan check holds on the synthesized netlist, so the speed comes
+from structure and not from larger cells. The check also keeps the placed and
+routed figures within 48% to 62%. No multicycle or false path is added inside
+``clk_core``.
