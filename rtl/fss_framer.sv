@@ -67,8 +67,6 @@ module fss_framer (
   localparam logic [2:0] SEND_READ   = 3'd3;
   localparam logic [2:0] SEND_BEAT   = 3'd4;
 
-  localparam logic [15:0] ACK_STEP = 16'd64;
-
   // LINK STATE
   logic [1:0]  link;
   logic        quiet;                   // no init yet since reset
@@ -121,10 +119,13 @@ module fss_framer (
   logic        push_take;
   logic [15:0] next_seq_pushed;
   logic [15:0] occupancy;
-  logic [15:0] waiting;
-  logic [15:0] credit_difference;
   logic [4:0]  waiting_capped;
   logic [4:0]  credit_capped;
+  logic [5:0]  waiting_low;             // borrow, difference
+  logic [5:0]  credit_low;
+  logic        waiting_high_zero;
+  logic        credit_high_zero;
+  logic        credit_negative;
   logic [4:0]  waiting_room;            // capped values of the cycle before
   logic [4:0]  credit_room;
   logic [4:0]  data_count;              // from the state of two cycles before
@@ -132,7 +133,6 @@ module fss_framer (
   logic        choice_settling;
   logic        ack_in_window;
   logic [15:0] acked_after;
-  logic [15:0] behind_distance;
   logic        ack_behind;
   logic        frame_timer_done;
   logic        ack_timer_done;
@@ -167,14 +167,36 @@ module fss_framer (
   assign push_take = push_valid & link_up;
   assign next_seq_pushed = next_seq + 16'(push_valid);
   assign occupancy = next_seq - acked;
-  assign waiting = next_seq - send_ptr;
-  assign credit_difference = peer_credit - send_ptr;
 
+  // SERIAL COMPARES
+  // The sign of a 16-bit difference comes from a compare of the lower bits,
+  // and a test of the bits above a split point from an equality with the
+  // borrow below it taken as +1. Neither waits for a carry through the whole
+  // word.
+  function automatic logic difference_negative(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    return minuend[15] ^ subtrahend[15] ^ (minuend[14:0] < subtrahend[14:0]);
+  endfunction
+
+  // (minuend - subtrahend) >= 64
+  function automatic logic step_reached(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    logic borrow;
+    borrow = minuend[5:0] < subtrahend[5:0];
+    return borrow ? minuend[15:6] != subtrahend[15:6] + 10'd1 : minuend[15:6] != subtrahend[15:6];
+  endfunction
+
+  // FRAME SIZE LIMITS
   // Both limits are cut to a full frame before the smaller is taken, so the
-  // last compare is five bits wide.
-  assign waiting_capped = (waiting > 16'd16) ? 5'd16 : waiting[4:0];
-  assign credit_capped = credit_difference[15] ? 5'd0 :
-                         (credit_difference > 16'd16) ? 5'd16 : credit_difference[4:0];
+  // last compare is five bits wide. Only the low five bits of each difference
+  // are formed, because the capped value needs no more.
+  assign waiting_low = {1'b0, next_seq[4:0]} - {1'b0, send_ptr[4:0]};
+  assign credit_low = {1'b0, peer_credit[4:0]} - {1'b0, send_ptr[4:0]};
+  assign waiting_high_zero = waiting_low[5] ? next_seq[15:5] == send_ptr[15:5] + 11'd1 : next_seq[15:5] == send_ptr[15:5];
+  assign credit_high_zero = credit_low[5] ? peer_credit[15:5] == send_ptr[15:5] + 11'd1 : peer_credit[15:5] == send_ptr[15:5];
+  assign credit_negative = difference_negative(peer_credit, send_ptr);
+
+  assign waiting_capped = (~waiting_high_zero | (waiting_low[4] & waiting_low[3:0] != 4'd0)) ? 5'd16 : waiting_low[4:0];
+  assign credit_capped = credit_negative ? 5'd0 :
+                         (~credit_high_zero | (credit_low[4] & credit_low[3:0] != 4'd0)) ? 5'd16 : credit_low[4:0];
 
   // (rx_ack - acked) <= (next_seq - acked) in 16 bits, taken from three
   // compares side by side: where only one of the two differences wraps, that
@@ -184,15 +206,14 @@ module fss_framer (
 
   // Both lie in the replay window, so the acknowledge is ahead of the send
   // pointer when their serial difference is positive.
-  assign send_behind = ack_value != send_ptr & (ack_value - send_ptr) < 16'h8000;
-  assign behind_distance = acked - rx_ack;
-  assign ack_behind = behind_distance != 16'd0 && !behind_distance[15];
+  assign send_behind = ack_value != send_ptr & ~difference_negative(ack_value, send_ptr);
+  assign ack_behind = acked != rx_ack & ~difference_negative(acked, rx_ack);
 
   assign frame_timer_done = frame_timer >= cfg_frame_timeout;
   assign ack_timer_done = ack_timer >= cfg_ack_timeout;
   assign replay_timer_done = replay_timer >= cfg_replay_timeout;
   assign init_timer_done = init_timer >= ((link == LINK_DOWN) ? cfg_down_probe : cfg_init_retry);
-  assign ack_moved_now = (rx_expected - sent_ack) >= ACK_STEP || (rx_credit_limit - sent_credit) >= ACK_STEP;
+  assign ack_moved_now = step_reached(rx_expected, sent_ack) | step_reached(rx_credit_limit, sent_credit);
   assign records_out = next_seq != acked;
 
   // FRAME CHOICE
@@ -445,8 +466,16 @@ module fss_framer (
   assign next_seq_skipped = next_seq_pushed + 16'd1;
   assign discard_seq = (go_held | go_down | go_init) ? next_seq_skipped : next_seq_pushed;
 
-  // credit of an init_ack against the number after this cycle's push
-  assign credit_ahead = push_valid ? (rx_credit - next_seq - 16'd1) < 16'h8000 : (rx_credit - next_seq) < 16'h8000;
+  // Credit of an init_ack against the number after this cycle's push. With a
+  // push the difference is one less, so it stays ahead from 1 up to 16'h8000.
+  logic credit_forward;
+  logic credit_level;
+  logic credit_half;
+
+  assign credit_forward = ~difference_negative(rx_credit, next_seq);
+  assign credit_level = rx_credit == next_seq;
+  assign credit_half = rx_credit == {~next_seq[15], next_seq[14:0]};
+  assign credit_ahead = push_valid ? (credit_forward & ~credit_level) | credit_half : credit_forward;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -521,7 +550,7 @@ module fss_framer (
       ack_apply    <= rx_header_valid & ~rx_init & link_up;
       ack_take     <= ack_in_window;
       ack_value    <= rx_ack;
-      credit_take  <= (rx_credit - acked) < 16'h8000;
+      credit_take  <= ~difference_negative(rx_credit, acked);
       credit_value <= rx_credit;
       nak_take     <= rx_nak;
       nak_behind   <= ack_behind;
