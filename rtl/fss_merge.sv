@@ -466,7 +466,13 @@ module fss_merge (
   logic [8:0]  free_committed;
   logic [15:0] frame_next_seq;
 
-  assign commit = result_good & ~result_ignore & result_store & result_up;
+  // Only a data beat can commit, so the commit is formed from the staged
+  // header and the last record's check alone, without the header decode.
+  logic data_frame_good;
+
+  assign data_frame_good = is_data & beat_last & records_left & last_record & ~frame_malformed &
+                           half_match[skid_read_slot][upper_half];
+  assign commit = data_frame_good & frame_store & ~frame_ignore & (link_state == LINK_UP | frame_resync);
   assign read_pointer_next = read_pointer + {8'd0, read_issue};
   assign write_base_committed = write_base + {4'd0, frame_count};
   assign write_base_next = commit ? write_base_committed : write_base;
