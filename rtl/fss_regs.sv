@@ -342,18 +342,81 @@ module fss_regs (
     end
   end
 
+  // The carries are built as prefix trees whose levels are kept nets.
+  // Synthesis sees time left on these paths before layout and would fold the
+  // trees back into ripple chains, which then miss once the clock tree and
+  // its skew are in.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        load;
     logic        count_clk;
     logic [31:0] count;
-    logic [31:0] step;
+    logic [31:0] count_next;
 
     assign load = event_seen[index] | counter_clear | ~rst_n;
 
+    // Counter 4 adds the lost count to its low nine bits, and the carry out
+    // of those bits steps the upper part. The carries inside the upper part
+    // depend on the count alone.
     if (index == RECORDS_LOST) begin : g_lost
-      assign step = {23'd0, lost_seen};
+      (* keep *) logic [4:0][8:0]  carry_generate;
+      (* keep *) logic [3:0][8:0]  carry_propagate;
+      (* keep *) logic [5:0][21:0] ones_prefix;
+
+      assign carry_generate[0]  = count[8:0] & lost_seen;
+      assign carry_propagate[0] = count[8:0] ^ lost_seen;
+      for (genvar level = 1; level < 5; level++) begin : g_low_level
+        localparam int SPAN = 1 << (level - 1);
+        for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_bit
+          if ((bit_index / SPAN) % 2 == 1) begin : g_join
+            localparam int BELOW = (bit_index / SPAN) * SPAN - 1;
+            assign carry_generate[level][bit_index]  = carry_generate[level-1][bit_index] |
+                                                       (carry_propagate[level-1][bit_index] &
+                                                        carry_generate[level-1][BELOW]);
+            if (level < 4) begin : g_propagate
+              assign carry_propagate[level][bit_index] = carry_propagate[level-1][bit_index] &
+                                                         carry_propagate[level-1][BELOW];
+            end
+          end else begin : g_pass
+            assign carry_generate[level][bit_index] = carry_generate[level-1][bit_index];
+            if (level < 4) begin : g_propagate
+              assign carry_propagate[level][bit_index] = carry_propagate[level-1][bit_index];
+            end
+          end
+        end
+      end
+
+      assign ones_prefix[0] = count[30:9];
+      for (genvar level = 1; level < 6; level++) begin : g_high_level
+        localparam int SPAN = 1 << (level - 1);
+        for (genvar bit_index = 0; bit_index < 22; bit_index++) begin : g_bit
+          if ((bit_index / SPAN) % 2 == 1) begin : g_join
+            assign ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index] &
+                                                   ones_prefix[level-1][(bit_index / SPAN) * SPAN - 1];
+          end else begin : g_pass
+            assign ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index];
+          end
+        end
+      end
+
+      assign count_next = {count[31:9] ^ ({ones_prefix[5], 1'b1} & {23{carry_generate[4][8]}}),
+                           carry_propagate[0] ^ {carry_generate[4][7:0], 1'b0}};
     end else begin : g_event
-      assign step = 32'd1;
+      (* keep *) logic [5:0][30:0] ones_prefix;
+
+      assign ones_prefix[0] = count[30:0];
+      for (genvar level = 1; level < 6; level++) begin : g_level
+        localparam int SPAN = 1 << (level - 1);
+        for (genvar bit_index = 0; bit_index < 31; bit_index++) begin : g_bit
+          if ((bit_index / SPAN) % 2 == 1) begin : g_join
+            assign ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index] &
+                                                   ones_prefix[level-1][(bit_index / SPAN) * SPAN - 1];
+          end else begin : g_pass
+            assign ones_prefix[level][bit_index] = ones_prefix[level-1][bit_index];
+          end
+        end
+      end
+
+      assign count_next = count ^ {ones_prefix[5], 1'b1};
     end
 
     fss_clock_gate u_gate (
@@ -367,7 +430,7 @@ module fss_regs (
       if (!rst_n || counter_clear) begin
         count <= 32'd0;
       end else begin
-        count <= count + step;
+        count <= count_next;
       end
     end
 
