@@ -179,12 +179,16 @@ module fss_update
     logic       push;
     logic       pop;
     logic       write_pointer;
-    logic [1:0] remaining;
+    (* keep *) logic [1:0] count_kept;
+    (* keep *) logic [1:0] count_popped;
 
     assign source_ready[source] = source_count[source] != 2'd2;
     assign push      = source_valid[source] & source_ready[source];
     assign pop       = source_release[source] | source_drop[source];
-    assign remaining = source_count[source] - {1'b0, pop};
+    // pop comes late from the decision, so both counts are ready for it and
+    // kept apart from its select.
+    assign count_kept   = source_count[source] + {1'b0, push};
+    assign count_popped = count_kept - 2'd1;
 
     // Ring of two entries
     always_ff @(posedge clk) begin
@@ -209,7 +213,7 @@ module fss_update
         source_issued[source] <= 2'd0;
         source_retry[source]  <= 1'b0;
       end else begin
-        source_count[source] <= remaining + {1'b0, push};
+        source_count[source] <= pop ? count_popped : count_kept;
         if (source_cancel[source]) begin
           source_issued[source] <= 2'd0;
         end else begin
@@ -242,17 +246,23 @@ module fss_update
   logic                        take_maintenance;
   logic                        stash_candidate;
   logic                        tbl_stash_in_range;
+  logic                        peer_wanted;
+  (* keep *) logic [STASH_INDEX_BITS-1:0] pointer_advanced;
 
   assign tbl_stash_in_range = tbl_index < INDEX_BITS'(STASH_DEPTH);
   assign take_table         = init_done & table_request;
   assign take_learn         = init_done & ~take_table & source_eligible[LEARN] & replay_room &
                               (~source_eligible[PEER] | ~prefer_peer);
-  assign take_peer          = init_done & ~take_table & ~take_learn & source_eligible[PEER];
+  assign peer_wanted        = init_done & ~take_table & source_eligible[PEER];
+  assign take_peer          = peer_wanted & ~take_learn;
   assign take_maintenance   = init_done & ~take_table & ~take_learn & ~take_peer;
   assign source_issue       = {take_peer & arbitrate, take_learn & arbitrate};
 
   assign stash_read_index = take_table ? tbl_index[STASH_INDEX_BITS-1:0] : stash_pointer;
   assign stash_candidate  = stash_read_occupied & ~stash_read_moving;
+  // The advanced pointer is kept, so that the late maintenance step only
+  // selects it and does not become the carry into its increment.
+  assign pointer_advanced = stash_pointer == STASH_INDEX_BITS'(STASH_DEPTH - 1) ? '0 : stash_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,11 +287,7 @@ module fss_update
       if (arbitrate && take_maintenance) begin
         maintenance_phase <= ~maintenance_phase;
         if (!maintenance_phase) begin
-          if (stash_pointer == STASH_INDEX_BITS'(STASH_DEPTH - 1)) begin
-            stash_pointer <= '0;
-          end else begin
-            stash_pointer <= stash_pointer + 1'b1;
-          end
+          stash_pointer <= pointer_advanced;
         end else begin
           scrub_row <= scrub_row + 1'b1;
         end
@@ -302,6 +308,7 @@ module fss_update
   logic [RECORD_BITS-1:0]      a_record;
   logic                        a_valid_next;
   op_kind_t                    a_kind_next;
+  (* keep *) logic [RECORD_BITS-1:0] other_record;
 
   always_comb begin
     a_valid_next = 1'b1;
@@ -330,6 +337,12 @@ module fss_update
     end
   end
 
+  // take_learn waits for replay_room, so the learn record is the last
+  // select. The other choice is kept so that synthesis does not fold that
+  // select back into the stash read.
+  assign other_record = peer_wanted ? source_data[PEER][source_oldest[PEER] ^ source_issued[PEER][0]] :
+                                      {stash_read_key, 24'd0};
+
   always_ff @(posedge clk) begin
     if (arbitrate) begin
       a_kind     <= a_kind_next;
@@ -341,10 +354,8 @@ module fss_update
       a_entry    <= stash_read_index;
       if (take_learn) begin
         a_record <= source_data[LEARN][source_oldest[LEARN] ^ source_issued[LEARN][0]];
-      end else if (take_peer) begin
-        a_record <= source_data[PEER][source_oldest[PEER] ^ source_issued[PEER][0]];
       end else begin
-        a_record <= {stash_read_key, 24'd0};
+        a_record <= other_record;
       end
     end
   end
@@ -475,10 +486,9 @@ module fss_update
   logic [ENTRY_BITS-1:0]     c_read_entry;
   logic [4:0]                forward_flags;
 
-  function automatic logic [4:0] way_flags(
+  function automatic logic [3:0] way_state(
     input logic [ENTRY_BITS-1:0]     entry,
     input logic [SIGNATURE_BITS-1:0] signature,
-    input logic [RECORD_BITS-1:0]    record,
     input logic                      all_free,
     input logic [SEQ_BITS-1:0]       start,
     input logic [SEQ_BITS-1:0]       next,
@@ -488,28 +498,72 @@ module fss_update
     logic tombstone;
     logic freeable;
     logic match;
-    logic wins;
     live      = entry[STATE_LIVE];
     tombstone = entry[STATE_TOMBSTONE];
     freeable  = tombstone &
                 (all_free |
                  ~sequence_unacknowledged(entry_backend(entry), start, next, wraps));
     match     = (live | tombstone) && entry_signature(entry) == signature;
-    wins      = record_wins(record_version(record), record_backend(record), entry_version(entry),
-                            tombstone ? DELETE_BACKEND : entry_backend(entry));
-    return {match, tombstone, freeable, ~live & (~tombstone | freeable), wins};
+    return {match, tombstone, freeable, ~live & (~tombstone | freeable)};
   endfunction
 
   always_ff @(posedge clk) begin
     if (arbitrate) begin
-      forward_flags <= way_flags(d_table_entry, hash_signature, a_record, window_all_free, window_start, window_next, window_wraps);
+      forward_flags <= {way_state(d_table_entry, hash_signature, window_all_free, window_start, window_next, window_wraps),
+                        record_wins(record_version(a_record), record_backend(a_record), entry_version(d_table_entry),
+                                    d_table_entry[STATE_TOMBSTONE] ? DELETE_BACKEND : entry_backend(d_table_entry))};
     end
   end
 
+  // The version and backend compares of the read ways are trees of kept
+  // nets, as record_wins would be built as ripple chains that miss in
+  // layout. Each tree finds whether its left word is below its right word.
   for (genvar way = 0; way < WAYS; way++) begin : g_way
-    logic [4:0] read_flags;
+    logic [4:0]                read_flags;
+    logic [BACKEND_BITS-1:0]   stored_backend;
+    logic [1:0][15:0]          compare_left;
+    logic [1:0][15:0]          compare_right;
+    logic                      version_high_differs;
+    logic                      version_low_same;
+    logic                      version_low_below;
+    logic                      version_newer_read;
+    logic                      backend_above;
 
-    assign read_flags = way_flags(read_data[way], hash_signature, b_record, window_all_free, window_start, window_next, window_wraps);
+    assign stored_backend   = read_data[way][STATE_TOMBSTONE] ? DELETE_BACKEND : entry_backend(read_data[way]);
+    assign compare_left[0]  = {7'd0, b_record[8:0]};
+    assign compare_right[0] = {7'd0, read_data[way][12:4]};
+    assign compare_left[1]  = {2'd0, stored_backend};
+    assign compare_right[1] = {2'd0, b_record[23:10]};
+
+    for (genvar compare = 0; compare < 2; compare++) begin : g_compare
+      for (genvar level = 0; level < 5; level++) begin : g_level
+        (* keep *) logic [(16 >> level)-1:0] below;
+        (* keep *) logic [(16 >> level)-1:0] same;
+
+        if (level == 0) begin : g_bits
+          assign below = ~compare_left[compare] & compare_right[compare];
+          assign same  = ~(compare_left[compare] ^ compare_right[compare]);
+        end else begin : g_join
+          for (genvar node = 0; node < (16 >> level); node++) begin : g_node
+            assign below[node] = g_level[level-1].below[2*node + 1] |
+                                 (g_level[level-1].same[2*node + 1] & g_level[level-1].below[2*node]);
+            assign same[node]  = g_level[level-1].same[2*node + 1] & g_level[level-1].same[2*node];
+          end
+        end
+      end
+    end
+
+    // At a distance of exactly 512 the version with bit 9 set is newer.
+    assign version_high_differs = b_record[9] ^ read_data[way][13];
+    assign version_low_same     = g_compare[0].g_level[4].same[0];
+    assign version_low_below    = g_compare[0].g_level[4].below[0];
+    assign version_newer_read   = (~(version_low_same & ~version_high_differs) &
+                                   ~(version_high_differs ^ version_low_below)) |
+                                  (version_low_same & version_high_differs & b_record[9]);
+    assign backend_above        = g_compare[1].g_level[4].below[0];
+
+    assign read_flags = {way_state(read_data[way], hash_signature, window_all_free, window_start, window_next, window_wraps),
+                         version_newer_read | (version_low_same & ~version_high_differs & backend_above)};
 
     always_ff @(posedge clk) begin
       if (slot == 2'd3) begin
@@ -555,6 +609,11 @@ module fss_update
   logic                        current_wins;
   logic                        found;
   logic                        own_freeable;
+  logic                        stash_known;
+  logic                        stash_applies;
+  (* keep *) logic             no_way_open;
+  (* keep *) logic             free_wanted;
+  logic                        record_takes_free;
   outcome_t                    outcome;
   after_t                      after;
   logic                        place_table;
@@ -599,9 +658,7 @@ module fss_update
     outcome     = OUT_NONE;
     after       = AFTER_LIVE;
     place_table = 1'b0;
-    place_stash = 1'b0;
     place_way   = found_way;
-    place_entry = b_stash_entry;
     scrub_table = 1'b0;
     migrate     = 1'b0;
     case (b_kind)
@@ -617,41 +674,34 @@ module fss_update
           end else begin
             outcome     = OUT_APPLIED;
             place_table = in_table;
-            place_stash = in_stash;
           end
         end else if (is_peer && is_delete) begin
           outcome = OUT_APPLIED;
         end else if (own_freeable) begin
           outcome     = OUT_APPLIED;
           place_table = in_table;
-          place_stash = in_stash;
         end else if (|c_room) begin
           outcome     = OUT_APPLIED;
           place_table = 1'b1;
           place_way   = room_way;
         end else if (stash_free_found) begin
           outcome     = OUT_APPLIED;
-          place_stash = 1'b1;
-          place_entry = stash_free_index;
         end else begin
           outcome = is_peer ? OUT_BLOCKED : OUT_DROPPED;
         end
         if (!record_current) begin
           outcome     = OUT_NONE;
           place_table = 1'b0;
-          place_stash = 1'b0;
         end
       end
       OP_STASH_STEP: begin
         after = AFTER_MOVED;
         if (b_valid && b_stash_found && !b_stash_moving) begin
           if (b_stash_freeable) begin
-            place_stash = 1'b1;
             after       = AFTER_EMPTY;
           end else if (|c_room) begin
             migrate     = 1'b1;
             place_table = 1'b1;
-            place_stash = 1'b1;
             place_way   = room_way;
           end
         end
@@ -663,6 +713,28 @@ module fss_update
       end
     endcase
   end
+
+  // STASH WRITE
+  // Of stage C only whether a way matched or has room reaches the stash
+  // write and its entry. The rest is known from stage B, so the write does
+  // not wait for the outcome. The two halves of the free entry choice are
+  // kept nets, so that the late half stays one gate deep.
+  assign stash_known       = b_stash_found & ~b_stash_moving;
+  assign stash_applies     = b_stash_freeable ? ~(is_peer & is_delete) :
+                             b_stash_wins & ~(b_stash_tombstone & ~is_peer & ~is_delete);
+  assign no_way_open       = ~(|c_match) & ~(|c_room);
+  assign free_wanted       = b_kind == OP_RECORD & ~stash_known & ~(is_peer & is_delete) & stash_free_found;
+  assign record_takes_free = no_way_open & free_wanted;
+
+  always_comb begin
+    case (b_kind)
+      OP_RECORD:     place_stash = record_current & ((~in_table & stash_known & stash_applies) | record_takes_free);
+      OP_STASH_STEP: place_stash = b_valid & stash_known & (b_stash_freeable | (|c_room));
+      default:       place_stash = 1'b0;
+    endcase
+  end
+
+  assign place_entry = record_takes_free ? stash_free_index : b_stash_entry;
 
   // New entry for the table
   logic [ENTRY_BITS-1:0] new_entry;
