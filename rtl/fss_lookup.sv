@@ -48,32 +48,40 @@ module fss_lookup
   // so no lookup waits more than one cycle for its slot. A second entry could
   // never be used without that wait growing to two cycles.
   logic                key_valid;
+  logic                key_open;        // copy of lookup_ready for the key register
   logic [KEY_BITS-1:0] key;
   logic                port_push;
   logic                key_pop;
   logic                key_valid_next;
 
-  assign port_push      = lookup_valid & lookup_ready;
+  assign port_push      = lookup_valid & key_open;
   assign key_pop        = key_valid & ~slot[0];
   assign key_valid_next = port_push | (key_valid & ~key_pop);
 
   always_ff @(posedge clk) begin
-    if (lookup_ready) begin
+    if (key_open) begin
       key <= lookup_key;
     end
   end
 
+  // The port register drives the port alone. Its copy takes the key
+  // register's enable and the other internal loads, so that the port does
+  // not wait behind their buffer tree.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_valid    <= 1'b0;
       lookup_ready <= 1'b0;
+      key_open     <= 1'b0;
       ev_lookup    <= 1'b0;
     end else begin
       key_valid    <= key_valid_next;
       lookup_ready <= init_done & (~key_valid_next | slot[0]);
+      key_open     <= init_done & (~key_valid_next | slot[0]);
       ev_lookup    <= port_push;
     end
   end
+
+  ready_copy_equal: assert property (@(posedge clk) disable iff (!rst_n) key_open == lookup_ready);
 
   assign stash_key = key;
 
