@@ -81,7 +81,7 @@ module fss_lookup
     end
   end
 
-  ready_copy_equal: assert property (@(posedge clk) disable iff (!rst_n) key_open == lookup_ready);
+  ready_copy_equal: assert property (@(posedge clk) rst_n |=> key_open == lookup_ready);
 
   assign stash_key = key;
 
