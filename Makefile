@@ -6,7 +6,7 @@ include flow/settings.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl early check-floorplan-routed signoff check-floorplan check-floorplan-cases \
+.PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl early check-floorplan-routed check-assertions check-assertions-case signoff check-floorplan check-floorplan-cases \
         bench pictures clean-pnr FORCE
 
 all: place
@@ -107,6 +107,21 @@ check-floorplan-cases: $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
 	  echo "$$case: failed as expected"; grep "FAIL $$expect:" $$log | grep -F -- "$$message" | head -3; \
 	done
 
+# RTL ASSERTIONS
+# The sign-off builds its bench without assertions, so the simulator runs each of the bench's runs
+# on the RTL with them. The copy of lookup_ready must equal the port register in every cycle.
+ASSERTIONS = ready_copy_equal
+ASSERTION_CHECK = SIM="$(SIM)" $(PYTHON_EXE) scripts/check_assertions.py --design design.json \
+                    $(addprefix --assertion ,$(ASSERTIONS))
+
+check-assertions:
+	$(ASSERTION_CHECK) --work build/assertions/rtl
+
+# A copy with another next state must fail the check.
+check-assertions-case:
+	$(call must_fail,assertions_copy_differs,$(ASSERTION_CHECK) --work build/assertions/case \
+	  --case fss_lookup.sv tests/cases/assertions_copy_differs.sed,ASSERTIONS FAIL)
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
 
@@ -145,7 +160,7 @@ pictures: $(PLACED_DEF) $(PNR_DIR)/final.def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
 
 # CONTINUOUS INTEGRATION
-ci: bench ci-flow equivalence early check-floorplan-cases
+ci: bench check-assertions check-assertions-case ci-flow equivalence early check-floorplan-cases
 
 # SIGN-OFF
 # The whole sign-off of the layout built here, after the project's own checks on it and on its
