@@ -27,6 +27,13 @@ section Release 1.2 ECO). EC-01 to EC-04 come from a reading of the interface
 change and the ECO plan against the RTL, before the ECO was run. EC-05 to EC-08
 were found by the ECO's own runs.
 
+Rows GR-01 to GR-05 come from a reading of the speed grade's timing plan
+(Redbud-FSS specification, section Release 2.0 speed grade) against the
+requirements and the worst paths of runs R23 and R24, by a reader who had no part
+in the plan. The plan was corrected before the grade's layout was closed. The
+hand mutants of release 1.2 (row EC-08) are not run on the main line since the
+register was folded into the RTL; the sign-off's mutants cover every module.
+
 Two smaller corrections needed no row: the stage budget is about 750 ps, not
 800 ps, and the lookup latency of 6 cycles (7 off slot) was recomputed and holds.
 
@@ -524,3 +531,58 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - None. The interface specification states the restart from the present
        use, which the RTL implements.
      - ``make eco-mutants``: listed as the one survivor of ten hand mutants.
+   * - GR-01
+     - The stage budget charged 25 ps for the clock and 100 ps for the flop,
+       which leaves 611 ps of derated logic. Flops that share only the clock
+       root pay 35 to 48 ps of skew and unshared OCV (run R23), and the scan flop
+       105 to 128 ps of clock-to-output and setup, so a cone closed to the
+       budget misses by up to 31 ps (tombstone to ``stash_used[4]``: 577.8 ps of
+       room).
+     - serious
+     - The budget charges 50 ps for the clock and 115 ps for the flop, about
+       550 ps of logic at nominal delay.
+     - Run R25: sign-off setup slack at SS in both modes; 0 endpoints within
+       25 ps of failing, 540 within 100 ps.
+   * - GR-02
+     - The plan gave every SRAM its address and write data from registers
+       beside it. The replay and merge-queue pairs take address, enable and write
+       data from cones of about seven levels (an 8-bit add and a mux), and their
+       setup budget is about 395 ps once the latest driver and the unshared
+       tree's OCV count, so they keep 25 to 65 ps, not 280.
+     - serious
+     - The plan states the pairs' budget and cones. No change to the design, as
+       the pairs meet with that margin.
+     - Runs R24 and R25: setup at SS into ``addr_in`` of the replay and queue
+       SRAMs (+65 ps in R24; +73.6 and +90.7 ps in R25); sign-off slack at
+       every corner.
+   * - GR-03
+     - The port budget of 361 ps counted from the mean arrival as if the port
+       flop were clocked there. It launches on its late clock and captures on
+       its early one, up to 30 ps from the mean, and ``lookup_ready`` failed by
+       9.6 ps in run R23 with 344.6 ps used.
+     - medium
+     - The plan gives about 335 and 300 ps for outputs and 280 to 310 ps for
+       inputs. ``lookup_ready`` drives only its port, and a copy (``key_open``)
+       drives the internal loads, with an assertion that the two are equal.
+     - Run R25: ``lookup_ready`` and every port path at SS; ``make
+       check-assertions`` (12 bench runs) and its failing case.
+   * - GR-04
+     - The 53% bound on the starting utilization was not checked: a netlist
+       with 7,700 um2 of cells would start at 53.6% and pass every check.
+     - medium
+     - The floorplan check sums the synthesized netlist's cells and macros over
+       the core and fails above 53%, with a failing case that takes every cell
+       at its largest size. The placed and routed figures stay within 48% to
+       62%.
+     - ``make check-floorplan`` (50.35% in run R25) and ``make
+       check-floorplan-cases`` (54.43% on the case).
+   * - GR-05
+     - The SRAM lead had a lower bound alone. A lead of 218 ps at SS against the
+       SRAM's shortest read of 196 ps lets new read data reach the read data
+       registers 22 ps before their edge, so hold at SS there rests on the bank
+       select and the wire.
+     - medium
+     - The plan states the upper bound and leaves it to the sign-off's hold
+       check at SS, which times every read data register.
+     - Runs R24 and R25: hold at SS on ``u_table.read_data`` (+12.9 ps in R24,
+       +16.1 ps in R25).
