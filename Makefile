@@ -168,6 +168,6 @@ ci: bench check-assertions check-assertions-case ci-flow equivalence early check
 SIGNOFF_CORES ?= 8
 
 # The hand-off SDC is timed against the sign-off's own slack once its report exists.
-signoff: gds backend-checks check-floorplan-routed views check-abstract check-handoff-sdc
+signoff: check-assertions gds backend-checks check-floorplan-routed views check-abstract check-handoff-sdc
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)
 	$(HANDOFF_CHECK) $(HANDOFF_PAIRS) --report $(SIGNOFF_REPORT) --def $(VIEWS_SOURCE).def
