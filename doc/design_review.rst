@@ -17,7 +17,10 @@ peer model holds no table of its own.
 
 Rows VR-01 to VR-09 are behaviours that the sign-off's mutants showed no bench run
 to observe. VR-01 to VR-03 and VR-05 now have runs that fail on the mutant. The
-others have no effect that the ports constrain, and their mutants survive.
+others have no effect that the ports constrain, and their mutants survive. Rows
+VR-10 to VR-12 are survivors of the draw on the RTL of release 2.0 (run R25).
+The bench is locked for the grade, so each row names the run that would catch
+its mutant instead of adding it.
 
 Row PD-01 is a fault of the layout of release 1.0, found by reading its GDS
 layer by layer against the outline.
@@ -432,6 +435,38 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        (section Register map), so that read may show the entry as before the migration, live and
        not moving, which is what the change gives.
      - No run. A simulation with the change passes the twelve runs.
+   * - VR-10
+     - Mutant 7 of run R25: frames that the merge unit ignores (in the quiet
+       period after a core reset, or with the link HELD) count as received for
+       the framer's ``rx_seen``. A side whose peer sends only ignored frames
+       then waits for more replay timeouts before it takes the link DOWN.
+     - minor
+     - None in the design. The count of timeouts before DOWN is a register
+       setting, and the case needs frames from a peer that ignores the link.
+     - No run. The run to add: hold the link with ``LINK_HOLD``, let the peer
+       send frames, release it and check the cycle in which the link goes
+       DOWN against the reference model.
+   * - VR-11
+     - Mutant 16 of run R25: bit 122 of counter 12's prefix tree stuck at 1.
+       The counter's bits above 29 step early once its low 29 bits are all
+       ones, about 5 x 10^8 events after a clear.
+     - none
+     - None. A bench run cannot reach 2^29 events of one counter, which the
+       sign-off's mutant check allows for long counters. The tree is proven
+       equal to the increment of release 1.2 (commit 8b913e5).
+     - ``make equivalence-release-rtl`` at commit 8b913e5 (proved). No run.
+   * - VR-12
+     - Mutant 92 of run R25: the borrow of the framer's 64-record acknowledge
+       step stuck at 0. The step is then taken whenever the upper ten bits of
+       the two numbers differ, so a zero-record frame goes out up to 63
+       records early.
+     - minor
+     - None in the design, which is proven equal to release 1.2's (commit
+       ca7a43b). The interface specification fixes the step at 64 records, and
+       the bench counts frames but not the record at which each is sent.
+     - ``make equivalence-release-rtl`` at commit acb578e (proved). The run to
+       add: one-sided learn with a silent peer and a check of the acknowledge
+       number of each zero-record frame against 64-record steps.
    * - PD-01
      - In the GDS of release 1.0 (run R08), 12,115 shapes on 17 layers lie
        outside the L, up to 23 nm past the south edge and the north edge of the
