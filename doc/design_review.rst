@@ -447,11 +447,11 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        send frames, release it and check the cycle in which the link goes
        DOWN against the reference model.
    * - VR-11
-     - Mutant 16 of run R25: bit 122 of counter 12's prefix tree stuck at 1.
-       The counter's bits above 29 step early once its low 29 bits are all
-       ones, about 5 x 10^8 events after a clear.
+     - Mutant 16 of run R25: bit 122 of counter 12's prefix tree (level 3,
+       bit 29) stuck at 1. Bit 30 of the counter then toggles whenever its low
+       24 bits are all ones, first about 1.7 x 10^7 events after a clear.
      - none
-     - None. A bench run cannot reach 2^29 events of one counter, which the
+     - None. A bench run cannot reach 2^24 events of one counter, which the
        sign-off's mutant check allows for long counters. The tree is proven
        equal to the increment of release 1.2 (commit 8b913e5).
      - ``make equivalence-release-rtl`` at commit 8b913e5 (proved). No run.
