@@ -902,3 +902,8 @@ which the floorplan check holds on the synthesized netlist, so the speed comes
 from structure and not from larger cells. The check also keeps the placed and
 routed figures within 48% to 62%. No multicycle or false path is added inside
 ``clk_core``.
+
+Run R25 closed the grade in the first two steps: the rewritten RTL, synthesized at
+769 ps, met setup by 51.8 ps at SS and hold by 8.4 ps at FF in the sign-off, with
+no region constraint and 1.1% of instances SLVT. Record R23 gives the paths
+before and after.

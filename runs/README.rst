@@ -218,14 +218,40 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 36,785 logic cells, 52 added
+   * - R23
+     - a53e6a7
+     - release 1.2's routed layout (R19) timed at 769 ps, layout tool's timer: 138 failing endpoints
+     - -44.0
+     - -1,552.7
+     - not timed
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 36,785 logic cells
+   * - R24
+     - 7415705
+     - release 1.2's RTL synthesized at 769 ps, whole sign-off: FAIL on rebuilt and record only
+     - +45.6
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,069 logic cells
+   * - R25
+     - 3d358b6
+     - RTL rewrites at 769 ps, whole sign-off with ``--record``: SIGNOFF PASS
+     - +51.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 38,414 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
 (first sign-off of the layout), R05 (first whole sign-off), R06 (the first
 passing one), R07 with R08 (the notch markers and the clock slew limit), R09
-to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), and R18 on
-(the ``STASH_PEAK`` ECO and release 1.2). ``runs/signoff.csv`` holds R15's main
-figures for the record check of ``redbud_fss`` and R19's for ``redbud_fss_eco``.
-``runs/redbud_fss_routed.png`` is the routed layout of R13 to R18 (``make
-pictures``), and ``runs/redbud_fss_eco_cells.png`` the ECO's new cells in R19's
-layout (``make eco-picture``).
+to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), R18 to R22
+(the ``STASH_PEAK`` ECO and release 1.2) and R23 on (the 769 ps grade and
+release 2.0). Runs up to R22 are at 943 ps. ``runs/signoff.csv`` holds R25's main
+figures for the record check. ``runs/redbud_fss_routed.png`` is the routed layout
+of R25 (``make pictures``).
