@@ -3,35 +3,58 @@ Redbud-FSS integration notes
 
 ``redbud_fss`` goes into the chip as one hard block: an L-shaped outline on ASAP7
 with the metal stack cut at M7, twenty ``fakeram_256x64`` macros inside,
-``clk_core`` at 943 ps and ``clk_reg`` at 10 ns. The chip places the inter-switch
-MAC in the block's notch, connects the pins on the block's edges and feeds the
-block's M7 straps. What the ports do is specified in the Redbud-FSS interface
-specification, and how the block is built in the Redbud-FSS specification.
+``clk_core`` at 769 ps (1.30 GHz) at SS and ``clk_reg`` at 10 ns. The 769 ps clock
+is the speed grade of release 2.0, and releases up to 1.2 ran ``clk_core`` at
+943 ps. The chip places the inter-switch MAC in the block's notch, connects the
+pins on the block's edges and feeds the block's M7 straps. What the ports do is
+specified in the Redbud-FSS interface specification, and how the block is built in
+the Redbud-FSS specification.
 
-The figures come from run R14, the whole sign-off of commit 75e9ee2 (release
-1.1), and from the routed layout, the hand-off views and the project's own checks
-of that run. Run R15 recorded the same figures on the same layout and passed.
-Figures that rest on the typical-only SRAM timing view are marked as estimates.
+The figures come from run R25, the whole sign-off with ``--record`` of the layout
+built from the sources of commit 3d358b6 (release 2.0), and from the project's own
+checks and the hand-off views of that layout. R25 ended in ``SIGNOFF PASS`` with
+51.8 ps of setup slack at SS and 8.4 ps of hold slack at FF. Figures that rest on
+the typical-only SRAM timing view are marked as estimates. A sentence that names
+an earlier run gives that run's figure for a part of the block that release 2.0
+does not change.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is the layout of release 1.1 with one functional ECO, the read-only
-register ``STASH_PEAK`` at 0x01C (interface specification, section Register
-map). For the chip:
+Release 2.0 is a speed grade of release 1.2 (Redbud-FSS specification, section
+Release 2.0 speed grade). The function, ``STASH_PEAK`` included, and the behaviour
+in every cycle at every port and register are those of release 1.2. For the chip:
 
-* The register map gains ``STASH_PEAK``. ``ID`` is unchanged, so software must
-  know the release from the system.
-* Ports, pins, outline, power grid, macros and the abstract LEF are unchanged.
-  The abstract under ``views/`` is byte for byte that of release 1.1.
-* The netlist gains 52 cells next to ``core_rdata[5:0]`` near the south edge,
-  six of them flops on an ungated ``clk_core`` leaf. No start cell moved.
-* Chain 0 holds 749 flops, six more than in release 1.1 (section Scan).
-* The timing models under ``views/`` are rebuilt from the ECO layout, with arcs
-  that differ from release 1.1's by fractions of a ps. Release 1.1's stay under
-  ``views/release_1.1``.
-
-The figures below come from release 1.1 unless a row names an ECO run.
+* The chip supplies ``clk_core`` at 769 ps in ``func`` in place of 943 ps.
+  ``clk_reg`` stays at 10 ns, and both clocks stay at 10 ns in ``shift``. The
+  port budgets keep their values in ps (380 ps on the pipeline ports, 330 ps on
+  the sync link, 5 ns on the register port and 3 ns on scan), and the chip
+  balances its tree to a mean register arrival of 411.9 ps at SS (section
+  Balancing against the chip).
+* The six timing models under ``views/`` are new, written from the layout of run
+  R25, and the chip must take them in place of release 1.2's, because their arcs
+  move with the new layout. The abstract is byte for byte that of release 1.2,
+  and the outline, pins, pin order, macros and power grid do not change. The
+  chip's floorplan and its routing to the block therefore stay as they are.
+* The block draws 142.4 mW at TT with the workload at the new clock, against
+  125.8 mW in release 1.2 (run R19). Of this, 123.1 mW are drawn in the SRAMs,
+  4.2 mW in the clock network, 7.9 mW in the registers and 7.2 mW in the
+  combinational logic. The figures are estimates (section Power grid).
+* Timers that software sets in cycles (``FRAME_TIMEOUT``, ``ACK_TIMEOUT``,
+  ``REPLAY_TIMEOUT``, ``INIT_RETRY``, ``DOWN_PROBE`` and ``MERGE_STALL_LIMIT``)
+  are 18% shorter in time. Software that means a fixed time scales them by 943/769 (Redbud-FSS
+  interface specification, introduction).
+* ``lookup_ready`` is now driven by a register of its own, and a copy,
+  ``key_open``, with the same next state and reset drives the internal loads. The
+  port, its budget and its behaviour do not change. The equivalence checker gives
+  no answer on the copy, which rests on an assertion that the two are equal,
+  checked in all twelve bench runs.
+* The scan chains hold 11,231 flops, one more than in release 1.2 because of
+  ``key_open``, and their lengths change (section Scan).
+* Release 1.2's ``STASH_PEAK`` is now in the RTL. The ECO stage of release 1.2,
+  its make targets and the views under ``views/release_1.1`` are gone from the
+  main line. Releases 1.0, 1.1 and 1.2 stay reproducible from commits ea0077a,
+  e182ed5 and a53e6a7.
 
 Outline
 -------
@@ -45,7 +68,7 @@ are in um from that origin, with the block in its own orientation (R0).
    :widths: 34 66
 
    * - Item
-     - Figure (run R14)
+     - Figure (run R25)
    * - bounding box, W by H
      - 228.150 by 207.360 um, 47,309.2 um2
    * - notch
@@ -89,8 +112,8 @@ The signal pins lie on four edges, as the floorplan places them (Redbud-FSS
 specification, section Pins). Every pin is a rectangle 0.024 um wide, flush with
 its edge and 0.096 um deep, on M4 along the vertical edges and on M5 along the
 horizontal ones. The span is the range of pin centres along the edge, taken from
-the routed DEF of run R14 and the same in the abstract. Bit 0 of every bus lies at
-the low end of its span (south or west).
+the abstract of run R25, which is byte for byte that of releases 1.1 and 1.2.
+Bit 0 of every bus lies at the low end of its span (south or west).
 
 .. list-table::
    :header-rows: 1
@@ -192,21 +215,27 @@ points as ideal sources.
 
    * - Net
      - Limit
-     - Static IR drop, run R14
+     - Static IR drop, run R25
    * - ``VDD``
      - 21 mV (3% of 0.7 V)
-     - 8.26 mV (1.18%)
+     - 8.83 mV (1.26%)
    * - ``VSS``
      - 21 mV
-     - 9.28 mV (1.33%)
+     - 9.70 mV (1.39%)
 
-Both nets drop most at the root buffers of the ``clk_core`` tree, at about
-(106.1, 75).
+``VDD`` drops most at the table macro in the north-west corner (way 0, bank 0),
+at about (8.4, 185.3), and ``VSS`` at the head buffers of the SRAM clock branches
+beside the root of the ``clk_core`` tree, at about (106.0, 83.4). Each net drops
+almost as much at the other place (8.54 mV on ``VDD`` at the head buffers, 9.59 mV
+on ``VSS`` at the macro).
+
 The analysis is static, at the typical corner in ``func``, with the activity of
-the testbench's workload run simulated without cell delays. In it the block draws
-125.8 mW, of which 110.1 mW in the SRAMs: 60.1 mW from their typical-only Liberty
-view and 2.5 mW a macro that the sign-off adds. The power and the drop are
-therefore estimates.
+the testbench's workload run simulated without cell delays and with ``clk_core``
+at 770 ps in the simulation. In it the block draws 142.4 mW. The SRAMs draw
+123.1 mW of it, 73.1 mW from their typical-only Liberty view and 2.5 mW a macro
+that the sign-off adds. The standard cells draw 19.3 mW, of which 4.2 mW in the
+clock network, 7.9 mW in the registers and 7.2 mW in the combinational logic. The
+power and the drop are therefore estimates.
 
 The drop is counted from the feed points inward. The chip's own drop from its
 supply to the feed points adds to it, and the sum must stay within the chip's
@@ -222,7 +251,7 @@ pins of ``clk_core`` hang on a branch of their own that runs ahead of the
 registers on purpose (Redbud-FSS specification, section SRAM clock lead).
 
 The table gives the insertion from the clock pin to the register clock pins of
-the final layout of run R14, from the clock report of each corner. Each arrival
+the final layout of run R25, from the clock report of each corner. Each arrival
 is taken midway between the early and the late arrival, under the constraints'
 derates of 5%, with the routed parasitics. The figures are the same in ``func``
 and ``shift``.
@@ -239,49 +268,51 @@ and ``shift``.
      - SRAM clock pins (20)
    * - ``clk_core``
      - SS
-     - 382.5 to 407.1 ps
-     - 394.5 ps
-     - 24.6 ps
-     - 169.0 to 227.3 ps
+     - 399.7 to 427.7 ps
+     - 413.0 ps
+     - 28.0 ps
+     - 186.4 to 246.1 ps
    * -
      - TT
-     - 284.4 to 305.3 ps
-     - 294.4 ps
-     - 20.9 ps
-     - 127.6 to 175.1 ps
+     - 298.5 to 319.6 ps
+     - 308.0 ps
+     - 21.1 ps
+     - 139.8 to 188.2 ps
    * -
      - FF
-     - 229.5 to 248.5 ps
-     - 238.4 ps
-     - 19.0 ps
-     - 104.3 to 146.0 ps
+     - 238.9 to 259.5 ps
+     - 249.3 ps
+     - 20.7 ps
+     - 113.7 to 156.1 ps
    * - ``clk_reg``
      - SS
-     - 76.8 to 77.7 ps
-     - 77.2 ps
-     - 0.9 ps
+     - 79.9 to 81.4 ps
+     - 80.8 ps
+     - 1.5 ps
      - none
    * -
      - TT
-     - 57.4 to 58.4 ps
-     - 57.8 ps
-     - 1.0 ps
+     - 60.0 to 61.2 ps
+     - 60.7 ps
+     - 1.2 ps
      - none
    * -
      - FF
-     - 46.5 to 47.5 ps
-     - 47.0 ps
-     - 1.0 ps
+     - 48.8 to 49.9 ps
+     - 49.4 ps
+     - 1.1 ps
      - none
 
-``clk_core`` reaches 11,147 registers and ``clk_reg`` 77. The SRAM clock pins lead
-the mean register arrival by 167.2 to 225.5 ps at SS and by 92.4 to 134.1 ps at
-FF. Their arrivals are estimates, because the load of the SRAM clock pins comes
+``clk_core`` reaches 11,154 registers and ``clk_reg`` 77. The SRAM clock pins lead
+the mean register arrival by 166.9 to 226.6 ps at SS and by 93.2 to 135.6 ps at
+FF. Against the registers that drive each pair of macros, the clock tree report
+of run R25 gives branch leads of 160.4 to 223.5 ps at SS and 87.2 to 133.1 ps at
+FF. These arrivals are estimates, because the load of the SRAM clock pins comes
 from the typical-only view.
 
 Every pin of both clock networks is held to 80 ps of transition at every corner
 and in both modes (Redbud-FSS specification, section Clock slew). No pin exceeds
-it in run R14.
+it in run R25. The worst, 77.5 ps at SS, lies 2.5 ps under the limit.
 
 .. list-table::
    :header-rows: 1
@@ -293,28 +324,28 @@ it in run R14.
      - Worst slew in the clock network
    * - ``clk_core``
      - SS
-     - 51.9 ps, an SRAM clock pin
-     - 72.8 ps, the input of a leaf buffer
+     - 50.8 ps, an SRAM clock pin
+     - 77.5 ps, the input of a leaf buffer
    * -
      - TT
-     - 44.8 ps
-     - 61.1 ps
+     - 43.5 ps
+     - 68.4 ps
    * -
      - FF
-     - 41.3 ps
-     - 57.2 ps
+     - 40.1 ps
+     - 65.3 ps
    * - ``clk_reg``
      - SS
-     - 17.6 ps
-     - 17.6 ps
+     - 17.2 ps
+     - 17.2 ps
    * -
      - TT
-     - 12.7 ps
-     - 12.7 ps
+     - 12.4 ps
+     - 13.0 ps
    * -
      - FF
-     - 10.5 ps
-     - 10.5 ps
+     - 10.1 ps
+     - 11.2 ps
 
 Balancing against the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,48 +364,49 @@ block's port registers.
 
    * - Clock
      - Corner
-     - Mean arrival, run R14
+     - Mean arrival, run R25
      - Port registers
      - Farthest from the mean
    * - ``clk_core``
      - SS
-     - 393.2 ps
-     - 1,169
-     - 9.2 ps
+     - 411.9 ps
+     - 1,170
+     - 8.4 ps
    * -
      - TT
-     - 293.8 ps
+     - 307.5 ps
      -
-     - 7.1 ps
+     - 5.1 ps
    * -
      - FF
-     - 238.3 ps
+     - 249.3 ps
      -
-     - 6.7 ps
+     - 4.1 ps
    * - ``clk_reg``
      - SS
-     - 76.6 ps
+     - 80.0 ps
      - 69
-     - 0.5 ps
+     - 0.7 ps
    * -
      - TT
-     - 57.4 ps
+     - 60.1 ps
      -
      - 0.5 ps
    * -
      - FF
-     - 46.7 ps
+     - 49.0 ps
      -
      - 0.5 ps
 
 The figures are the sign-off's, in ``func``. In ``shift`` the sign-off counts
-1,197 port registers on ``clk_core``, and the farthest is 9.2 ps from the mean at
+1,199 port registers on ``clk_core``, and the farthest is 8.4 ps from the mean at
 SS, as in ``func``.
 
-Within its budgets the block's side has 173.7 ps of input setup slack and 208.3 ps
-of output setup slack at SS, and 9.5 ps of input hold slack and 46.4 ps of output
-hold slack at FF, in ``func`` over all ports (run R14, timed with the hand-off
-SDC).
+Within its budgets the block's side has 51.8 ps of input setup slack and 171.8 ps
+of output setup slack at SS, and 8.7 ps of input hold slack and 45.1 ps of output
+hold slack at FF, in ``func`` over all ports (run R25, timed with the hand-off
+SDC). The block's worst setup path is a port path, from ``learn_valid`` into the
+register of ``learn_ready``.
 
 The Liberty models hold the block's own insertion. Their clock-to-output arcs and
 their setup and hold checks at the pins count from the clock pin, so the chip
@@ -382,18 +414,20 @@ times its paths to and from the block with the models and its own clock arrival
 at the block's clock pin.
 
 * The chip should balance its ``clk_core`` tree to the block's ``clk_core`` pin as
-  to a sink whose own insertion is the mean arrival above (393.2 ps at SS). Its
+  to a sink whose own insertion is the mean arrival above (411.9 ps at SS). Its
   registers on the far side of each interface then see the same edge as the
   block's port registers, and the budgets of the interface specification are
   what the chip's side may take.
-* The models' clock tree paths on ``clk_core`` span 168.1 to 416.4 ps at SS with
+* The models' clock tree paths on ``clk_core`` span 184.6 to 436.3 ps at SS with
   a 20 ps input slew. The low end lies with the SRAM branch, far below every
   register, so this span is not a skew and is no target for balancing.
-* ``clk_reg`` has 76.6 ps of insertion at SS against budgets of 5 ns and 3 ns, so
+* ``clk_reg`` has 80.0 ps of insertion at SS against budgets of 5 ns and 3 ns, so
   its balance hardly matters.
 * The block's figures were made with each clock pin driven by a
   ``BUFx4_ASAP7_75t_L``. A slower edge at the pin adds to the insertion and to the
   slews inside, and the models give the insertion as a function of the input slew.
+  With 2.5 ps left to the 80 ps limit at SS, a driver slower than that should be
+  checked against the limit.
 
 Resets
 ------
@@ -418,7 +452,7 @@ What each reset clears and keeps, and how the ports behave on the first edges, i
 in the interface specification, section Resets.
 
 The constraints bound the path from each reset pin to its synchronizer to one core
-period without clock latency (943 ps in ``func``, 10 ns in ``shift``), and check
+period without clock latency (769 ps in ``func``, 10 ns in ``shift``), and check
 no hold on it. The Liberty
 models show this bound as a setup arc of the reset pin against its own clock. The
 chip should treat both resets as asynchronous inputs and need not time them
@@ -442,7 +476,7 @@ specification, section Clocks and modes).
    * - ``func``
      - 0
      - 0
-     - ``clk_core`` at 943 ps, ``clk_reg`` at 10 ns
+     - ``clk_core`` at 769 ps, ``clk_reg`` at 10 ns
    * - ``shift``
      - 1
      - 1
@@ -461,41 +495,34 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - Clock
      - Flops
      - ``scan_out`` inverted
-   * - 0
-     - ``clk_core``
-     - 749 (743 in release 1.1)
-     - yes
-   * - 1, 2, 4 to 10, 12 to 14
-     - ``clk_core``
-     - 743 each
-     - yes
-   * - 3 and 11
+   * - 0, 2, 4, 5, 7, 9, 10, 12, 14
      - ``clk_core``
      - 744 each
      - no
+   * - 1, 3, 6, 8, 11, 13
+     - ``clk_core``
+     - 743 each
+     - yes
    * - 15
      - ``clk_reg``
      - 77
      - yes
 
-The chains hold all 11,230 flops of release 1.2 (11,224 in release 1.1). An
+The chains hold all 11,231 flops of release 2.0 (11,230 in release 1.2). An
 inverted chain shows at ``scan_out`` the complement of each bit shifted in at
-``scan_in``. The lengths and the inversion are those of the ECO netlist of run
-R19 (release 1.1: run R14), as the scan shift check traced them. That check then
-shifted a random pattern through every chain at 100 MHz with the netlist's
-fast-corner delays, without timing checks, and passed. The order of the flops on
-each chain, from ``scan_in`` to ``scan_out``, is in
-``build/pnr/stash_peak_scan_chains.txt`` (release 1.1:
-``build/pnr/scan_chains.txt``), one line a flop with its chain and clock. It is
-not among the hand-off views.
+``scan_in``. The lengths and the inversion are those of the netlist of run R25,
+as the scan shift check traced them. That check then shifted a random pattern
+through every chain at 100 MHz with the netlist's fast-corner delays, without
+timing checks, and passed. The order of the flops on each chain, from ``scan_in``
+to ``scan_out``, is in ``build/pnr/scan_chains.txt``, one line a flop with its
+chain and clock. It is not among the hand-off views.
 
 Hand-off views
 --------------
 
-``make eco-views`` builds the views of the release 1.2 (ECO) layout into
-``build/views_eco``, and ``make views`` those of the release 1.1 layout into
-``build/views``. The committed abstract and models of release 1.2 are under
-``views/``, those of release 1.1 under ``views/release_1.1``.
+``make views`` builds the views of the layout into ``build/views``. The committed
+abstract and models of release 2.0 are under ``views/``. Those of releases 1.0,
+1.1 and 1.2 are under ``views/`` in commits ea0077a, e182ed5 and a53e6a7.
 
 .. list-table::
    :header-rows: 1
@@ -527,20 +554,21 @@ Hand-off views
      - ``views/``
 
 ``make copy-views`` copies the abstract and the six models to ``views/``, and the
-sign-off checks that they match a fresh build (in run R14 all seven did). The other
+sign-off checks that they match a fresh build (in run R25 all seven did). The other
 views are rebuilt from the layout and not committed. ``make check-abstract``
-compares the abstract with the routed DEF. On run R14 it finds all 902 signal
+compares the abstract with the routed DEF. On run R14 it found all 902 signal
 pins and 36 straps as routed, the obstructions over the L and nothing in the
-notch. The kit's RC rules hold one model, so the three SPEF
-files are one extraction under three names.
+notch, and the abstract of run R25 is byte for byte that one. The kit's RC rules
+hold one model, so the three SPEF files are one extraction under three names.
 
 Timing models
 ~~~~~~~~~~~~~
 
-There is one model per mode and corner, written in a session with that corner
-alone loaded, from the routed netlist and its parasitics, under the hand-off SDC of
-the mode without its ``set_driving_cell``, because the model writer would count
-the clock port's driving cell into every arc. The arcs are tables of input slew and
+The models are new in release 2.0 and come from the layout of run R25. There is
+one model per mode and corner, written in a session with that corner alone
+loaded, from the routed netlist and its parasitics, under the hand-off SDC of the
+mode without its ``set_driving_cell``, because the model writer would count the
+clock port's driving cell into every arc. The arcs are tables of input slew and
 output load, so the chip's own drivers and loads apply.
 
 * The arcs through the SRAMs rest on their typical-only view at every corner, as
@@ -583,31 +611,32 @@ paths of the core scan ports.
 
 Read with ``redbud_fss.v`` and the SPEF of the corner, the hand-off SDC must give
 the slack of the mode's own constraints and of the sign-off within 0.1 ps, in both
-modes and at every corner. ``make check-handoff-sdc`` checks this. For run R14 the
-hand-off SDC and the sign-off agree to the 1 fs that the sign-off reports:
+modes and at every corner. ``make check-handoff-sdc`` checks this. For run R25 the
+hand-off SDC and the sign-off agree within 1 fs of the figures that the sign-off
+reports:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Slack, run R14
+   * - Slack, run R25
      - SS setup
      - TT setup
      - FF setup
      - SS hold
      - FF hold
    * - ``func``
-     - 133.435 ps
-     - 283.152 ps
-     - 341.780 ps
-     - 13.309 ps
-     - 7.624 ps
+     - 51.819 ps
+     - 143.808 ps
+     - 192.080 ps
+     - 18.822 ps
+     - 8.406 ps
    * - ``shift``
-     - 779.362 ps
-     - 830.098 ps
-     - 856.087 ps
-     - 13.309 ps
-     - 7.624 ps
+     - 582.749 ps
+     - 639.628 ps
+     - 670.177 ps
+     - 18.822 ps
+     - 8.406 ps
 
 Paths that touch the SRAMs are estimates. The netlist was timed with copies of the
 kit's sequential libraries from which the clock gates' condition on ``ENA`` and
@@ -648,10 +677,15 @@ Known limits
   copying a whole table to a restarted peer, are left to software. A restart loses
   the records that either side had not had acknowledged.
 * ``INIT_RETRY`` must exceed the round trip of the sync link, through the MAC and
-  the peer. Its reset value is 512 ``clk_core`` cycles. The replay buffer covers
-  about 0.97 us of round trip before learn waits for acknowledges.
+  the peer. Its reset value is 512 ``clk_core`` cycles, about 394 ns at 769 ps.
+  The replay buffer covers 1,024 cycles, about 0.79 us of round trip at 769 ps
+  (0.97 us at 943 ps), before learn waits for acknowledges.
+* Timers set in cycles (``FRAME_TIMEOUT``, ``ACK_TIMEOUT``, ``REPLAY_TIMEOUT``,
+  ``DOWN_PROBE`` and ``MERGE_STALL_LIMIT``) are 18% shorter in time than in
+  release 1.2. Software that means a fixed time scales them by 943/769.
 * The SRAM view is typical only. Every path through an SRAM, in the sign-off and
   in the models, and the block's power and IR drop, are estimates.
 * The abstract states the L only by obstructions, as described under Outline.
-* ``ID`` reads the same in releases 1.1 and 1.2, and ``STASH_PEAK`` reads 0 in
-  release 1.1, so the register alone does not tell the releases apart.
+* ``ID`` reads the same in releases 1.1, 1.2 and 2.0, and ``STASH_PEAK`` reads 0 in
+  release 1.1, so the registers alone do not tell the releases apart. No register
+  tells release 1.2 from release 2.0.

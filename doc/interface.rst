@@ -14,8 +14,8 @@ Release 2.0 is a speed grade of release 1.2. ``clk_core`` runs at 769 ps
 (1.30 GHz) where releases 1.0 to 1.2 ran at 943 ps, and nothing else that this
 note states changes: every port, register, field, reset value and latency is the
 same, counted in ``clk_core`` edges. Times that software sets in cycles
-(``FRAME_TIMEOUT``, ``ACK_TIMEOUT``, ``REPLAY_TIMEOUT``, ``DOWN_PROBE`` and
-``MERGE_STALL_LIMIT``) are therefore 18% shorter in time at the grade's clock, and
+(``FRAME_TIMEOUT``, ``ACK_TIMEOUT``, ``REPLAY_TIMEOUT``, ``INIT_RETRY``,
+``DOWN_PROBE`` and ``MERGE_STALL_LIMIT``) are therefore 18% shorter in time at the grade's clock, and
 software that means a fixed time must scale them by 943/769.
 
 Conventions

@@ -355,8 +355,8 @@ protect nothing once it is back.
 
 The replay buffer holds 256 records of 128 bits, one record per address across
 the two macros. At one local record per update frame (four cycles), 256 records
-cover 1,024 cycles, about 0.97 us of round trip before learn waits for
-acknowledges. The merge queue is the same size, which sets the credit window.
+cover 1,024 cycles, about 0.79 us of round trip at 769 ps (0.97 us at 943 ps)
+before learn waits for acknowledges. The merge queue is the same size, which sets the credit window.
 
 The ordering and replay rules were model-checked before the framer and merge RTL
 was written. The models and what they leave out are described in the note on the
