@@ -245,6 +245,24 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 38,414 logic cells
+   * - R26
+     - 3d358b6
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, release 2.0
+     - +51.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 38,414 logic cells
+   * - R27
+     - 3d358b6
+     - ``signoff run signoff/redbud_fss.toml --release`` after R26: SIGNOFF PASS
+     - +51.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 38,414 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
