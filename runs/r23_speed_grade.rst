@@ -331,4 +331,5 @@ R27 ran ``signoff run signoff/redbud_fss.toml --release`` in the same folder:
 
 The timing ECO (``make eco``) on R25's layout and sign-off parasitics changed no
 cell and routed no net. CI (``.ci/run``, which runs ``make ci``) passed on commit
-3d358b6 from a clean clone with an empty HOME in 609 s, while R26 ran beside it.
+3d358b6 from a clean clone with an empty HOME in 609 s, while R26 ran beside it,
+and on commit 9315a28, the release record, in 617 s with the machine to itself.
