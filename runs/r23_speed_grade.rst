@@ -330,6 +330,9 @@ R27 ran ``signoff run signoff/redbud_fss.toml --release`` in the same folder:
    SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The timing ECO (``make eco``) on R25's layout and sign-off parasitics changed no
-cell and routed no net. CI (``.ci/run``, which runs ``make ci``) passed on commit
+cell and routed no net. On the same layout ``make backend-check-cases
+views-check-cases`` showed each of the twelve own checks of the layout and the
+views failing on its bad input, and ``make check-floorplan-cases`` its eight
+cases. CI (``.ci/run``, which runs ``make ci``) passed on commit
 3d358b6 from a clean clone with an empty HOME in 609 s, while R26 ran beside it,
 and on commit 9315a28, the release record, in 617 s with the machine to itself.
