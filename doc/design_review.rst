@@ -26,7 +26,7 @@ Row PD-01 is a fault of the layout of release 1.0, found by reading its GDS
 layer by layer against the outline.
 
 Rows EC-01 to EC-08 belong to the ECO of release 1.2 (Redbud-FSS specification,
-section Release 1.2 ECO). EC-01 to EC-04 come from a reading of the interface
+section Release 1.2). Their make targets and runs are those of commit a53e6a7. EC-01 to EC-04 come from a reading of the interface
 change and the ECO plan against the RTL, before the ECO was run. EC-05 to EC-08
 were found by the ECO's own runs.
 
