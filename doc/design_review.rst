@@ -504,7 +504,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - The ECO plan named no checks, only cell counts.
      - serious
      - The plan lists the whole sign-off of the ECO configuration and the own
-       checks on the ECO layout (section Release 1.2 ECO, Checks).
+       checks on the ECO layout (specification of release 1.2, section Release 1.2 ECO, Checks).
      - Run R19 (whole sign-off of the ECO configuration) and the own checks of
        ``make signoff-eco``.
    * - EC-03
