@@ -5,6 +5,7 @@
     "rtl/fss_sync.sv",
     "rtl/fss_reset_sync.sv",
     "rtl/fss_clock_gate.sv",
+    "rtl/fss_metal_bit.sv",
     "rtl/fss_sram_256x64.sv",
     "rtl/fss_hash.sv",
     "rtl/fss_table.sv",

@@ -18,6 +18,10 @@ same, counted in ``clk_core`` edges. Times that software sets in cycles
 ``DOWN_PROBE`` and ``MERGE_STALL_LIMIT``) are therefore 18% shorter in time at the grade's clock, and
 software that means a fixed time must scale them by 943/769.
 
+Release 2.1 adds the read-only register ``REVISION`` at 0x008, which was
+unmapped before, and changes nothing else at the ports or registers. It also
+carries spare cells for fixes in metal alone, which no port or register can see.
+
 Conventions
 -----------
 
@@ -738,7 +742,7 @@ The register port is a four-phase handshake synchronous to ``clk_reg``.
 
 Addresses are byte addresses of 32-bit words, decoded on all 16 bits, so an
 address with ``reg_addr[1:0]`` not 0 is unmapped.
-``ID`` and ``RESET_STATUS`` are answered in the ``clk_reg`` domain. Every other
+``ID``, ``RESET_STATUS`` and ``REVISION`` are answered in the ``clk_reg`` domain. Every other
 address, mapped or not, is passed to the core. A core access completes within
 16 ``clk_reg`` cycles of ``reg_req`` rising while the core is running and not
 initializing. While the core is in reset or initializing, a core access waits
@@ -770,6 +774,12 @@ clear. Bits not named read 0.
      - RO
      - 0x1
      - [0] core in reset or initializing
+   * - 0x008
+     - ``REVISION``
+     - RO
+     - 0x00000201
+     - [15:8] major release, [7:0] minor release, as built into the part.
+       From release 2.1 on. Releases up to 2.0 read 0 here
    * - 0x010
      - ``CONTROL``
      - RW, W1
@@ -877,9 +887,11 @@ they are rewritten. A ``STASH_PEAK`` below ``STASH_DEPTH`` therefore means that
 the stash had a free entry in every cycle since the clear. A value of
 ``STASH_DEPTH`` does not mean that a record found the stash full.
 
-``ID`` is the same in releases 1.1, 1.2 and 2.0. Software that needs
-``STASH_PEAK`` must know the release from the system, because a reading of 0 is
-also what release 1.1 returns, and no register tells the grade.
+``ID`` is the same in every release. ``REVISION`` tells releases from 2.1 on:
+it reads 0x00000201 in release 2.1, and a later fix made in metal alone changes
+its value with the fix. A part that reads 0 there is release 2.0 or older, and
+software that needs ``STASH_PEAK`` must then know the release from the system,
+because 0 is also what release 1.1 returns there.
 
 Writing ``TABLE_SELECT`` starts a read of the named entry, and that write's
 ``reg_ack`` comes only once ``TABLE_FLAGS`` and ``TABLE_DATA0`` to ``TABLE_DATA3``
@@ -982,8 +994,8 @@ after the port rises. In ``scan_mode`` the synchronizers are bypassed.
        ``CONTROL``, timers, counters, ``STASH_PEAK``, ``OUT_OF_SYNC``,
        ``TABLE_*``. Frames in
        progress are cut off.
-     - The register bridge. ``ID`` and ``RESET_STATUS`` answer throughout, and
-       ``RESET_STATUS`` reads 1. Core accesses wait.
+     - The register bridge. ``ID``, ``RESET_STATUS`` and ``REVISION`` answer
+       throughout, and ``RESET_STATUS`` reads 1. Core accesses wait.
    * - ``rst_reg_n`` alone
      - The bridge: ``reg_ack`` is 0 and an access in progress is abandoned.
      - Everything in the core, traffic included. A core access already passed
@@ -1047,7 +1059,7 @@ Where requests meet
        ``init`` inside it is lost and resent on retry. Data frames received in
        INIT or DOWN are dropped.
    * - Register access during a core reset or the init
-     - ``ID`` and ``RESET_STATUS`` answer. A core access waits and completes
+     - ``ID``, ``RESET_STATUS`` and ``REVISION`` answer. A core access waits and completes
        once after the init. An access whose acknowledge was crossing when the
        core reset began may be performed again after it, and a write then has
        the effect of a write after the reset.

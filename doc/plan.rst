@@ -907,3 +907,173 @@ Run R25 closed the grade in the first two steps: the rewritten RTL, synthesized 
 769 ps, met setup by 51.8 ps at SS and hold by 8.4 ps at FF in the sign-off, with
 no region constraint and 1.1% of instances SLVT. Record R23 gives the paths
 before and after.
+
+Release 2.1 metal-fix readiness
+-------------------------------
+
+Release 2.1 is release 2.0 with the two things a block needs once its base layers
+are frozen for a chip: spare cells already placed in the base layers, and a
+revision register whose value a change in metal alone can set. Function, clocks,
+outline, pins, macros and power grid stay those of release 2.0, and every target
+of release 2.0 holds, ``clk_core`` at 769 ps included. The next fix after release
+2.1 is to be made in metal on its routed database with these spares.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` at 0x008 reads the release as major in [15:8] and minor in [7:0]
+(0x00000201 for release 2.1) and is answered in the ``clk_reg`` domain beside
+``ID``, so it reads while the core is in reset. Releases up to 2.0 left the
+address unmapped and read 0 there.
+
+* Each of the 16 bits comes from an ``fss_metal_bit``, a wrapper around one
+  ``TIEHIx1`` and one ``TIELOx1``. Only the cell that gives the bit's release
+  value drives the bit's net. The other one stands beside it with its output
+  open. Bits [31:16] are plain zeros, because no release number needs them.
+* Synthesis keeps both cells of every pair and the net from the connected one
+  (both are dont_touch before mapping), so the value is never folded into the
+  read multiplexer. The bit's net is the only thing that a fix changes.
+* The spare stage places the 32 cells as 16 abutting pairs in rows beside the
+  register bridge's flops at the south edge, each pair ``TIEHI`` then ``TIELO``
+  from west to east, and locks them. The pairs and their nets are dont_touch, so
+  no repair stage or the timing ECO moves, sizes or buffers them.
+* A metal fix that sets bit k cuts the bit's net from the pin of one cell and
+  joins it to the pin of its neighbour, 0.2 um away, on M1 and M2 with their
+  vias. No cell is added or moved. The fix that ships release 2.2 changes the
+  bits of 0x0201 that differ from 0x0202 (bits 0 and 1).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in clusters in the standard-cell area. The spare stage
+(``flow/7_spare_cells.tcl``) runs after global placement and scan stitching, so
+no spare joins a chain, and before detailed placement, which legalizes them round
+their cluster's centre. Everything is found by query and derived from the
+placement of the logic.
+
+* Cluster centres are chosen from the globally placed standard cells by a greedy
+  cover: each step takes the candidate position (one cell position in every
+  4 um square) that brings the most still uncovered cells within 22 um, until
+  every cell is covered. The 3 um below the 25 um target leave room for the
+  spread of a legalized cluster. A centre is always a cell's own place, so it
+  lies on rows, out of the notch and out of the macros' halos, which have no
+  rows.
+* A cluster is a control cluster when at least half of the registers within
+  25 um of its centre belong to the control units (``u_framer``, ``u_merge``,
+  ``u_update``, ``u_regs``, ``u_reg_bridge``, ``u_stash``, ``u_learn`` and the
+  two reset synchronizers). Elsewhere, in the lookup datapath and in front of the
+  table macros, it is a datapath cluster and gets the smaller mix.
+
+The base mix of each kind follows the cell types that synthesis used for the
+control logic: the design's scan flop, NAND, NOR, inverter, buffer, AOI and OAI,
+XOR and AO22 (ASAP7 has no two-input mux, and AO22 with an inverter takes its
+place), all in LVT at drive 1 or 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Master
+     - Control
+     - Datapath
+     - Use in a fix
+   * - ``SDFHx1``
+     - 1
+     - 1
+     - register, with the design's scan
+   * - ``INVx1``, ``BUFx2``
+     - 1, 1
+     - 1, 1
+     - polarity, a weak net's drive
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1, 1
+     - 1, 1
+     - any function, enables and resets
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - 0, 0
+     - decode and select terms
+   * - ``XOR2x1``
+     - 1
+     - 0
+     - compares and parity
+   * - ``AO22x1``
+     - 1
+     - 1
+     - two-way select, a load enable's hold term
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - 1, 1
+     - the cluster's tie for every spare input; a constant 1 for a fix
+
+The count is then set by the largest fix that we plan for: release 1.2's
+``STASH_PEAK`` change, which took 6 ``SDFHx1`` and 46 gates (8 ``INVx1``,
+7 ``AND2x2``, 7 ``NOR2x1``, 7 ``OR2x2``, 6 ``AOI22x1``, 5 ``MAJx2``, 5 ``AND4x1``
+and 1 ``NOR3x1``). Every register of the control units must find that set, type
+for type, among the spares within 50 um of it. Interior registers see seven to
+ten clusters within 50 um, but those at the block's edges and beside the macro
+blocks see only two, so a larger fixed mix everywhere would put about 1,000 spares
+in the block. The stage therefore tops up instead: for each type of the change,
+while some control register finds too few of it within 46 um of the cluster
+centres (4 um of legalization margin under the 50 um), one cell of that type is
+added to the control cluster within reach of the most such registers, the one
+with fewest of the type on a tie. ``AND2x2``, ``OR2x2``, ``MAJx2``, ``AND4x1`` and
+``NOR3x1`` come only from this top-up.
+
+On release 2.0's placement this gives 35 clusters (30 control, 5 datapath) and
+about 570 spare gates and flops with 70 tie cells, 1.2% of the placed instances
+and about 60 um2 of cell area (an estimate before the run; run R28 gives the
+figures of the layout). They count in the starting utilization, which the
+floorplan check holds at 53% at most over the same core: (14,044.8 + 6,379 +
+60) / 40,565.9 = 50.5%.
+
+Connections and keeping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a spare (the flops' ``D``, ``SE`` and ``SI`` too) is tied low
+  by a ``TIELOx1`` of its own cluster, at most 24 inputs a tie cell. Outputs are
+  open. The gates, the tie cells and the tie nets are dont_touch from the spare
+  stage on, so no repair stage or the timing ECO uses, sizes, buffers or removes
+  them.
+* A spare flop's clock pin is on ``clk_core``'s ungated root when the stage
+  adds it, so the tree builder gives it a leaf like any other register and a
+  later fix uses it without touching the tree. The flops are left free during
+  the tree build, because the tree builder stops on a dont_touch sink, and the
+  clock tree stage makes them dont_touch right after it. About 45 more sinks on
+  11,154 move the tree little, and the clock-path slew must keep at least the
+  2.5 ps margin of release 2.0 at SS.
+* Names are ``spare_NN_MASTER_K`` for cluster NN, tie cells
+  ``spare_NN_tie_low_K`` and ``spare_NN_tie_high``, and the tie nets
+  ``spare_NN_low_K``. The floorplan check and a fix find them by these names.
+
+Using a spare in a metal fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A gate is taken by cutting its inputs from the tie net and wiring them to the
+  fix's nets, and its output to the loads. Every gate within 50 um can serve.
+* A flop keeps its clock leaf. Its ``D`` comes from the fix's logic. Registers
+  of this design reset synchronously, so a reset is a spare ``AND2`` or ``NOR2``
+  in front of ``D`` that takes the synchronized reset from the nearest buffered
+  branch of its net, as the ``STASH_PEAK`` change did. A load enable is an
+  ``AO22`` with an inverter, since the flop has only ``QN``.
+* Scan: the flop joins the chain of two neighbouring flops on an ungated leaf of
+  ``clk_core``. Its ``SI`` takes the previous flop's ``QN``, its ``QN`` feeds the
+  next flop's ``SI``, and ``SE`` moves from the tie to ``scan_en``. The chain
+  list grows by one flop and the scan shift check runs on it.
+* A register of the ``clk_reg`` domain (the register bridge) moves the spare
+  flop's clock pin from its ``clk_core`` leaf to ``clk_reg``'s leaf beside the
+  bridge, which has 77 sinks at 10 ns, and joins chain 15.
+* A fix larger than the spares within 50 um, or one that needs a cell type that
+  no spare has, is a base-layer change.
+
+Checks
+~~~~~~
+
+The floorplan check holds the placed and the routed layout to this plan: each
+cluster's mix (at least its kind's base, only spare masters, its tie cells), no
+placed standard cell more than 25 um from a cluster's nearest spare, the
+``STASH_PEAK`` set within 50 um of every control register, every spare input on
+a tie net of its own cluster, every output open, every spare and tie dont_touch,
+no spare in the notch or in a macro's halo, and the revision pairs abutting,
+locked, one of each pair driving its bit. Each item has a failing case. The
+starting utilization counts the spares.

@@ -24,6 +24,7 @@ module fss_reg_bridge (
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_RESET_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_REVISION     = 16'h0008;
   localparam logic [31:0] ID_VALUE          = 32'h4653_5331;
 
   typedef enum logic [1:0] {
@@ -42,6 +43,7 @@ module fss_reg_bridge (
   logic        busy_sync;
   logic        local_access;
   logic [31:0] local_rdata;
+  logic [15:0] revision;
 
   // PORT REGISTERS
   // Address, data and write flag are held from the start of a transfer
@@ -55,9 +57,27 @@ module fss_reg_bridge (
     end
   end
 
+  // REVISION
+  // Each bit is a tie cell pair that a metal-only fix can switch, so a fixed part can be told
+  // apart from the base layers' release.
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_revision
+    fss_metal_bit #(
+      .VALUE (fss_pkg::REVISION[bit_index])
+    ) u_revision_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   // LOCAL REGISTERS
-  assign local_access = (addr_q == ADDR_ID) | (addr_q == ADDR_RESET_STATUS);
-  assign local_rdata  = (addr_q == ADDR_ID) ? ID_VALUE : {31'd0, busy_sync};
+  assign local_access = (addr_q == ADDR_ID) | (addr_q == ADDR_RESET_STATUS) | (addr_q == ADDR_REVISION);
+
+  always_comb begin
+    case (addr_q)
+      ADDR_ID:       local_rdata = ID_VALUE;
+      ADDR_REVISION: local_rdata = {16'd0, revision};
+      default:       local_rdata = {31'd0, busy_sync};
+    endcase
+  end
 
   // HANDSHAKE
   // A new crossing starts only once the core has dropped the acknowledge of
