@@ -64,6 +64,9 @@ set_design_rules -same_polarity
 
 link_design redbud_fss
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# The only tie cells before mapping are the revision bits' pairs. Both cells of a pair and the
+# net from the connected one must stay, or a metal change would have nothing to switch.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
