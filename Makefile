@@ -129,6 +129,7 @@ bench:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j 4
 
 -include model/model.mk
+-include tests/tests.mk
 
 # EQUIVALENCE
 equivalence: $(PLACED_NETLIST)
