@@ -60,17 +60,18 @@ $(eval $(call stage,3_pdn,$(PNR_DIR)/2_taps.odb,POWER))
 $(eval $(call stage,4_scan_swap,$(PNR_DIR)/3_pdn.odb,SCAN))
 $(eval $(call stage,5_global_place,$(PNR_DIR)/4_scan_swap.odb,PLACEMENT))
 $(eval $(call stage,6_scan_stitch,$(PNR_DIR)/5_global_place.odb,SCAN))
-$(eval $(call stage,7_detail_place,$(PNR_DIR)/6_scan_stitch.odb,PLACEMENT))
+$(eval $(call stage,7_spare_cells,$(PNR_DIR)/6_scan_stitch.odb,SPARE))
+$(eval $(call stage,8_detail_place,$(PNR_DIR)/7_spare_cells.odb,PLACEMENT))
 
 # A DEF of any stage, for pictures and other tools
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb flow/export_def.tcl
 	STAGE=$* $(PNR) flow/export_def.tcl > $(PNR_DIR)/$*_def.log 2>&1 || { tail -20 $(PNR_DIR)/$*_def.log; exit 1; }
 
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/6_scan_stitch.odb ;
-$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/7_detail_place.odb ;
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/8_detail_place.odb ;
 
 floorplan: $(PNR_DIR)/3_pdn.odb
-place: $(PNR_DIR)/7_detail_place.odb
+place: $(PNR_DIR)/8_detail_place.odb
 ci-flow: place check-floorplan
 
 clean-pnr:
@@ -81,24 +82,27 @@ include flow/backend.mk
 include flow/views.mk
 
 # CHECKS
-FLOORPLAN_CHECK = STARTING_NETLIST=$(NETLIST) openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+# The floorplan check reads the layout's database, the only place that keeps dont_touch, so it runs
+# in the layout tool. Given no database, it reads PLACED_DEF.
+FLOORPLAN_CHECK = STARTING_NETLIST=$(NETLIST) $(PNR) scripts/check_floorplan.tcl
 
-check-floorplan: $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
-	$(FLOORPLAN_CHECK)
+check-floorplan: $(PNR_DIR)/8_detail_place.odb $(SCAN_CHAIN_FILE) $(NETLIST)
+	FLOORPLAN_ODB=$< $(FLOORPLAN_CHECK)
 
 # The same check on the routed layout, whose signal wires it reads segment by segment
-check-floorplan-routed: $(PNR_DIR)/$(CHECKED).def $(SCAN_CHAIN_FILE) $(NETLIST)
-	PLACED_DEF=$< $(FLOORPLAN_CHECK)
+check-floorplan-routed: $(PNR_DIR)/$(CHECKED).odb $(SCAN_CHAIN_FILE) $(NETLIST)
+	FLOORPLAN_ODB=$< $(FLOORPLAN_CHECK)
 
 # Each case edits the placed design in memory before the check, which must then fail on the item
 # that the case names in its first line. A case with a "# message:" line must fail with that text,
-# where one item has several tests.
-check-floorplan-cases: $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
+# where one item has several tests. A case with "# input: def" reads the placed DEF, not the database.
+check-floorplan-cases: $(PNR_DIR)/8_detail_place.odb $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  log=$(PNR_DIR)/$$(basename $$case .tcl).log; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  message=$$(sed -n 's/^# message: //p' $$case); \
-	  if FLOORPLAN_CASE=$$case $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+	  layout=$$(grep -q '^# input: def' $$case || echo $(PNR_DIR)/8_detail_place.odb); \
+	  if FLOORPLAN_ODB=$$layout FLOORPLAN_CASE=$$case $(FLOORPLAN_CHECK) > $$log 2>&1; then \
 	    echo "$$case: the floorplan check passed a bad design"; exit 1; \
 	  fi; \
 	  if ! grep -q "FLOORPLAN CHECK FAIL" $$log || ! grep "FAIL $$expect:" $$log | grep -qF -- "$$message"; then \

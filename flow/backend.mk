@@ -1,6 +1,6 @@
 # LAYOUT FILES
 PNR_DIR          ?= build/pnr
-DETAIL_PLACE_ODB ?= $(PNR_DIR)/7_detail_place.odb
+DETAIL_PLACE_ODB ?= $(PNR_DIR)/8_detail_place.odb
 SCAN_CHAIN_FILE  ?= $(PNR_DIR)/scan_chains.txt
 export PNR_DIR DETAIL_PLACE_ODB
 export TECH_LEF          ?= build/tech/asap7_7m_tech.lef

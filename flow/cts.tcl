@@ -40,6 +40,16 @@ clock_tree_synthesis \
   -balance_levels \
   {*}[tool_args CTS_TREE_ARGS]
 report_cts -out_file [file join $::env(PNR_DIR) cts_tree.rpt]
+
+# The spare flops have their leaves now and become dont_touch like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops on the tree: $spare_flops, now dont_touch"
 estimate_parasitics -placement
 
 # SRAM BRANCH

@@ -76,6 +76,29 @@ export SCAN_FLOP_MAP      = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SYNC_FIRST_STAGE_REGEX = _sync\W.*stage1
 export SCAN_BAND_HEIGHT   = 14
 
+# SPARE CELLS
+# Clusters cover every placed cell within SPARE_COVER_RADIUS of their centre, 4 um under the 25 um
+# target for the 2 um bins and the spread of a legalized cluster. Every control register must find
+# the planned fix (release 1.2's STASH_PEAK change) within SPARE_REACH of the centres, 4 um under
+# the 50 um target.
+export SPARE_COVER_RADIUS   = 21
+export SPARE_CANDIDATE_GRID = 4
+export SPARE_KIND_RADIUS    = 25
+export SPARE_REACH          = 46
+export SPARE_CELL_SUFFIX    = _ASAP7_75t_L
+export SPARE_TIE_FANOUT     = 24
+export SPARE_REACHABLE      = 2
+export SPARE_CLUSTER_LIMIT  = 40
+export SPARE_DATAPATH_SHARE = 0.2
+export SPARE_CONTROL_UNITS  = u_framer u_merge u_update u_regs u_reg_bridge u_stash u_learn u_core_reset u_reg_reset
+export SPARE_DATAPATH_UNITS = u_lookup u_table
+export SPARE_CONTROL_PORTS  = reg_* *_valid *_ready *_last
+export SPARE_CONTROL_MIX    = SDFHx1:1 INVx1:1 BUFx2:1 NAND2x1:1 NOR2x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 AO22x1:1
+export SPARE_DATAPATH_MIX   = SDFHx1:1 INVx1:1 BUFx2:1 NAND2x1:1 NOR2x1:1 AO22x1:1
+export SPARE_FIX_SET        = SDFHx1:6 INVx1:8 AND2x2:7 NOR2x1:7 OR2x2:7 AOI22x1:6 MAJx2:5 AND4x1:5 NOR3x1:1
+export REVISION_ANCHOR      = u_reg_bridge
+export REVISION_CELL_REGEX  = ^u_reg_bridge\.g_revision\\?\[([0-9]+)\\?\]\.u_revision_bit\.u_(high|low)$$
+
 # PLACEMENT
 export PLACE_DENSITY     = 0.62
 # Global placement stops at 3% overflow rather than the usual 10%. At 10% the cells still lying

@@ -1,5 +1,5 @@
 source flow/util.tcl
-load_design [file join $::env(PNR_DIR) 6_scan_stitch.odb]
+load_design [file join $::env(PNR_DIR) 7_spare_cells.odb]
 set block [ord::get_db_block]
 
 # PORT BUFFERS
@@ -65,4 +65,4 @@ unset_case_analysis [get_ports scan_en]
 write_def $::env(PLACED_DEF)
 # The taps carry no logic and have no timing view, so the netlist leaves them out.
 write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(PLACED_NETLIST)
-save_stage 7_detail_place
+save_stage 8_detail_place
