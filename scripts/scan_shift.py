@@ -146,7 +146,9 @@ def main():
             raise CannotRun("scan_in and scan_out differ in width")
 
         chains = {index: trace(netlist, index) for index in range(count)}
-        scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")}
+        # Spare flops stay off the chains until a metal fix puts one on.
+        spares = {name for name, master in netlist.masters.items() if master.startswith("SDF") and name.startswith("spare_")}
+        scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")} - spares
         plain_flops = sorted(name for name, master in netlist.masters.items() if re.match(r"DFF", master))
         stitched = [flop for flops, _ in chains.values() for flop in flops]
         problems = []
@@ -184,7 +186,7 @@ def main():
             print(f"  {problem}")
         print(f"SCAN SHIFT FAIL: {len(problems)} faults")
         sys.exit(1)
-    print(f"SCAN SHIFT PASS: {len(chains)} chains, {len(stitched)} flops, {cycles} shift cycles")
+    print(f"SCAN SHIFT PASS: {len(chains)} chains, {len(stitched)} flops, {cycles} shift cycles, {len(spares)} spare flops on no chain")
 
 
 if __name__ == "__main__":
