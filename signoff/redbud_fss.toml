@@ -86,3 +86,8 @@ built = "$views/redbud_fss_*.lib"
 [[goal]]
 figure = "period_ns"
 max = 0.769
+
+# REVISION BITS
+[[coverage.exclude]]
+module = "fss_metal_bit"
+reason = "each revision bit is a tie cell's constant, which a metal fix changes and no stimulus can"
