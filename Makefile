@@ -7,7 +7,7 @@ include flow/settings.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl early check-floorplan-routed check-assertions check-assertions-case signoff check-floorplan check-floorplan-cases \
-        bench pictures clean-pnr FORCE
+        bench pictures spare-picture clean-pnr FORCE
 
 all: place
 
@@ -82,9 +82,10 @@ include flow/backend.mk
 include flow/views.mk
 
 # CHECKS
-# The floorplan check reads the layout's database, the only place that keeps dont_touch, so it runs
-# in the layout tool. Given no database, it reads PLACED_DEF.
+# The floorplan check reads the layout's database, the only file that keeps dont_touch, and so runs
+# in the layout tool. OpenROAD runs it on PLACED_DEF, where the dont_touch items fail.
 FLOORPLAN_CHECK = STARTING_NETLIST=$(NETLIST) $(PNR) scripts/check_floorplan.tcl
+FLOORPLAN_CHECK_DEF = STARTING_NETLIST=$(NETLIST) openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
 check-floorplan: $(PNR_DIR)/8_detail_place.odb $(SCAN_CHAIN_FILE) $(NETLIST)
 	FLOORPLAN_ODB=$< $(FLOORPLAN_CHECK)
@@ -95,14 +96,19 @@ check-floorplan-routed: $(PNR_DIR)/$(CHECKED).odb $(SCAN_CHAIN_FILE) $(NETLIST)
 
 # Each case edits the placed design in memory before the check, which must then fail on the item
 # that the case names in its first line. A case with a "# message:" line must fail with that text,
-# where one item has several tests. A case with "# input: def" reads the placed DEF, not the database.
+# where one item has several tests. A case reads the placed DEF in OpenROAD, or the placed database
+# in the layout tool where it has an "# input: odb" line.
 check-floorplan-cases: $(PNR_DIR)/8_detail_place.odb $(PLACED_DEF) $(SCAN_CHAIN_FILE) $(NETLIST)
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  log=$(PNR_DIR)/$$(basename $$case .tcl).log; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  message=$$(sed -n 's/^# message: //p' $$case); \
-	  layout=$$(grep -q '^# input: def' $$case || echo $(PNR_DIR)/8_detail_place.odb); \
-	  if FLOORPLAN_ODB=$$layout FLOORPLAN_CASE=$$case $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+	  if grep -q '^# input: odb' $$case; then \
+	    FLOORPLAN_ODB=$(PNR_DIR)/8_detail_place.odb FLOORPLAN_CASE=$$case $(FLOORPLAN_CHECK) > $$log 2>&1; \
+	  else \
+	    FLOORPLAN_CASE=$$case $(FLOORPLAN_CHECK_DEF) > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ]; then \
 	    echo "$$case: the floorplan check passed a bad design"; exit 1; \
 	  fi; \
 	  if ! grep -q "FLOORPLAN CHECK FAIL" $$log || ! grep "FAIL $$expect:" $$log | grep -qF -- "$$message"; then \
@@ -163,6 +169,12 @@ pictures: $(PLACED_DEF) $(PNR_DIR)/final.def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_placed.png
 	$(PYTHON_EXE) scripts/layout_picture.py $(TECH_DIR)/asap7_7m.lyt $(PNR_DIR)/final.def $(MACRO_MASTER) \
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_routed.png
+
+# The spare cells in red and the revision pairs in green over the routed layout's placement
+spare-picture: $(PNR_DIR)/$(CHECKED).def
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) scripts/layout_picture.py $(TECH_DIR)/asap7_7m.lyt $< $(MACRO_MASTER) \
+	  $(PICTURE_DIR)/$(DESIGN_NAME)_spares.png '^spare_' '$(REVISION_CELL_REGEX)'
 
 # CONTINUOUS INTEGRATION
 ci: bench check-assertions check-assertions-case ci-flow equivalence early check-floorplan-cases

@@ -4,9 +4,12 @@ import sys
 import klayout.db as kdb
 import klayout.lay as klay
 
-if len(sys.argv) != 5:
-    sys.exit("usage: layout_picture.py TECHNOLOGY.lyt LAYOUT.def SRAM_MASTER PICTURE.png")
-technology_file, def_file, sram_master, picture_file = sys.argv[1:]
+import re
+
+if len(sys.argv) not in (5, 7):
+    sys.exit("usage: layout_picture.py TECHNOLOGY.lyt LAYOUT.def SRAM_MASTER PICTURE.png [SPARE_REGEX REVISION_REGEX]")
+technology_file, def_file, sram_master, picture_file = sys.argv[1:5]
+marked = [re.compile(pattern) for pattern in sys.argv[5:7]]
 
 # TECHNOLOGY
 technology = kdb.Technology()
@@ -15,6 +18,7 @@ options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE (235/5)"
+options.lefdef_config.instance_property_name = "NAME"
 
 # LAYOUT
 view = klay.LayoutView()
@@ -33,9 +37,20 @@ sram_layer = layout.layer(1001, 0)
 for shape in top.shapes(outline_layer).each():
     top.shapes(die_layer).insert(shape)
 top.shapes(outline_layer).clear()
+spare_layer = layout.layer(1002, 0)
+revision_layer = layout.layer(1003, 0)
+marks = {spare_layer: 0, revision_layer: 0}
 for instance in top.each_inst():
     if instance.cell.name == sram_master:
         top.shapes(sram_layer).insert(instance.bbox())
+    name = instance.property("NAME")
+    for pattern, layer in zip(marked, (spare_layer, revision_layer)):
+        if name and pattern.search(name):
+            # A mark of 1.5 um round each cell, so that a cluster shows at the picture's scale
+            top.shapes(layer).insert(instance.bbox().enlarged(1500, 1500))
+            marks[layer] += 1
+if marked and (marks[spare_layer] == 0 or marks[revision_layer] == 0):
+    sys.exit(f"no instance matched the marks: {marks[spare_layer]} spare, {marks[revision_layer]} revision")
 
 # LAYERS
 # Cell and SRAM outlines show the placement, M7 the supply straps, and M5 and M6 the pins on the
@@ -48,6 +63,11 @@ styles = [
     ("M5.PIN", 50, 251, 0xffd000, 0xffd000, 0),
     ("M6.PIN", 60, 251, 0xffd000, 0xffd000, 0),
 ]
+if marked:
+    styles = [style for style in styles if style[0] != "M7"] + [
+        ("SPARE", 1002, 0, 0xff3030, 0xff3030, 0),
+        ("REVISION", 1003, 0, 0x30ff30, 0x30ff30, 0),
+    ]
 view.clear_layers()
 for name, layer, datatype, frame, fill, pattern in styles:
     properties = klay.LayerProperties()
