@@ -14,6 +14,27 @@ set target_strap_centres {VDD 3.2 VSS 9.6}
 set target_chains 16
 set target_reg_chain 15
 set target_domains {clk_core clk_reg}
+# The spare cells' targets: each kind's base mix, the planned fix (release 1.2's STASH_PEAK change)
+# that every control register and control port must find within reach, and the cover, cluster and
+# tie limits. A cluster serves the lookup path when a fifth of the registers round it are the lookup
+# path's. The check allows 10 points of slack round that share, because legalization moves cells.
+set target_spare_base {
+  control {SDFHx1 1 INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1}
+  lookup {SDFHx1 1 INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1 AO22x1 1}
+}
+set target_spare_fix {SDFHx1 6 INVx1 8 AND2x2 7 NOR2x1 7 OR2x2 7 AOI22x1 6 MAJx2 5 AND4x1 5 NOR3x1 1}
+set target_spare_suffix _ASAP7_75t_L
+set target_spare_cover 25
+set target_spare_reach 50
+set target_cluster_cells 40
+set target_kind_radius 25
+set target_lookup_share 20
+set target_kind_slack 10
+set target_tie_fanout 24
+set target_control_units {u_framer u_merge u_update u_regs u_reg_bridge u_stash u_learn u_core_reset u_reg_reset}
+set target_lookup_units {u_lookup u_table}
+set target_control_ports {reg_* *_valid *_ready *_last}
+set target_revision_bits 16
 set target_edges {
   {learn_*} west_upper
   {lookup_* result_*} west_lower
@@ -70,11 +91,18 @@ proc wire_boxes {wire} {
 }
 
 # DESIGN
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+# A DEF keeps no dont_touch, so the check reads the layout's database where FLOORPLAN_ODB names one
+# (only the layout tool reads its own databases) and PLACED_DEF otherwise.
+set from_def [expr {![info exists ::env(FLOORPLAN_ODB)] || $::env(FLOORPLAN_ODB) eq ""}]
+if {$from_def} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(PLACED_DEF)
+} else {
+  read_db $::env(FLOORPLAN_ODB)
 }
-read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -110,6 +138,11 @@ if {[info exists ::env(FLOORPLAN_CASE)]} {
 }
 
 # SETTINGS
+# A mix is set as MASTER:COUNT words.
+proc mix_words {mix} {
+  return [lmap {master count} $mix {string cat $master : $count}]
+}
+
 set settings [list \
   CORE_UTILIZATION $target_utilization \
   OUTLINE_ASPECT $target_aspect \
@@ -123,14 +156,37 @@ set settings [list \
   SCAN_CHAINS $target_chains \
   SCAN_REG_CHAIN $target_reg_chain \
   SCAN_CORE_CLOCK [lindex $target_domains 0] \
-  SCAN_REG_CLOCK [lindex $target_domains 1]]
+  SCAN_REG_CLOCK [lindex $target_domains 1] \
+  SPARE_CONTROL_MIX [mix_words [dict get $target_spare_base control]] \
+  SPARE_DATAPATH_MIX [mix_words [dict get $target_spare_base lookup]] \
+  SPARE_FIX_SET [mix_words $target_spare_fix] \
+  SPARE_CELL_SUFFIX $target_spare_suffix \
+  SPARE_CLUSTER_LIMIT $target_cluster_cells \
+  SPARE_KIND_RADIUS $target_kind_radius \
+  SPARE_DATAPATH_SHARE [expr {$target_lookup_share / 100.0}] \
+  SPARE_TIE_FANOUT $target_tie_fanout \
+  SPARE_CONTROL_UNITS $target_control_units \
+  SPARE_DATAPATH_UNITS $target_lookup_units \
+  SPARE_CONTROL_PORTS $target_control_ports]
 set differing 0
 foreach {name value} $settings {
   if {![info exists ::env($name)]} {
     fail settings "$name is not set"
     incr differing
-  } elseif {[string is double -strict $value] ? $::env($name) != $value : $::env($name) ne $value} {
+  } elseif {[string is double -strict $value] ? $::env($name) != $value : [lsort $::env($name)] ne [lsort $value]} {
     fail settings "$name is $::env($name), not $value"
+    incr differing
+  }
+}
+# The stage covers and reaches from its cluster centres, so these stand below their targets by the
+# spread of a legalized cluster.
+foreach {name limit} [list SPARE_COVER_RADIUS $target_spare_cover SPARE_REACH $target_spare_reach] {
+  lappend settings $name $limit
+  if {![info exists ::env($name)]} {
+    fail settings "$name is not set"
+    incr differing
+  } elseif {![string is double -strict $::env($name)] || $::env($name) >= $limit} {
+    fail settings "$name is $::env($name), not below $limit"
     incr differing
   }
 }
@@ -205,7 +261,8 @@ if {$inset_faults == 0} {
 
 # UTILIZATION
 # The starting utilization is reported by the floorplan stage from the synthesized netlist. Scan
-# flops and repair buffers add to the cell area after that, so the placed figure stands higher.
+# flops, spare cells and repair buffers add to the cell area after that, so the placed figure stands
+# higher.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -241,8 +298,17 @@ dict for {name count} $starting_cells {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The spare and tie cells are added by the spare stage, so they come from the placed design.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set cell_area [expr {$cell_area + $spare_area}]
 set starting [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set areas [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+set areas [format "cells %.1f um2 with %.1f um2 of spare and tie cells, macros %.1f um2" $cell_area $spare_area $macro_area]
 if {[llength $unknown] > 0} {
   fail starting_utilization "the synthesized netlist instantiates [join $unknown {, }], which no LEF holds"
 } elseif {$starting > $target_starting_utilization} {
@@ -567,9 +633,16 @@ proc scan_loads {net} {
   return [list $loads $ports]
 }
 
+# Spare flops stay off the chains until a fix uses one.
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] $inst
   }
 }
@@ -657,7 +730,611 @@ set missing [expr {[dict size $scan_flops] - [dict size $seen]}]
 if {$missing != 0} {
   fail chains "$missing scan flops are on no chain"
 }
-note chains "$chain_count chains over [dict size $seen] of [dict size $scan_flops] scan flops"
+note chains "$chain_count chains over [dict size $seen] of [dict size $scan_flops] scan flops, $spare_flops spare flops on none"
+
+# SPARE CELLS
+# Spares are named spare_cNN_MASTER_K in control cluster NN and spare_dNN_MASTER_K in lookup-path
+# cluster NN. Each cluster has its tie cells spare_xNN_tie_low_K and spare_xNN_tie_high, and its tie
+# nets spare_xNN_low_K.
+proc fail_list {item faults} {
+  foreach fault [lrange $faults 0 9] {
+    fail $item $fault
+  }
+  if {[llength $faults] > 10} {
+    fail $item "[expr {[llength $faults] - 10}] more like these"
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Points {x y ...} in square bins, so that a search round a point reads only the bins it touches
+proc bin_points {points size} {
+  set bins [dict create]
+  foreach point $points {
+    lassign $point x y
+    dict lappend bins "[expr {$x / $size}] [expr {$y / $size}]" $point
+  }
+  return $bins
+}
+
+proc points_near {bins size x y radius} {
+  set found {}
+  for {set i [expr {($x - $radius) / $size}]} {$i <= ($x + $radius) / $size} {incr i} {
+    for {set j [expr {($y - $radius) / $size}]} {$j <= ($y + $radius) / $size} {incr j} {
+      if {[dict exists $bins "$i $j"]} {
+        lappend found {*}[dict get $bins "$i $j"]
+      }
+    }
+  }
+  return $found
+}
+
+set kind_names {c control d lookup}
+set spare_masters [lsort -unique [concat [dict keys [dict get $target_spare_base control]] \
+                                    [dict keys $target_spare_fix] TIELOx1 TIEHIx1]]
+set cluster_kinds [dict create]
+set cluster_counts [dict create]
+set cluster_cells [dict create]
+set cluster_inputs [dict create]
+set spare_insts {}
+set spare_points {}
+set tie_insts {}
+set mix_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^(spare_([cd])[0-9]+)_(tie_high|tie_low_[0-9]+|([A-Za-z0-9]+)_[0-9]+)$} $name -> cluster kind role family]} {
+    lappend mix_faults "$name does not follow the spare names"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7.*$} $master {} short
+  set named [expr {$role eq "tie_high" ? "TIEHIx1" : [string match tie_low_* $role] ? "TIELOx1" : $family}]
+  if {$short ni $spare_masters} {
+    lappend mix_faults "$name is a $master, which is no spare master"
+  } elseif {$master ne "$named$target_spare_suffix"} {
+    lappend mix_faults "$name is a $master, not $named$target_spare_suffix"
+  }
+  dict set cluster_kinds $cluster $kind
+  dict lappend cluster_cells $cluster $inst
+  dict set cluster_counts $cluster $short \
+    [expr {[dict exists $cluster_counts $cluster $short] ? [dict get $cluster_counts $cluster $short] + 1 : 1}]
+  if {$short in {TIELOx1 TIEHIx1}} {
+    lappend tie_insts $inst
+    continue
+  }
+  lappend spare_insts $inst
+  lappend spare_points [concat [centre $inst] $short $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      dict incr cluster_inputs $cluster
+    }
+  }
+}
+
+# Registers, found by their units' instance names, with the control ports anchor the reach
+set registers {}
+set anchors {}
+set placed_cells 0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    continue
+  }
+  incr placed_cells
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    continue
+  }
+  set point [centre $inst]
+  lappend cells [concat $point [list $name]]
+  if {[$inst findITerm SI] ne "NULL"} {
+    set unit [lindex [split $name .] 0]
+    lappend registers [concat $point [expr {$unit in $target_lookup_units}]]
+    if {$unit in $target_control_units} {
+      lappend anchors [concat $point [list $name]]
+    }
+  }
+}
+set control_registers [llength $anchors]
+foreach bterm [$block getBTerms] {
+  foreach pattern $target_control_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                         "port [$bterm getName]"]
+      break
+    }
+  }
+}
+
+# MIX
+# Every cluster has at least its kind's base, spare masters only, one high tie and enough low ties
+# for its inputs. Its kind must agree with the registers round its centroid.
+proc lookup_share {bins size x y radius} {
+  set all 0
+  set lookup 0
+  foreach register [points_near $bins $size $x $y $radius] {
+    lassign $register register_x register_y is_lookup
+    if {($register_x - $x) ** 2 + ($register_y - $y) ** 2 <= $radius ** 2} {
+      incr all
+      incr lookup $is_lookup
+    }
+  }
+  return [list $all $lookup]
+}
+
+set kind_radius [dbu $target_kind_radius]
+set register_bins [bin_points $registers $kind_radius]
+set kind_counts {c 0 d 0}
+set shares {c {} d {}}
+dict for {cluster kind} $cluster_kinds {
+  dict incr kind_counts $kind
+  set counts [dict get $cluster_counts $cluster]
+  set kind_name [dict get $kind_names $kind]
+  dict for {family need} [dict get $target_spare_base $kind_name] {
+    set have [expr {[dict exists $counts $family] ? [dict get $counts $family] : 0}]
+    if {$have < $need} {
+      lappend mix_faults "$cluster has $have $family, and the $kind_name base needs $need"
+    }
+  }
+  set high [expr {[dict exists $counts TIEHIx1] ? [dict get $counts TIEHIx1] : 0}]
+  set low [expr {[dict exists $counts TIELOx1] ? [dict get $counts TIELOx1] : 0}]
+  set inputs [expr {[dict exists $cluster_inputs $cluster] ? [dict get $cluster_inputs $cluster] : 0}]
+  set need [expr {($inputs + $target_tie_fanout - 1) / $target_tie_fanout}]
+  if {$high != 1} {
+    lappend mix_faults "$cluster has $high TIEHIx1, not 1"
+  }
+  if {$low < $need} {
+    lappend mix_faults "$cluster has $low TIELOx1 for $inputs inputs, fewer than $need"
+  }
+  set size [expr {[tcl::mathop::+ {*}[dict values $counts]] - $high - $low}]
+  if {$size > $target_cluster_cells} {
+    lappend mix_faults "$cluster has $size spare cells, more than $target_cluster_cells"
+  }
+
+  set sum_x 0
+  set sum_y 0
+  set members [dict get $cluster_cells $cluster]
+  foreach inst $members {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  lassign [lookup_share $register_bins $kind_radius $x $y $kind_radius] all lookup
+  set share [expr {$all > 0 ? 100.0 * $lookup / $all : 0.0}]
+  set where [format "%.1f %.1f um" [microns $x] [microns $y]]
+  if {$kind eq "c" && $all == 0} {
+    lappend mix_faults "control cluster $cluster at $where has no register within $target_kind_radius um"
+  } elseif {$kind eq "c" && $share > $target_lookup_share + $target_kind_slack} {
+    lappend mix_faults [format "control cluster %s at %s has %.0f%% lookup-path registers of %d within %s um, over %s%%" \
+                          $cluster $where $share $all $target_kind_radius [expr {$target_lookup_share + $target_kind_slack}]]
+  } elseif {$kind eq "d" && $all > 0 && $share < $target_lookup_share - $target_kind_slack} {
+    lappend mix_faults [format "lookup-path cluster %s at %s has %.0f%% lookup-path registers of %d within %s um, under %s%%" \
+                          $cluster $where $share $all $target_kind_radius [expr {$target_lookup_share - $target_kind_slack}]]
+  }
+  if {$all > 0} {
+    dict lappend shares $kind $share
+  }
+}
+if {[dict size $cluster_kinds] == 0} {
+  lappend mix_faults "the design has no spare cells"
+}
+set spare_share [expr {100.0 * ([llength $spare_insts] + [llength $tie_insts]) / $placed_cells}]
+note spare_mix [format "%d clusters (%d control, %d lookup path), %d spare cells and %d tie cells, %.1f%% of %d placed cells" \
+                  [dict size $cluster_kinds] [dict get $kind_counts c] [dict get $kind_counts d] \
+                  [llength $spare_insts] [llength $tie_insts] $spare_share $placed_cells]
+fail_list spare_mix $mix_faults
+if {[llength $mix_faults] == 0} {
+  set highest [tcl::mathfunc::max 0 {*}[dict get $shares c]]
+  set lowest [tcl::mathfunc::min 100 {*}[dict get $shares d]]
+  note spare_mix [format "lookup-path registers within %s um: at most %.0f%% round control clusters,\
+                          at least %.0f%% round lookup-path ones with registers near" $target_kind_radius $highest $lowest]
+}
+
+# The lookup path gets fewer spares than the control logic: within the kind radius, a lookup-path
+# register must see fewer spare cells on average than a control register.
+set density_bins [bin_points $spare_points $kind_radius]
+set seen [dict create 0 {0 0} 1 {0 0}]
+foreach register $registers {
+  lassign $register x y is_lookup
+  set near 0
+  foreach spare [points_near $density_bins $kind_radius $x $y $kind_radius] {
+    if {hypot([lindex $spare 0] - $x, [lindex $spare 1] - $y) <= $kind_radius} {
+      incr near
+    }
+  }
+  lassign [dict get $seen $is_lookup] total count
+  dict set seen $is_lookup [list [expr {$total + $near}] [expr {$count + 1}]]
+}
+lassign [dict get $seen 1] lookup_total lookup_count
+lassign [dict get $seen 0] other_total other_count
+if {$lookup_count == 0 || $other_count == 0} {
+  fail spare_mix "no lookup-path or no other registers to compare the spares round them"
+} else {
+  set lookup_mean [expr {double($lookup_total) / $lookup_count}]
+  set other_mean [expr {double($other_total) / $other_count}]
+  if {$lookup_mean >= $other_mean} {
+    fail spare_mix [format "a lookup-path register sees %.1f spare cells within %s um, a control register %.1f" \
+                      $lookup_mean $target_kind_radius $other_mean]
+  } else {
+    note spare_mix [format "a lookup-path register sees %.1f spare cells within %s um on average, any other register %.1f" \
+                      $lookup_mean $target_kind_radius $other_mean]
+  }
+}
+
+# COVER
+# The nearest spare of each cell is searched in the bins round it, and among all spares where none
+# lies within the target.
+proc cover {cells spares radius} {
+  set bins [bin_points $spares $radius]
+  set limit [expr {$radius ** 2}]
+  set worst {-1 {}}
+  set beyond {}
+  foreach cell $cells {
+    lassign $cell x y name
+    set best -1
+    foreach spare [points_near $bins $radius $x $y $radius] {
+      lassign $spare spare_x spare_y
+      set distance [expr {($spare_x - $x) ** 2 + ($spare_y - $y) ** 2}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+      }
+    }
+    if {$best < 0 || $best > $limit} {
+      set best -1
+      foreach spare $spares {
+        lassign $spare spare_x spare_y
+        set distance [expr {($spare_x - $x) ** 2 + ($spare_y - $y) ** 2}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+        }
+      }
+      lappend beyond [list $best $name]
+    }
+    if {$best > [lindex $worst 0]} {
+      set worst [list $best $name]
+    }
+  }
+  return [list $worst $beyond]
+}
+
+if {[llength $spare_points] == 0} {
+  fail spare_cover "no spare cell to cover the design"
+} else {
+  lassign [cover $cells $spare_points [dbu $target_spare_cover]] worst beyond
+  set faults {}
+  foreach item [lsort -integer -decreasing -index 0 $beyond] {
+    lassign $item distance name
+    lappend faults [format "%s is %.1f um from the nearest spare, over %s um" $name [microns [expr {sqrt($distance)}]] $target_spare_cover]
+  }
+  fail_list spare_cover $faults
+  if {[llength $faults] == 0} {
+    note spare_cover [format "%d cells within %s um of a spare, the farthest %s at %.1f um" [llength $cells] \
+                        $target_spare_cover [lindex $worst 1] [microns [expr {sqrt([lindex $worst 0])}]]]
+  }
+}
+
+# REACH
+# Each control register and control port must find the planned fix, type for type, among the
+# spares within the target. The bins are half the radius wide.
+proc reach {registers bins size radius fix} {
+  set limit [expr {$radius ** 2}]
+  set tightest {}
+  set short {}
+  foreach register $registers {
+    lassign $register x y name
+    set have [dict create]
+    foreach spare [points_near $bins $size $x $y $radius] {
+      lassign $spare spare_x spare_y family
+      if {($spare_x - $x) ** 2 + ($spare_y - $y) ** 2 <= $limit} {
+        dict incr have $family
+      }
+    }
+    set margin {}
+    dict for {family need} $fix {
+      set count [expr {[dict exists $have $family] ? [dict get $have $family] : 0}]
+      if {$count < $need} {
+        lappend short [list $name $family $count $need]
+      }
+      if {$margin eq "" || $count - $need < [lindex $margin 0]} {
+        set margin [list [expr {$count - $need}] $family $count $need $name]
+      }
+    }
+    if {$tightest eq "" || [lindex $margin 0] < [lindex $tightest 0]} {
+      set tightest $margin
+    }
+  }
+  return [list $short $tightest]
+}
+
+set reach_radius [dbu $target_spare_reach]
+set size [expr {$reach_radius / 2}]
+lassign [reach $anchors [bin_points $spare_points $size] $size $reach_radius $target_spare_fix] short tightest
+set faults {}
+foreach item $short {
+  lassign $item name family count need
+  lappend faults "$name finds $count $family within $target_spare_reach um, and the fix needs $need"
+}
+fail_list spare_reach $faults
+if {$control_registers == 0} {
+  fail spare_reach "no control register found"
+} elseif {[llength $faults] == 0} {
+  lassign $tightest margin family count need name
+  note spare_reach "$control_registers control registers and [expr {[llength $anchors] - $control_registers}] control ports\
+                    find the fix within $target_spare_reach um, the tightest $name with $count $family for the fix's $need"
+}
+
+# TIES
+# Every spare input is on a tie net of its own cluster, driven by one of its TIELO cells, except a
+# flop's clock, which is on clk_core's ungated tree. A clock gate counts as a cell with a CLK pin.
+proc clock_gates {iterm} {
+  set gates {}
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input ne "NULL"} {
+      lappend gates [$inst getName]
+    } else {
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          set input $candidate
+        }
+      }
+    }
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return $gates
+}
+
+set tie_nets [dict create]
+set tie_faults {}
+foreach net [$block getNets] {
+  if {![regexp {^(spare_[cd][0-9]+)_low_[0-9]+$} [$net getName] -> cluster]} {
+    continue
+  }
+  dict set tie_nets [$net getName] $net
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $inst
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+      if {![string match ${cluster}_* [$inst getName]]} {
+        lappend tie_faults "[$net getName] ties [$inst getName]/[[$iterm getMTerm] getName], which is no spare of $cluster"
+      }
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match ${cluster}_tie_low_* [[lindex $drivers 0] getName]] ||
+      [llength [$net getBTerms]] > 0} {
+    lappend tie_faults "[$net getName] is driven by [lmap inst $drivers {$inst getName}] and [llength [$net getBTerms]] ports,\
+                        not by one TIELO of $cluster"
+  }
+  if {$loads > $target_tie_fanout} {
+    lappend tie_faults "[$net getName] ties $loads inputs, more than $target_tie_fanout"
+  }
+}
+
+set clock_pins 0
+set tied_pins 0
+foreach inst $spare_insts {
+  set name [$inst getName]
+  regexp {^spare_[cd][0-9]+} $name cluster
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend tie_faults "$name/$pin is open"
+    } elseif {$pin eq "CLK"} {
+      set source [clock_source $iterm]
+      set gates [clock_gates $iterm]
+      if {$source ne [lindex $target_domains 0]} {
+        lappend tie_faults "$name/CLK is on [$net getName], from '$source', not from [lindex $target_domains 0]"
+      } elseif {[llength $gates] > 0} {
+        lappend tie_faults "$name/CLK is on [$net getName], gated by [lindex $gates 0]"
+      }
+      incr clock_pins
+    } elseif {![dict exists $tie_nets [$net getName]] || ![string match ${cluster}_low_* [$net getName]]} {
+      lappend tie_faults "$name/$pin is on [$net getName], not on a tie net of $cluster"
+    } else {
+      incr tied_pins
+    }
+  }
+}
+fail_list spare_ties $tie_faults
+if {[llength $tie_faults] == 0} {
+  note spare_ties "$tied_pins inputs on [dict size $tie_nets] tie nets of their own clusters, at most $target_tie_fanout each,\
+                   $clock_pins flop clocks on [lindex $target_domains 0]"
+}
+
+# OUTPUTS
+# A net's loads are its input pins and its ports.
+proc net_loads {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set output_faults {}
+set outputs 0
+foreach inst [concat $spare_insts $tie_insts] {
+  if {[string match *_tie_low_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set loads [net_loads [$iterm getNet]]
+    if {$loads > 0} {
+      lappend output_faults "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName], which has\
+                             [expr {$loads == 1 ? "a load" : "$loads loads"}]"
+    }
+  }
+}
+fail_list spare_outputs $output_faults
+if {[llength $output_faults] == 0} {
+  note spare_outputs "$outputs spare and high tie outputs open or unloaded"
+}
+
+# KEEPING
+# A tree builder's buffer on clk_core's port net shows that the clock tree is built, and from then
+# on the spare flops are dont_touch as well.
+set root [[$block findBTerm [lindex $target_domains 0]] getNet]
+set tree_built 0
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+    set tree_built 1
+  }
+}
+if {$from_def} {
+  fail spare_dont_touch "cannot be checked from a DEF, which keeps no dont_touch, so the check needs the database in FLOORPLAN_ODB"
+} else {
+  set keep_faults {}
+  set kept 0
+  foreach inst [concat $spare_insts $tie_insts] {
+    if {!$tree_built && [$inst findITerm SI] ne "NULL"} {
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      incr kept
+    } else {
+      lappend keep_faults "[$inst getName] is not dont_touch"
+    }
+  }
+  dict for {name net} $tie_nets {
+    if {[$net isDoNotTouch]} {
+      incr kept
+    } else {
+      lappend keep_faults "tie net $name is not dont_touch"
+    }
+  }
+  fail_list spare_dont_touch $keep_faults
+  if {[llength $keep_faults] == 0} {
+    set flops [expr {$tree_built ? "flops included now that the clock tree is built" : "flops free until the clock tree"}]
+    note spare_dont_touch "$kept spare cells, tie cells and tie nets dont_touch, $flops"
+  }
+}
+
+# KEEP-OUT
+# No spare in the notch or in a macro's halo, the box round the macro that the floorplan cuts the
+# rows by.
+set zones [list [list "the notch" $corner_x $corner_y $width $height]]
+set halo_x [dbu $::env(MACRO_ROWS_HALO_X)]
+set halo_y [dbu $::env(MACRO_ROWS_HALO_Y)]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend zones [list "the halo of [$inst getName]" [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                   [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+set keepout_faults {}
+foreach inst [concat $spare_insts $tie_insts] {
+  foreach zone $zones {
+    if {[overlaps [$inst getBBox] {*}[lrange $zone 1 end]]} {
+      lappend keepout_faults "[$inst getName] lies in [lindex $zone 0]"
+    }
+  }
+}
+fail_list spare_keepout $keepout_faults
+if {[llength $keepout_faults] == 0} {
+  note spare_keepout [format "no spare in the notch or in the %d macros' halos of %.2f by %.2f um" \
+                        [llength $macros] $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+}
+
+# REVISION PAIRS
+# Each bit is a TIEHI and a TIELO abutting in a row, the high cell to the west, locked and
+# dont_touch. Exactly one of them drives the bit's net, and the other's output is open.
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp -- $::env(REVISION_CELL_REGEX) [$inst getName] -> bit side]} {
+    dict set pairs $bit $side $inst
+  }
+}
+set revision_faults {}
+foreach bit [dict keys $pairs] {
+  if {$bit >= $target_revision_bits} {
+    lappend revision_faults "bit $bit is past the $target_revision_bits bits"
+  }
+}
+set value 0
+for {set bit 0} {$bit < $target_revision_bits} {incr bit} {
+  if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} {
+    lappend revision_faults "bit $bit lacks its high or low cell"
+    continue
+  }
+  set high [dict get $pairs $bit high]
+  set low [dict get $pairs $bit low]
+  if {![string match TIEHIx1_* [[$high getMaster] getName]] || ![string match TIELOx1_* [[$low getMaster] getName]]} {
+    lappend revision_faults "bit $bit is a [[$high getMaster] getName] and a [[$low getMaster] getName], not TIEHIx1 and TIELOx1"
+  }
+  set high_box [$high getBBox]
+  set low_box [$low getBBox]
+  if {[$high_box yMin] != [$low_box yMin] || [$high_box yMax] != [$low_box yMax] || [$high_box xMax] != [$low_box xMin]} {
+    lappend revision_faults [format "bit %d's cells do not abut in a row, high to the west: high at %.3f %.3f um, low at %.3f %.3f um" \
+                               $bit [microns [$high_box xMin]] [microns [$high_box yMin]] [microns [$low_box xMin]] [microns [$low_box yMin]]]
+  }
+  # A DEF writes LOCKED as FIXED, which reads back as FIRM.
+  foreach inst [list $high $low] {
+    if {[$inst getPlacementStatus] ni [expr {$from_def ? {LOCKED FIRM} : {LOCKED}}]} {
+      lappend revision_faults "[$inst getName] is [$inst getPlacementStatus], not LOCKED"
+    }
+    if {!$from_def && ![$inst isDoNotTouch]} {
+      lappend revision_faults "[$inst getName] is not dont_touch"
+    }
+  }
+  set high_net [[$high getFirstOutput] getNet]
+  set low_net [[$low getFirstOutput] getNet]
+  set high_loads [net_loads $high_net]
+  set low_loads [net_loads $low_net]
+  if {($high_loads > 0) == ($low_loads > 0)} {
+    lappend revision_faults "bit $bit has loads on both cells' outputs or on neither ($high_loads high, $low_loads low)"
+    continue
+  }
+  set net [expr {$high_loads > 0 ? $high_net : $low_net}]
+  if {!$from_def && ![$net isDoNotTouch]} {
+    lappend revision_faults "bit $bit's net [$net getName] is not dont_touch"
+  }
+  set value [expr {$value | (($high_loads > 0) << $bit)}]
+}
+if {$from_def} {
+  lappend revision_faults "the pairs' dont_touch cannot be checked from a DEF, which keeps none"
+}
+fail_list revision $revision_faults
+if {[llength $revision_faults] == 0} {
+  note revision [format "%d pairs abutting, locked and dont_touch, one cell of each driving its bit, reading 0x%04X" \
+                   $target_revision_bits $value]
+}
 
 # VERDICT
 if {$failures > 0} {
