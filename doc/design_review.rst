@@ -37,6 +37,12 @@ in the plan. The plan was corrected before the grade's layout was closed. The
 hand mutants of release 1.2 (row EC-08) are not run on the main line since the
 register was folded into the RTL; the sign-off's mutants cover every module.
 
+Rows SP-01 to SP-07 come from a reading of the plan for release 2.1 (Redbud-FSS
+specification, section Release 2.1 metal-fix readiness) against the requirements
+and release 2.0's placed and routed layout, by a reader who had no part in the
+plan. The reader rebuilt the spare placement from the plan's rules on that
+layout. Every fix was made before the layout of release 2.1 was closed.
+
 Two smaller corrections needed no row: the stage budget is about 750 ps, not
 800 ps, and the lookup latency of 6 cycles (7 off slot) was recomputed and holds.
 
@@ -621,3 +627,77 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        check at SS, which times every read data register.
      - Runs R24 and R25: hold at SS on ``u_table.read_data`` (+12.9 ps in R24,
        +16.1 ps in R25).
+   * - SP-01
+     - The first rule made a cluster a control one when control-unit registers
+       were the majority within 25 um. The stash and the learn queue fill the
+       body, so all 271 ``u_lookup`` registers and 590 of the 612 ``u_table``
+       registers had a control cluster as their nearest, and saw more spares
+       within 25 um (18.9 and 21.9) than the register block did (17.3).
+     - medium
+     - A cluster is a lookup-path one when ``u_lookup`` and ``u_table`` hold at
+       least a fifth of the registers within 25 um, or when no register is near.
+       The floorplan check compares the spares within 25 um of the two groups of
+       registers.
+     - Run R28: 19 of 45 clusters on the lookup path or at the pins; floorplan
+       check item spare_mix and its failing case.
+   * - SP-02
+     - The cover was taken from the globally placed cells, but the check runs
+       on the routed layout, whose port buffers and SRAM clock branch buffers do
+       not exist at global placement. On release 2.0's layout a branch buffer at
+       (211.1, 91.9) stood 33.4 um from the nearest centre, and the port buffers
+       in the south-west corner about 30 um.
+     - medium
+     - The cover includes the port pins, where the port buffers stand. The
+       check judges every placed standard cell of the final layout, clock and
+       repair buffers included, and leaves out taps, fill and decap cells only.
+     - Floorplan check item spare_cover on the placed and the routed layout of
+       run R28, and its failing case.
+   * - SP-03
+     - The plan's load enable (an ``AO22`` with an inverter on ``QN``) needs an
+       ``AO22`` a bit, six for a ``STASH_PEAK``-sized register, but the spare
+       set gives one ``AO22`` a cluster and 833 control registers have fewer than
+       six clusters within 50 um.
+     - medium
+     - The plan uses ``D`` = AOI22(``load``, ``~d``, ``~load``, ``QN``), which
+       takes the six ``AOI22x1`` and eight ``INVx1`` that the ``STASH_PEAK``
+       set holds within 50 um.
+     - Floorplan check item spare_reach (the set within 50 um of every control
+       register and port) and its failing case.
+   * - SP-04
+     - The top-up followed control registers only. The buffer of
+       ``sync_rx_ready`` at (147.9, 200.5) had two clusters within 50 um with no
+       ``AND2``, ``OR2``, ``MAJ``, ``AND4`` or ``NOR3``, and about 35 buffers of
+       the register port and the receive handshake fell short the same way.
+     - medium
+     - The control ports (``reg_*`` and every ``valid``, ``ready`` and ``last``)
+       are anchors of the top-up beside the control registers, and each anchor
+       has at least two centres within 46 um.
+     - Run R28 stage report (10,442 anchors); floorplan check item spare_reach.
+   * - SP-05
+     - One ``TIELO`` a cluster at 24 inputs ties 840 inputs, against at least
+       1,025 spare inputs, so the plan's tie count and its 60 um2 were low.
+     - minor
+     - The stage adds a ``TIELO`` for every 24 inputs, and the plan gives the
+       run's count and area.
+     - Run R28: 141 tie cells, 92.6 um2 of spares without them; floorplan
+       check item spare_ties.
+   * - SP-06
+     - The floorplan check counted every cell with a scan input as a flop that
+       must be on a chain, and its tie rule would have failed on every spare
+       flop's clock pin.
+     - minor
+     - The floorplan check and the scan shift check leave spare flops out of
+       the chain count, and the tie rule takes the clock pin on ``clk_core``'s
+       network.
+     - Floorplan check items chains and spare_ties with their failing cases;
+       scan shift check on run R28 (68 spare flops on no chain).
+   * - SP-07
+     - 17 ``u_framer`` registers near (216.6, 123.3) had one cluster within
+       46 um, so the whole ``STASH_PEAK`` set went into one cluster on the top
+       row under the notch, about 7.5 um2 where 6.7 um2 was free within 3 um,
+       and would spread past the legalization margin.
+     - minor
+     - A cluster takes at most 40 cells, and an anchor with fewer than two
+       centres within 46 um gets another centre.
+     - Floorplan check item spare_reach on the legalized and routed cells of
+       run R28.

@@ -951,23 +951,30 @@ no spare joins a chain, and before detailed placement, which legalizes them roun
 their cluster's centre. Everything is found by query and derived from the
 placement of the logic.
 
-* Cluster centres are chosen from the globally placed standard cells by a greedy
-  cover: each step takes the candidate position (one cell position in every
-  4 um square) that brings the most still uncovered cells within 22 um, until
-  every cell is covered. The 3 um below the 25 um target leave room for the
-  spread of a legalized cluster. A centre is always a cell's own place, so it
-  lies on rows, out of the notch and out of the macros' halos, which have no
-  rows.
-* A cluster is a control cluster when at least half of the registers within
-  25 um of its centre belong to the control units (``u_framer``, ``u_merge``,
-  ``u_update``, ``u_regs``, ``u_reg_bridge``, ``u_stash``, ``u_learn`` and the
-  two reset synchronizers). Elsewhere, in the lookup datapath and in front of the
-  table macros, it is a datapath cluster and gets the smaller mix.
+* Centres come from a greedy cover of the globally placed standard cells and of
+  the port pins, where the port buffers will stand. Each step takes the
+  candidate (the cell or pin nearest the middle of each 4 um square) that brings
+  the most still uncovered cells within 21 um, until every cell is covered.
+  Cells are counted in 2 um bins, which can add 1.4 um, and a legalized cluster
+  spreads by about 2 um, so 21 um keeps the 25 um target. A centre is always a
+  cell's place or a pin, so it lies on rows, out of the notch and out of the
+  macros' halos, which have no rows.
+* Every control register, and every control port (``reg_*`` and the
+  ``valid``, ``ready`` and ``last`` of each handshake), must have at least two
+  centres within 46 um, so that no one cluster carries a whole fix. Where one
+  has fewer, the candidate within 46 um that lies farthest from the existing
+  centres is added.
+* A cluster serves the lookup path, and gets the smaller mix, when the lookup
+  path's registers (``u_lookup``, ``u_table``) are at least a fifth of the
+  registers within 25 um of its centre, or when no register is near (clusters
+  beside the port pins). Everywhere else it is a control cluster. The stash, the
+  update unit, the framer, the merge unit, the register block and the learn
+  queue fill most of the body, so most clusters are control ones.
 
 The base mix of each kind follows the cell types that synthesis used for the
 control logic: the design's scan flop, NAND, NOR, inverter, buffer, AOI and OAI,
-XOR and AO22 (ASAP7 has no two-input mux, and AO22 with an inverter takes its
-place), all in LVT at drive 1 or 2:
+XOR and AO22 (ASAP7 has no two-input mux, and AO22 or AOI22 with an inverter
+takes its place), all in LVT at drive 1 or 2:
 
 .. list-table::
    :header-rows: 1
@@ -975,7 +982,7 @@ place), all in LVT at drive 1 or 2:
 
    * - Master
      - Control
-     - Datapath
+     - Lookup path
      - Use in a fix
    * - ``SDFHx1``
      - 1
@@ -992,7 +999,7 @@ place), all in LVT at drive 1 or 2:
    * - ``AOI22x1``, ``OAI22x1``
      - 1, 1
      - 0, 0
-     - decode and select terms
+     - decode and select terms, a load enable
    * - ``XOR2x1``
      - 1
      - 0
@@ -1000,32 +1007,41 @@ place), all in LVT at drive 1 or 2:
    * - ``AO22x1``
      - 1
      - 1
-     - two-way select, a load enable's hold term
-   * - ``TIELOx1``, ``TIEHIx1``
-     - 1, 1
-     - 1, 1
-     - the cluster's tie for every spare input; a constant 1 for a fix
+     - two-way select
+   * - ``TIEHIx1``
+     - 1
+     - 1
+     - a constant 1 for a fix
+   * - ``TIELOx1``
+     - one per 24 tied inputs
+     - one per 24 tied inputs
+     - ties every spare input low
 
 The count is then set by the largest fix that we plan for: release 1.2's
 ``STASH_PEAK`` change, which took 6 ``SDFHx1`` and 46 gates (8 ``INVx1``,
 7 ``AND2x2``, 7 ``NOR2x1``, 7 ``OR2x2``, 6 ``AOI22x1``, 5 ``MAJx2``, 5 ``AND4x1``
-and 1 ``NOR3x1``). Every register of the control units must find that set, type
-for type, among the spares within 50 um of it. Interior registers see seven to
-ten clusters within 50 um, but those at the block's edges and beside the macro
-blocks see only two, so a larger fixed mix everywhere would put about 1,000 spares
-in the block. The stage therefore tops up instead: for each type of the change,
-while some control register finds too few of it within 46 um of the cluster
-centres (4 um of legalization margin under the 50 um), one cell of that type is
-added to the control cluster within reach of the most such registers, the one
-with fewest of the type on a tie. ``AND2x2``, ``OR2x2``, ``MAJx2``, ``AND4x1`` and
-``NOR3x1`` come only from this top-up.
+and 1 ``NOR3x1``). Every control register and control port must find that set,
+type for type, among the spares within 50 um of it. Interior registers see seven
+to ten clusters within 50 um, but those at the block's edges, by the notch and
+beside the macro blocks see two, so a fixed mix large enough everywhere would put
+about 1,500 spares in the block. The stage therefore tops up instead: for each
+type of the change, while some control register or port finds too few of it
+among the clusters whose centres lie within 46 um (4 um of legalization margin
+under the 50 um), one cell of that type is added to the cluster within reach of
+the most such anchors, the claim of a cluster halving with each cell of the type
+that it already has, so that the top-up spreads. A cluster takes at most 40
+cells. ``AND2x2``, ``OR2x2``, ``MAJx2``, ``AND4x1`` and ``NOR3x1`` come only from
+this top-up.
 
-On release 2.0's placement this gives 35 clusters (30 control, 5 datapath) and
-about 570 spare gates and flops with 70 tie cells, 1.2% of the placed instances
-and about 60 um2 of cell area (an estimate before the run; run R28 gives the
-figures of the layout). They count in the starting utilization, which the
-floorplan check holds at 53% at most over the same core: (14,044.8 + 6,379 +
-60) / 40,565.9 = 50.5%.
+The two rules set the count, not a share of the instances. The 25 um cover
+needs about 45 clusters on this floorplan, and the 50 um rule at the edges adds
+about 390 cells. Run R28 placed 45 clusters (26 control, 19 on the lookup path
+or at the pins) with 741 spare gates and flops and 141 tie cells, 92.6 um2 of
+cells without the ties, which is 1.6% of the placed instances, above the 1% that
+was first expected. Within 25 um, a lookup-path register sees fewer spares than
+a control register (floorplan check, item spare_mix). The spares count in the
+starting utilization, which the floorplan check holds at 53% at most over the
+same core: (14,044.8 + 6,419.2 + 98.8) / 40,565.9 = 50.7%.
 
 Connections and keeping
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1039,12 +1055,18 @@ Connections and keeping
   adds it, so the tree builder gives it a leaf like any other register and a
   later fix uses it without touching the tree. The flops are left free during
   the tree build, because the tree builder stops on a dont_touch sink, and the
-  clock tree stage makes them dont_touch right after it. About 45 more sinks on
-  11,154 move the tree little, and the clock-path slew must keep at least the
-  2.5 ps margin of release 2.0 at SS.
-* Names are ``spare_NN_MASTER_K`` for cluster NN, tie cells
-  ``spare_NN_tie_low_K`` and ``spare_NN_tie_high``, and the tie nets
-  ``spare_NN_low_K``. The floorplan check and a fix find them by these names.
+  clock tree stage makes them dont_touch right after it. 68 more sinks on
+  11,154 move the tree little. The clock-path slew must keep at least the
+  2.5 ps margin of release 2.0 at SS. Run R28 had 67.9 ps at SS, 12.1 ps of
+  margin, since the tree was rebuilt for the new netlist.
+* Names are ``spare_cNN_MASTER_K`` for control cluster NN and
+  ``spare_dNN_MASTER_K`` for a lookup-path cluster, tie cells
+  ``spare_cNN_tie_low_K`` and ``spare_cNN_tie_high``, and the tie nets
+  ``spare_cNN_low_K``. The floorplan check and a fix find them by these names.
+* The cover is taken from the globally placed cells and the port pins. The
+  clock tree's buffers and the repair buffers come later. The floorplan check
+  judges the 25 um rule on every placed standard cell of the final layout,
+  clock and repair buffers included, with taps, fill and decap cells left out.
 
 Using a spare in a metal fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1052,10 +1074,15 @@ Using a spare in a metal fix
 * A gate is taken by cutting its inputs from the tie net and wiring them to the
   fix's nets, and its output to the loads. Every gate within 50 um can serve.
 * A flop keeps its clock leaf. Its ``D`` comes from the fix's logic. Registers
-  of this design reset synchronously, so a reset is a spare ``AND2`` or ``NOR2``
-  in front of ``D`` that takes the synchronized reset from the nearest buffered
-  branch of its net, as the ``STASH_PEAK`` change did. A load enable is an
-  ``AO22`` with an inverter, since the flop has only ``QN``.
+  of this design reset synchronously, so a reset is a spare ``AND2`` (or a
+  ``NOR2`` on inverted data) in front of ``D`` that takes the synchronized reset
+  from the nearest buffered branch of its net, as the ``STASH_PEAK`` change did.
+* A load enable uses the flop's ``QN`` directly: ``D`` = AOI22(``load``,
+  ``~d``, ``~load``, ``QN``), which gives ``d`` when ``load`` is 1 and the held
+  value otherwise. One inverter serves ``~load`` for a whole register, and
+  ``~d`` is often available as another flop's ``QN``. The ``STASH_PEAK`` set
+  holds the six ``AOI22x1`` and eight ``INVx1`` that this form needs for six
+  bits.
 * Scan: the flop joins the chain of two neighbouring flops on an ungated leaf of
   ``clk_core``. Its ``SI`` takes the previous flop's ``QN``, its ``QN`` feeds the
   next flop's ``SI``, and ``SE`` moves from the tie to ``scan_en``. The chain
