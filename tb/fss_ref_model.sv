@@ -16,6 +16,15 @@ package fss_ref_pkg;
   // Idle cycles after which every possible migration and scrub has been done
   localparam int IDLE_SETTLE_CYCLES = 160;
 
+  // RELEASE
+  localparam int RELEASE_MAJOR = 2;
+  localparam int RELEASE_MINOR = 1;
+
+  // REVISION reads the release in every state of both resets
+  function automatic logic [31:0] revision_word();
+    return {16'd0, 8'(RELEASE_MAJOR), 8'(RELEASE_MINOR)};
+  endfunction
+
   // FORMATS
   typedef struct packed {
     logic [103:0] key;
@@ -178,6 +187,14 @@ package fss_ref_pkg;
     beat[79:64] = merged;
     beat[127:96] = check;
     return beat;
+  endfunction
+
+  // A zero-record frame goes out once the acknowledge or the credit to be sent
+  // has moved this far since the last frame
+  localparam int ACK_STEP_RECORDS = 64;
+
+  function automatic bit ack_step_reached(logic [15:0] value, logic [15:0] sent);
+    return 16'(value - sent) >= 16'(ACK_STEP_RECORDS);
   endfunction
 
   // ERROR LOG
@@ -849,6 +866,54 @@ package fss_ref_pkg;
     function bit stash_full();
       foreach (stash[i]) if (slot_free(stash[i])) return 0;
       return 1;
+    endfunction
+
+  endclass
+
+  // LINK TIMEOUTS
+  // DOWN_RETRIES replay timeouts in a row with no beat received take the link
+  // down in place of the last replay. Beats that the block ignores, in the
+  // quiet period or with the link held, are not received, and every change of
+  // the link state starts the count again.
+  class fss_link_model;
+
+    int replay_timeout = 2048;
+    int down_retries = 4;
+    int down_probe = 8192;
+
+    bit beat_since_timeout;
+    int silent_timeouts;
+
+    function new();
+      state_change();
+    endfunction
+
+    function void state_change();
+      beat_since_timeout = 0;
+      silent_timeouts = 0;
+    endfunction
+
+    // The frame that brings the link up was received
+    function void came_up();
+      state_change();
+      beat_since_timeout = 1;
+    endfunction
+
+    function void beat(bit ignored);
+      if (!ignored) beat_since_timeout = 1;
+    endfunction
+
+    // One replay timeout: 1 when it takes the link down instead of replaying
+    function bit timeout();
+      silent_timeouts = beat_since_timeout ? 0 : silent_timeouts + 1;
+      beat_since_timeout = 0;
+      return down_retries != 0 && silent_timeouts >= down_retries;
+    endfunction
+
+    // The timeout acts one cycle after the timer reaches its limit, and the
+    // timer starts again from 0 in the cycle after that.
+    function int timeout_period();
+      return replay_timeout + 2;
     endfunction
 
   endclass

@@ -16,9 +16,16 @@ module redbud_fss_tb;
   localparam int RESULT_LATENCY_MIN = 6;
   localparam int RESULT_LATENCY_MAX = 7;
 
+  // Cycles from a timer's expiry to the header of the frame that it starts. A
+  // replay's records are read for the check before its header.
+  localparam int PROBE_HEADER_CYCLES = 8;
+  localparam int REPLAY_HEADER_CYCLES_MIN = 4;
+  localparam int REPLAY_HEADER_CYCLES_MAX = 16;
+
   // REGISTER MAP
   localparam logic [15:0] REG_ID                = 16'h000;
   localparam logic [15:0] REG_RESET_STATUS      = 16'h004;
+  localparam logic [15:0] REG_REVISION          = 16'h008;
   localparam logic [15:0] REG_CONTROL           = 16'h010;
   localparam logic [15:0] REG_STATUS            = 16'h014;
   localparam logic [15:0] REG_STATUS_CLEAR      = 16'h018;
@@ -141,6 +148,7 @@ module redbud_fss_tb;
   );
 
   fss_table_model model = new();
+  fss_link_model  link_model = new();
 
   // ERRORS
   int errors = 0;
@@ -299,6 +307,7 @@ module redbud_fss_tb;
       if (lookup_valid && lookup_ready && lookup_first_edge == 0) lookup_first_edge = core_high_edges;
       if (sync_rx_valid && sync_rx_ready && rx_first_edge == 0) rx_first_edge = core_high_edges;
       if (sync_rx_valid && sync_rx_ready) rx_beats++;
+      if (sync_rx_valid && sync_rx_ready && core_running) link_model.beat(link_held);
     end
 
     // Loaded at the third edge after the fall, so seen from the fourth
@@ -404,6 +413,76 @@ module redbud_fss_tb;
       error_log::summary();
       $display("BENCH FAIL");
       $finish;
+    end
+  end
+
+  // BLOCK FRAMES
+  // Headers of the frames that the block sends. The acknowledge and credit of
+  // the last frame other than an init are what the 64-record step counts from.
+  bit          tx_in_frame = 0;
+  bit          tx_header_seen = 0;
+  logic [15:0] tx_sent_ack = '0;
+  logic [15:0] tx_sent_credit = '0;
+  logic [15:0] tx_records_end = '0;   // end of the newest records sent
+  bit          tx_records_valid = 0;
+  longint      replay_frames_seen = 0;
+  longint      last_replay_cycle = 0;
+  longint      block_init_cycle = 0;
+  bit          link_held = 0;          // LINK_HOLD written, so received beats are ignored
+
+  // Zero-record frames sent for a step of 64 records, counted while ack_step_check is on
+  bit          ack_step_check = 0;
+  longint      ack_step_frames = 0;
+
+  function automatic void block_header(logic [255:0] head);
+    logic [15:0] seq, ack, credit;
+    int count;
+    bit init, init_ack, nak;
+    seq = head[15:0];
+    count = int'(head[20:16]);
+    ack = head[39:24];
+    credit = head[55:40];
+    init = head[56];
+    init_ack = head[57];
+    nak = head[58];
+    if (init) begin
+      block_init_cycle = cycle;
+      return;
+    end
+    if (count > 0) begin
+      if (tx_records_valid && seq_older(seq, tx_records_end)) begin
+        replay_frames_seen++;
+        last_replay_cycle = cycle;
+      end
+      if (!tx_records_valid || seq_older(tx_records_end, 16'(seq + 16'(count)))) tx_records_end = 16'(seq + 16'(count));
+      tx_records_valid = 1;
+    end
+    if (ack_step_check && tx_header_seen) begin
+      // Two frames of the peer's may be merged while a step frame starts
+      if (16'(ack - tx_sent_ack) > 16'(ACK_STEP_RECORDS + 32) || 16'(credit - tx_sent_credit) > 16'(ACK_STEP_RECORDS + 32))
+        fail($sformatf("frame sent with acknowledge %0d and credit %0d, %0d and %0d records past the last frame's, a step is 64",
+                       ack, credit, 16'(ack - tx_sent_ack), 16'(credit - tx_sent_credit)));
+      if (count == 0 && !init_ack && !nak) begin
+        if (ack_step_reached(ack, tx_sent_ack) || ack_step_reached(credit, tx_sent_credit))
+          ack_step_frames++;
+        else
+          fail($sformatf("zero-record frame with acknowledge %0d and credit %0d, %0d and %0d records past the last frame's %0d and %0d",
+                         ack, credit, 16'(ack - tx_sent_ack), 16'(credit - tx_sent_credit), tx_sent_ack, tx_sent_credit));
+      end
+    end
+    tx_sent_ack = ack;
+    tx_sent_credit = credit;
+    tx_header_seen = 1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!core_running) begin
+      tx_in_frame = 0;
+      tx_header_seen = 0;
+      tx_records_valid = 0;
+    end else if (sync_tx_valid && sync_tx_ready) begin
+      if (!tx_in_frame) block_header(sync_tx_data);
+      tx_in_frame = !sync_tx_last;
     end
   end
 
@@ -1065,6 +1144,7 @@ module redbud_fss_tb;
       model.next_seq = peer.rx_expected;
       model.replay_acked = peer.rx_expected;
       model.set_link_up(1);
+      link_model.came_up();
       if (!up_since_reset) frames_delivered_at_up = peer.frames_delivered;
       up_since_reset = 1;
     endtask
@@ -1935,13 +2015,21 @@ module redbud_fss_tb;
       expect_equal("REPLAYS during the one-sided learn", count_after, count_before);
 
       // Credit freed by merging alone is sent at once: the peer fills the merge
-      // queue and waits for credit, with the acknowledge timer out of the way
+      // queue and waits for credit, with the acknowledge timer out of the way.
+      // The block learns nothing, so every frame it sends has no records, and
+      // each must step its acknowledge or its credit by 64 records or more.
       reg_write_word(REG_ACK_TIMEOUT, 60000);
+      cycles(8);
+      ack_step_frames = 0;
+      ack_step_check = 1;
       start = cycle;
       for (int i = 0; i < 600; i++) peer_send(next_peer_record(5));
       wait_link_quiet(10000);
       if (cycle - start > 600 * 4 + 2000)
         fail($sformatf("600 peer records took %0d cycles with the acknowledge timer off", cycle - start));
+      ack_step_check = 0;
+      if (ack_step_frames < 600 / ACK_STEP_RECORDS)
+        fail($sformatf("%0d zero-record frames for 600 peer records with the acknowledge timer off", ack_step_frames));
       reg_write_word(REG_ACK_TIMEOUT, 256);
 
       // One-sided peer traffic: the block acknowledges with frames of its own
@@ -1970,6 +2058,9 @@ module redbud_fss_tb;
       reg_write_word(REG_DOWN_RETRIES, 2);
       reg_write_word(REG_DOWN_PROBE, 700);
       reg_write_word(REG_INIT_RETRY, 150);
+      link_model.replay_timeout = 200;
+      link_model.down_retries = 2;
+      link_model.down_probe = 700;
       lookup_auto = 1;
       lookup_gap_percent = 50;
       for (int i = 0; i < 40; i++) begin
@@ -2040,8 +2131,10 @@ module redbud_fss_tb;
         read_counter(REG_FRAMES_REJECTED, rejected_before);
         delivered_early = peer.frames_delivered;
         reg_write_word(REG_CONTROL, 32'h1);
+        link_held = 1;
         delivered_before = peer.frames_delivered;
         model.leave_up();
+        link_model.state_change();
         expect_status_link(LINK_HELD, "after LINK_HOLD");
         reg_write_word(REG_CONTROL, 32'h3);
         reg_write_word(REG_CONTROL, 32'h5);
@@ -2060,8 +2153,8 @@ module redbud_fss_tb;
             rejected_after - rejected_before > peer.frames_delivered - delivered_early)
           fail($sformatf("%0d frames rejected while held, peer delivered %0d to %0d", rejected_after - rejected_before,
                          delivered_late - delivered_before, peer.frames_delivered - delivered_early));
-        reg_write_word(REG_CONTROL, 32'h0);
-        link_up_both();
+        check_hold_release();
+        check_silent_timeouts();
       end
 
       // Restart by software
@@ -2088,6 +2181,77 @@ module redbud_fss_tb;
       check_counters("link down");
       read_counter(REG_RECORDS_LOST, lost);
       expect_equal("RECORDS_LOST at the end", lost, model.records_lost);
+    endtask
+
+    // Clearing LINK_HOLD takes the link down, and the block's first init
+    // follows DOWN_PROBE cycles later. The peer has sent frames up to now and
+    // is made quiet first, since a frame in DOWN would be answered at once.
+    static task automatic check_hold_release();
+      longint quiet_start, release_start, release_end, probe_lo, probe_hi;
+      peer.go_quiet();
+      quiet_start = cycle;
+      while ((peer.beats.size() > 0 || sync_rx_valid || cycle - quiet_start < 40) && cycle - quiet_start < 2000)
+        @(posedge clk_core);
+      release_start = cycle;
+      reg_write_word(REG_CONTROL, 32'h0);
+      release_end = cycle;
+      link_held = 0;
+      link_model.state_change();
+      expect_status_link(LINK_DOWN, "after LINK_HOLD was cleared");
+      link_up_both();
+
+      // The init leaves a few cycles after its timer expires
+      probe_lo = release_start + link_model.down_probe;
+      probe_hi = release_end + link_model.down_probe + PROBE_HEADER_CYCLES;
+      if (block_init_cycle < probe_lo || block_init_cycle > probe_hi)
+        fail($sformatf("first init after LINK_HOLD was cleared at cycle %0d, expected %0d to %0d (release written in cycles %0d to %0d)",
+                       block_init_cycle, probe_lo, probe_hi, release_start, release_end));
+    endtask
+
+    // With the link up and the peer silent, the link goes down at the replay
+    // timeout that the link model names, in place of a replay. The bench sees
+    // each replay as a data frame that starts behind the newest record sent.
+    static task automatic check_silent_timeouts();
+      longint replays_before, replays, last_up_read, read_start, down_lo, down_hi, down_read_end;
+      int link, stash_used, replay_used;
+      bit out_of_sync, down;
+      peer.go_silent();
+      replays_before = replay_frames_seen;
+      for (int i = 0; i < 4; i++) learn(next_local_record(0));
+      down = 0;
+      last_up_read = cycle;
+      down_read_end = cycle;
+      while (!down && cycle - last_up_read < 8 * link_model.timeout_period()) begin
+        read_start = cycle;
+        read_status(link, out_of_sync, stash_used, replay_used);
+        if (link == LINK_DOWN) begin
+          down = 1;
+          down_read_end = cycle;
+        end else begin
+          last_up_read = read_start;
+        end
+      end
+      if (!down) fail("link never went down with the peer silent");
+
+      // Every replay seen is a timeout that left the link up, and the next one takes it down
+      replays = replay_frames_seen - replays_before;
+      if (replays == 0) fail("no replay before the link went down with the peer silent");
+      for (longint i = 1; i <= replays; i++)
+        if (link_model.timeout()) fail($sformatf("replay %0d after the peer fell silent, where the link model takes the link down", i));
+      if (!link_model.timeout()) fail($sformatf("link down after %0d replays, the link model replays once more", replays));
+
+      // The last replay's header left a few cycles after its timeout
+      down_lo = last_replay_cycle - REPLAY_HEADER_CYCLES_MAX + link_model.timeout_period();
+      down_hi = last_replay_cycle - REPLAY_HEADER_CYCLES_MIN + link_model.timeout_period() + 1;
+      if (down_hi <= last_up_read || down_lo > down_read_end)
+        fail($sformatf("link went down between cycles %0d and %0d, the link model gives %0d to %0d",
+                       last_up_read, down_read_end, down_lo, down_hi));
+      model.leave_up();
+      link_model.state_change();
+      peer.come_back();
+      peer_send(next_peer_record(0));
+      link_up_both();
+      check_lost("silent peer after a held link");
     endtask
 
     // Records lost by the block so far equal the model's count
@@ -2455,8 +2619,19 @@ module redbud_fss_tb;
         fail($sformatf("%s: first lookup transfer at edge %0d, expected %0d", what, lookup_first_edge, INIT_READY_EDGE));
     endtask
 
-    // A core reset of minimum length at a random phase, with learn and lookup offered throughout
-    static task automatic reset_core_in_traffic(logic [103:0] old_keys[$], string what);
+    // A register of the clk_reg domain read in the first clk_reg cycle after a
+    // reset, while the core still initializes
+    static task automatic expect_revision_early(string what);
+      logic [31:0] word;
+      reg_read(REG_REVISION, word);
+      if (word !== revision_word()) fail($sformatf("REVISION %s reads 0x%08h, expected 0x%08h", what, word, revision_word()));
+      if (core_running) fail($sformatf("REVISION %s waited for the init", what));
+    endtask
+
+    // A core reset of minimum length at a random phase, with learn and lookup
+    // offered throughout. REVISION is read as the reset ends, unless the
+    // register port is kept busy by the caller.
+    static task automatic reset_core_in_traffic(logic [103:0] old_keys[$], string what, bit read_revision = 1);
       record_t first;
       #($urandom_range(900) * 0.001);
       rst_core_n = 0;
@@ -2471,8 +2646,13 @@ module redbud_fss_tb;
       lookup_queue.push_back(first.key);
       #(RESET_MIN_NS - 5.0 * core_period_ns);
       release_core_reset();
-      wait_core_ready();
-      cycles(2);
+      fork
+        if (read_revision) expect_revision_early({"in the first cycle after a ", what});
+        begin
+          wait_core_ready();
+          cycles(2);
+        end
+      join
       check_first_transfers(what);
       link_up_both();
       wait_lookups_done();
@@ -2507,12 +2687,13 @@ module redbud_fss_tb;
       lookup_auto = 1;
       cycles(300 + $urandom_range(300));
       fork
-        reset_core_in_traffic(old_keys, "core reset in traffic");
+        reset_core_in_traffic(old_keys, "core reset in traffic", 0);
         begin
           logic [31:0] word;
           cycles(10);
           reg_expect(REG_ID, ID_VALUE, "ID during a core reset");
           reg_expect(REG_RESET_STATUS, 32'h1, "RESET_STATUS during a core reset");
+          expect_revision_early("during a core reset in traffic");
           reg_read(REG_FRAME_TIMEOUT, word);
           if (!core_running) fail("core access completed before the init ended");
           expect_equal("FRAME_TIMEOUT read across a core reset", word, 64);
@@ -2520,6 +2701,7 @@ module redbud_fss_tb;
       join
       cycles(40);
       reg_expect(REG_RESET_STATUS, 32'h0, "RESET_STATUS after the init");
+      reg_expect(REG_REVISION, revision_word(), "REVISION after the core reset");
       expect_stash_used(0, "after the core reset");
       expect_stash_peak(model.stash_peak, "after the core reset");
       for (int i = 0; i < 4; i++) check_key_buckets(old_keys[i], "buckets cleared by the init");
@@ -2630,8 +2812,24 @@ module redbud_fss_tb;
                          seen, step * 3.7 + 0.5, value, current));
         current = seen;
         reg_expect(REG_ID, ID_VALUE, "ID after a register reset");
+        reg_expect(REG_REVISION, revision_word(), "REVISION after a register reset");
         reg_write_word(REG_ACK_TIMEOUT, 32'(24 + step));
         reg_expect(REG_ACK_TIMEOUT, 32'(24 + step), "ACK_TIMEOUT written after a register reset");
+      end
+
+      // REVISION in the first cycle after a register reset alone, in traffic
+      for (int round = 0; round < 4; round++) begin
+        logic [31:0] word;
+        #($urandom_range(9000) * 0.001);
+        rst_reg_n = 0;
+        #(RESET_MIN_NS);
+        @(negedge clk_reg);
+        rst_reg_n = 1;
+        reg_read(REG_REVISION, word);
+        if (word !== revision_word())
+          fail($sformatf("REVISION in the first cycle after register reset %0d reads 0x%08h, expected 0x%08h", round, word, revision_word()));
+        reg_expect(REG_ID, ID_VALUE, "ID after a register reset alone");
+        reg_expect(REG_FRAME_TIMEOUT, current, "FRAME_TIMEOUT after a register reset alone");
       end
       expect_status_link(LINK_UP, "after the register resets");
       reg_write_word(REG_FRAME_TIMEOUT, 16);
@@ -2646,7 +2844,7 @@ module redbud_fss_tb;
       watchdog_cycles = 300000;
       power_up();
       fast_timers();
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 6; round++) begin
         record_t first;
         logic [31:0] word;
         learn_feed = 1;
@@ -2675,7 +2873,14 @@ module redbud_fss_tb;
           begin
             @(negedge clk_reg);
             rst_reg_n = 1;
-            reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after both resets");
+            // ID takes the first cycle in rounds 0 to 3, and REVISION in the others
+            if (round < 4) begin
+              reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after both resets");
+              expect_revision_early("after both resets, behind ID");
+            end else begin
+              expect_revision_early("in the first cycle after both resets");
+              reg_expect(REG_ID, ID_VALUE, "ID after both resets, behind REVISION");
+            end
             reg_read(REG_CONTROL, word);
             if (!core_running) fail("core access completed before the init ended");
             expect_equal("CONTROL after both resets", word, 0);
@@ -2701,8 +2906,9 @@ module redbud_fss_tb;
       logic [103:0] placed[$];
       logic [103:0] key;
       int way, index;
-      logic [15:0] unmapped[12] = '{16'h008, 16'h00C, 16'h01E, 16'h03C, 16'h074, 16'h078,
-                                    16'h07C, 16'h098, 16'h09C, 16'h100, 16'h7FFC, 16'hFFFC};
+      logic [15:0] unmapped[14] = '{16'h009, 16'h00A, 16'h00B, 16'h00C, 16'h01E, 16'h03C, 16'h074,
+                                    16'h078, 16'h07C, 16'h098, 16'h09C, 16'h100, 16'h7FFC, 16'hFFFC};
+      logic [31:0] revision_writes[5] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0102, 32'h0201_0000, 32'hFFFF_FDFE};
       logic [15:0] timers[7] = '{REG_FRAME_TIMEOUT, REG_ACK_TIMEOUT, REG_REPLAY_TIMEOUT, REG_DOWN_RETRIES,
                                  REG_INIT_RETRY, REG_DOWN_PROBE, REG_MERGE_STALL_LIMIT};
       logic [31:0] defaults[7] = '{64, 256, 2048, 4, 512, 8192, 4096};
@@ -2719,6 +2925,7 @@ module redbud_fss_tb;
       rst_reg_n = 1;
       reg_expect(REG_ID, ID_VALUE, "ID");
       reg_expect(REG_RESET_STATUS, 32'h1, "RESET_STATUS with the core in reset");
+      reg_expect(REG_REVISION, revision_word(), "REVISION with the core in reset");
       fork
         begin
           reg_read(REG_FRAME_TIMEOUT, word);
@@ -2772,6 +2979,16 @@ module redbud_fss_tb;
       reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
       reg_read(REG_STATUS, word);
       expect_equal("STATUS after a write", word, 32'h22);
+
+      // Writes to REVISION are acknowledged and change nothing, there or beside it
+      foreach (revision_writes[i]) begin
+        reg_write_word(REG_REVISION, revision_writes[i]);
+        reg_expect(REG_REVISION, revision_word(), $sformatf("REVISION after a write of 0x%08h", revision_writes[i]));
+      end
+      reg_expect(REG_ID, ID_VALUE, "ID after writes to REVISION");
+      reg_expect(REG_RESET_STATUS, 32'h0, "RESET_STATUS after writes to REVISION");
+      reg_expect(16'h00C, 32'h0, "unmapped 0x00C after writes to REVISION");
+      reg_expect(REG_CONTROL, 32'h0, "CONTROL after writes to REVISION");
       foreach (unmapped[i]) begin
         reg_write_word(unmapped[i], 32'hFFFF_FFFF);
         reg_expect(unmapped[i], 32'h0, $sformatf("unmapped 0x%04h", unmapped[i]));
@@ -2799,13 +3016,17 @@ module redbud_fss_tb;
       reg_write_word(REG_CONTROL, 32'h0);
       link_up_both();
 
-      // Counters against the bench, then COUNTER_CLEAR
+      // Counters against the bench, then COUNTER_CLEAR. REVISION is read
+      // while the traffic runs.
       lookup_auto = 1;
-      for (int i = 0; i < 20; i++) begin
-        learn(next_local_record(10));
-        if (i % 2 == 0) peer_send(next_peer_record(10));
-        cycles(8);
-      end
+      fork
+        for (int i = 0; i < 20; i++) begin
+          learn(next_local_record(10));
+          if (i % 2 == 0) peer_send(next_peer_record(10));
+          cycles(8);
+        end
+        for (int i = 0; i < 3; i++) reg_expect(REG_REVISION, revision_word(), "REVISION in traffic");
+      join
       peer_send_now(make_record(key, DELETE_BACKEND, newer_version(key)));
       stop_traffic();
       check_counters("counters");

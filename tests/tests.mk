@@ -1,0 +1,48 @@
+# BENCH MUTANT CASES
+# Each case is a sed script that edits one RTL file, and the first line of the script names the
+# bench runs that must then fail. The simulator runs those runs through the assertion check twice:
+# on the RTL as it stands, where they must pass, and on a copy with the edit, where each must fail.
+.PHONY: bench-mutant-cases
+
+BENCH_CASE_DIR = build/bench_mutant_cases
+BENCH_MUTANT_CASES = bench_mutant_vr10:fss_merge.sv \
+                     bench_mutant_vr12:fss_framer.sv \
+                     bench_revision_core_access:fss_reg_bridge.sv \
+                     bench_hold_release_init:fss_framer.sv \
+                     bench_link_down_late:fss_framer.sv \
+                     bench_ack_step_128:fss_framer.sv
+
+BENCH_CASE_CHECK = SIM="$(SIM)" $(PYTHON_EXE) scripts/check_assertions.py $(addprefix --assertion ,$(ASSERTIONS))
+
+# A copy of design.json whose bench keeps only the named runs, e.g. test=link
+BENCH_CASE_DESIGN = $(PYTHON_EXE) -c 'import json, sys; \
+  design = json.load(open("design.json")); \
+  kept = [run for run in design["bench"]["plusargs"] if run.split()[0][1:] in sys.argv[2:]]; \
+  len(kept) == len(set(sys.argv[2:])) or sys.exit("design.json lacks a run of " + " ".join(sys.argv[2:])); \
+  design["bench"]["plusargs"] = kept; \
+  json.dump(design, open(sys.argv[1], "w"), indent=2)'
+
+bench-mutant-cases:
+	@survivors=""; \
+	for entry in $(BENCH_MUTANT_CASES); do \
+	  name=$${entry%%:*}; file=$${entry#*:}; sed_file=tests/cases/$$name.sed; work=$(BENCH_CASE_DIR)/$$name; \
+	  runs=$$(head -1 $$sed_file | grep -o 'test=[a-z_]*' | sort -u); \
+	  rm -rf $$work; mkdir -p $$work; \
+	  $(BENCH_CASE_DESIGN) $$work/design.json $$runs || exit 1; \
+	  if ! $(BENCH_CASE_CHECK) --design $$work/design.json --work $$work/clean > $$work/clean.log 2>&1; then \
+	    echo "$$name: the runs fail on the RTL as it stands"; cat $$work/clean.log; exit 1; fi; \
+	  $(BENCH_CASE_CHECK) --design $$work/design.json --work $$work/mutant --case $$file $$sed_file \
+	    > $$work/mutant.log 2>&1; \
+	  for run in $$runs; do \
+	    line=$$(grep "^  +$$run[ :]" $$work/mutant.log); \
+	    if [ -z "$$line" ]; then echo "$$name: +$$run did not run"; cat $$work/mutant.log; exit 1; fi; \
+	    case "$$line" in \
+	      *": FAIL "*) echo "$$name: +$$run failed as expected"; \
+	                   grep -h "^ERROR bench" $$(echo "$$line" | sed 's/.*log \(.*\))$$/\1/') | head -2;; \
+	      *) echo "$$name: +$$run passed with the edit"; survivors="$$survivors $$name"; \
+	         grep -h "BENCH PASS" $$(echo "$$line" | sed 's/.*log \(.*\))$$/\1/') | head -1;; \
+	    esac; \
+	  done; \
+	done; \
+	if [ -n "$$survivors" ]; then echo "BENCH MUTANT CASES FAIL: not caught:$$survivors"; exit 1; fi; \
+	echo "BENCH MUTANT CASES PASS: every case failed its runs"
