@@ -638,7 +638,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        least a fifth of the registers within 25 um, or when no register is near.
        The floorplan check compares the spares within 25 um of the two groups of
        registers.
-     - Run R28: 19 of 45 clusters on the lookup path or at the pins; floorplan
+     - Run R29: 19 of 45 clusters on the lookup path or at the pins; floorplan
        check item spare_mix and its failing case.
    * - SP-02
      - The cover was taken from the globally placed cells, but the check runs
@@ -651,7 +651,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        check judges every placed standard cell of the final layout, clock and
        repair buffers included, and leaves out taps, fill and decap cells only.
      - Floorplan check item spare_cover on the placed and the routed layout of
-       run R28, and its failing case.
+       run R29, and its failing case.
    * - SP-03
      - The plan's load enable (an ``AO22`` with an inverter on ``QN``) needs an
        ``AO22`` a bit, six for a ``STASH_PEAK``-sized register, but the spare
@@ -672,14 +672,14 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - The control ports (``reg_*`` and every ``valid``, ``ready`` and ``last``)
        are anchors of the top-up beside the control registers, and each anchor
        has at least two centres within 46 um.
-     - Run R28 stage report (10,442 anchors); floorplan check item spare_reach.
+     - Run R29 stage report (10,442 anchors); floorplan check item spare_reach.
    * - SP-05
      - One ``TIELO`` a cluster at 24 inputs ties 840 inputs, against at least
        1,025 spare inputs, so the plan's tie count and its 60 um2 were low.
      - minor
      - The stage adds a ``TIELO`` for every 24 inputs, and the plan gives the
        run's count and area.
-     - Run R28: 141 tie cells, 92.6 um2 of spares without them; floorplan
+     - Run R29: 141 tie cells, 92.6 um2 of spares without them; floorplan
        check item spare_ties.
    * - SP-06
      - The floorplan check counted every cell with a scan input as a flop that
@@ -690,7 +690,7 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        the chain count, and the tie rule takes the clock pin on ``clk_core``'s
        network.
      - Floorplan check items chains and spare_ties with their failing cases;
-       scan shift check on run R28 (68 spare flops on no chain).
+       scan shift check on run R29 (68 spare flops on no chain).
    * - SP-07
      - 17 ``u_framer`` registers near (216.6, 123.3) had one cluster within
        46 um, so the whole ``STASH_PEAK`` set went into one cluster on the top
@@ -700,4 +700,4 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - A cluster takes at most 40 cells, and an anchor with fewer than two
        centres within 46 um gets another centre.
      - Floorplan check item spare_reach on the legalized and routed cells of
-       run R28.
+       run R29.

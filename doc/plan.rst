@@ -1035,7 +1035,7 @@ this top-up.
 
 The two rules set the count, not a share of the instances. The 25 um cover
 needs about 45 clusters on this floorplan, and the 50 um rule at the edges adds
-about 390 cells. Run R28 placed 45 clusters (26 control, 19 on the lookup path
+about 390 cells. Run R29 placed 45 clusters (26 control, 19 on the lookup path
 or at the pins) with 741 spare gates and flops and 141 tie cells, 92.6 um2 of
 cells without the ties, which is 1.6% of the placed instances, above the 1% that
 was first expected. Within 25 um, a lookup-path register sees fewer spares than
@@ -1057,7 +1057,7 @@ Connections and keeping
   the tree build, because the tree builder stops on a dont_touch sink, and the
   clock tree stage makes them dont_touch right after it. 68 more sinks on
   11,154 move the tree little. The clock-path slew must keep at least the
-  2.5 ps margin of release 2.0 at SS. Run R28 had 67.9 ps at SS, 12.1 ps of
+  2.5 ps margin of release 2.0 at SS. Run R29 had 67.9 ps at SS, 12.1 ps of
   margin, since the tree was rebuilt for the new netlist.
 * Names are ``spare_cNN_MASTER_K`` for control cluster NN and
   ``spare_dNN_MASTER_K`` for a lookup-path cluster, tie cells
