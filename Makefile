@@ -160,6 +160,18 @@ $(RELEASE_RTL_LIST):
 equivalence-release-rtl: $(SYNTH_NETLIST) $(RELEASE_RTL_LIST)
 	$(call PROVE_EQUIVALENT,$(SYNTH_NETLIST),build/equivalence/release_rtl,$(RELEASE_RTL_LIST))
 
+# TIMING PROFILE
+# Setup slack of every clk_core endpoint at SS, counted within 25, 50 and 100 ps and worst by unit,
+# on a layout and the sign-off's extraction of it, for the run records.
+PROFILE_ODB  ?= $(PNR_DIR)/$(CHECKED).odb
+PROFILE_SPEF ?= $(ECO_SPEF_SLOW)
+
+.PHONY: timing-profile
+timing-profile:
+	PROFILE_ODB=$(PROFILE_ODB) PROFILE_SPEF=$(PROFILE_SPEF) $(PNR) scripts/timing_profile.tcl > $(CHECK_DIR)/timing_profile.log 2>&1 || \
+	  { tail -20 $(CHECK_DIR)/timing_profile.log; exit 1; }
+	@grep -h "^Timing profile" $(CHECK_DIR)/timing_profile.log
+
 # PICTURES
 PICTURE_DIR = build/pictures
 
