@@ -10,7 +10,9 @@ take over without breaking connections.
 We build it as one flat block, ``redbud_fss``, on ASAP7 with the metal stack cut
 at M7, at 769 ps (1.30 GHz) on the core clock at SS, 0.63 V, 100 C, the speed
 grade of release 2.0 (section Release 2.0 speed grade). Releases 1.0 to 1.2 ran
-at 943 ps (1.06 GHz), the longest period that the requirements allow. What is seen
+at 943 ps (1.06 GHz), the longest period that the requirements allow. Release 2.1
+adds spare cells and a revision register, so that later fixes can be made in the
+metal layers alone (section Release 2.1 metal-fix readiness). What is seen
 at the ports and registers is specified in the Redbud-FSS interface
 specification. This note covers how the block is built and where it sits.
 
@@ -1096,11 +1098,24 @@ Using a spare in a metal fix
 Checks
 ~~~~~~
 
-The floorplan check holds the placed and the routed layout to this plan: each
-cluster's mix (at least its kind's base, only spare masters, its tie cells), no
-placed standard cell more than 25 um from a cluster's nearest spare, the
-``STASH_PEAK`` set within 50 um of every control register, every spare input on
-a tie net of its own cluster, every output open, every spare and tie dont_touch,
-no spare in the notch or in a macro's halo, and the revision pairs abutting,
-locked, one of each pair driving its bit. Each item has a failing case. The
-starting utilization counts the spares.
+The floorplan check holds the placed and the routed layout to this plan, and each
+item has a failing case:
+
+* each cluster's mix: at least its kind's base, spare masters only, its tie
+  cells, at most 40 cells, a kind that agrees with the registers round it, and
+  fewer spares round a lookup-path register than round any other on average;
+* no placed standard cell more than 25 um from the nearest spare, taps, fill and
+  decap cells aside;
+* the ``STASH_PEAK`` set within 50 um of every control register and control
+  port;
+* every spare input on a tie net of its own cluster, at most 24 a net, and each
+  spare flop's clock on ``clk_core``'s network behind no clock gate;
+* every spare output open;
+* every spare gate, tie cell and tie net dont_touch, and the flops too once the
+  tree is built. A DEF keeps no dont_touch, so the check reads the database;
+* no spare in the notch or in a macro's halo;
+* the 16 revision pairs abutting, high cell to the west, locked and dont_touch,
+  with exactly one cell of each driving its bit, and the bits reading 0x0201.
+
+The starting utilization counts the spares. The scan shift check leaves the
+spare flops out of its chains and reports their number.
