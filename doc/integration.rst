@@ -5,18 +5,50 @@ Redbud-FSS integration notes
 with the metal stack cut at M7, twenty ``fakeram_256x64`` macros inside,
 ``clk_core`` at 769 ps (1.30 GHz) at SS and ``clk_reg`` at 10 ns. The 769 ps clock
 is the speed grade of release 2.0, and releases up to 1.2 ran ``clk_core`` at
-943 ps. The chip places the inter-switch MAC in the block's notch, connects the
+943 ps. Release 2.1 adds spare cells and a revision register for fixes in metal
+alone. The chip places the inter-switch MAC in the block's notch, connects the
 pins on the block's edges and feeds the block's M7 straps. What the ports do is
 specified in the Redbud-FSS interface specification, and how the block is built in
 the Redbud-FSS specification.
 
-The figures come from run R25, the whole sign-off with ``--record`` of the layout
-built from the sources of commit 3d358b6 (release 2.0), and from the project's own
-checks and the hand-off views of that layout. R25 ended in ``SIGNOFF PASS`` with
-51.8 ps of setup slack at SS and 8.4 ps of hold slack at FF. Figures that rest on
-the typical-only SRAM timing view are marked as estimates. A sentence that names
-an earlier run gives that run's figure for a part of the block that release 2.0
-does not change.
+The figures come from run R30, the whole sign-off with ``--record`` of release
+2.1's layout (run R29), and from the project's own checks and the hand-off views
+of that layout. R30 ended in ``SIGNOFF PASS`` with 79.2 ps of setup slack at SS
+and 4.6 ps of hold slack at FF. Figures that rest on the typical-only SRAM timing
+view are marked as estimates. A sentence that names an earlier run gives that
+run's figure for a part of the block that release 2.1 does not change.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells and the register ``REVISION``
+(Redbud-FSS specification, section Release 2.1 metal-fix readiness). For the
+chip:
+
+* ``REVISION`` at 0x008 reads 0x00000201, in the ``clk_reg`` domain, also while
+  the core is in reset. Releases up to 2.0 read 0 there. A later fix made in metal
+  alone sets its new release number in the same register, so software can tell
+  a fixed part from the base release (interface specification, section Register
+  map).
+* The abstract is byte for byte that of releases 1.2 and 2.0: outline, pins, pin
+  order, obstructions, macros and power grid do not change. The six timing models
+  are new, written from the layout of run R29.
+* The hand-off netlists and the SPEF hold 741 spare gates and flops and 141 tie
+  cells in 45 clusters (names ``spare_cNN_*`` and ``spare_dNN_*``). Their inputs
+  are tied low, their outputs are open, and they are dont_touch. The 68 spare
+  flops (``SDFHx1``) sit on ``clk_core``'s ungated tree and on no scan chain, so
+  the chains and their lengths are those of release 2.0 (section Scan).
+* A metal fix uses spares within 50 um of the logic it changes. Every control
+  register and control port has at least release 1.2's ``STASH_PEAK`` change
+  (6 flops and 46 gates) within that reach. Such a fix changes only M1 and above
+  and keeps the abstract, and the chip then takes the fixed block's new timing
+  models and netlist.
+* The block draws 142.8 mW at TT with the workload (142.4 mW in release 2.0). The
+  clock network takes 4.6 mW of it (4.2 mW), with the 68 spare flops among its
+  sinks. The figures are estimates.
+* The mean ``clk_core`` arrival at the block's registers falls from 411.9 ps to
+  372.3 ps at SS, because the clock tree is built again for the new netlist. The
+  chip balances its tree to the new figure (section Balancing against the chip).
 
 Release 2.0
 -----------
@@ -215,26 +247,25 @@ points as ideal sources.
 
    * - Net
      - Limit
-     - Static IR drop, run R25
+     - Static IR drop, run R30
    * - ``VDD``
      - 21 mV (3% of 0.7 V)
      - 8.83 mV (1.26%)
    * - ``VSS``
      - 21 mV
-     - 9.70 mV (1.39%)
+     - 9.59 mV (1.37%)
 
-``VDD`` drops most at the table macro in the north-west corner (way 0, bank 0),
-at about (8.4, 185.3), and ``VSS`` at the head buffers of the SRAM clock branches
-beside the root of the ``clk_core`` tree, at about (106.0, 83.4). Each net drops
-almost as much at the other place (8.54 mV on ``VDD`` at the head buffers, 9.59 mV
-on ``VSS`` at the macro).
+Both nets drop most at the table macro in the north-west corner (way 0, bank 0),
+at about (8.4, 185.3) on ``VDD`` and (8.4, 184.9) on ``VSS``. In release 2.0
+(run R25) ``VSS`` dropped most, 9.70 mV, at the head buffers of the SRAM clock
+branches beside the root of the ``clk_core`` tree.
 
 The analysis is static, at the typical corner in ``func``, with the activity of
 the testbench's workload run simulated without cell delays and with ``clk_core``
-at 770 ps in the simulation. In it the block draws 142.4 mW. The SRAMs draw
+at 770 ps in the simulation. In it the block draws 142.8 mW. The SRAMs draw
 123.1 mW of it, 73.1 mW from their typical-only Liberty view and 2.5 mW a macro
-that the sign-off adds. The standard cells draw 19.3 mW, of which 4.2 mW in the
-clock network, 7.9 mW in the registers and 7.2 mW in the combinational logic. The
+that the sign-off adds. The standard cells draw 19.8 mW, of which 4.6 mW in the
+clock network, 8.0 mW in the registers and 7.1 mW in the combinational logic. The
 power and the drop are therefore estimates.
 
 The drop is counted from the feed points inward. The chip's own drop from its
@@ -251,7 +282,7 @@ pins of ``clk_core`` hang on a branch of their own that runs ahead of the
 registers on purpose (Redbud-FSS specification, section SRAM clock lead).
 
 The table gives the insertion from the clock pin to the register clock pins of
-the final layout of run R25, from the clock report of each corner. Each arrival
+the final layout of run R29, from the clock report of each corner. Each arrival
 is taken midway between the early and the late arrival, under the constraints'
 derates of 5%, with the routed parasitics. The figures are the same in ``func``
 and ``shift``.
@@ -268,51 +299,52 @@ and ``shift``.
      - SRAM clock pins (20)
    * - ``clk_core``
      - SS
-     - 399.7 to 427.7 ps
-     - 413.0 ps
-     - 28.0 ps
-     - 186.4 to 246.1 ps
+     - 363.0 to 384.4 ps
+     - 373.2 ps
+     - 21.5 ps
+     - 139.3 to 206.4 ps
    * -
      - TT
-     - 298.5 to 319.6 ps
-     - 308.0 ps
-     - 21.1 ps
-     - 139.8 to 188.2 ps
+     - 271.2 to 288.9 ps
+     - 279.5 ps
+     - 17.8 ps
+     - 104.5 to 160.4 ps
    * -
      - FF
-     - 238.9 to 259.5 ps
-     - 249.3 ps
-     - 20.7 ps
-     - 113.7 to 156.1 ps
+     - 219.1 to 235.7 ps
+     - 226.6 ps
+     - 16.6 ps
+     - 84.7 to 134.0 ps
    * - ``clk_reg``
      - SS
-     - 79.9 to 81.4 ps
-     - 80.8 ps
-     - 1.5 ps
-     - none
-   * -
-     - TT
-     - 60.0 to 61.2 ps
-     - 60.7 ps
+     - 78.9 to 80.2 ps
+     - 79.5 ps
      - 1.2 ps
      - none
    * -
-     - FF
-     - 48.8 to 49.9 ps
-     - 49.4 ps
+     - TT
+     - 59.0 to 60.2 ps
+     - 59.7 ps
      - 1.1 ps
      - none
+   * -
+     - FF
+     - 47.8 to 49.0 ps
+     - 48.5 ps
+     - 1.2 ps
+     - none
 
-``clk_core`` reaches 11,154 registers and ``clk_reg`` 77. The SRAM clock pins lead
-the mean register arrival by 166.9 to 226.6 ps at SS and by 93.2 to 135.6 ps at
-FF. Against the registers that drive each pair of macros, the clock tree report
-of run R25 gives branch leads of 160.4 to 223.5 ps at SS and 87.2 to 133.1 ps at
-FF. These arrivals are estimates, because the load of the SRAM clock pins comes
+``clk_core`` reaches 11,222 registers, the 68 spare flops among them, and
+``clk_reg`` 77. The SRAM clock pins lead the mean register arrival by 166.8 to
+233.9 ps at SS and by 92.6 to 141.9 ps at FF. Against the registers that drive
+each pair of macros, the clock tree report of run R29 gives branch leads of
+153.2 to 230.2 ps at SS and 80.4 to 140.5 ps at FF. These arrivals are estimates, because the load of the SRAM clock pins comes
 from the typical-only view.
 
 Every pin of both clock networks is held to 80 ps of transition at every corner
 and in both modes (Redbud-FSS specification, section Clock slew). No pin exceeds
-it in run R25. The worst, 77.5 ps at SS, lies 2.5 ps under the limit.
+it in run R29. The worst, 67.9 ps at SS at the input of a gated branch's leaf
+buffer, lies 12.1 ps under the limit (release 2.0 had 2.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -324,28 +356,28 @@ it in run R25. The worst, 77.5 ps at SS, lies 2.5 ps under the limit.
      - Worst slew in the clock network
    * - ``clk_core``
      - SS
-     - 50.8 ps, an SRAM clock pin
-     - 77.5 ps, the input of a leaf buffer
+     - 52.3 ps, an SRAM clock pin
+     - 67.9 ps, the input of a leaf buffer
    * -
      - TT
-     - 43.5 ps
-     - 68.4 ps
+     - 45.1 ps
+     - 56.9 ps
    * -
      - FF
-     - 40.1 ps
-     - 65.3 ps
+     - 41.6 ps
+     - 52.7 ps
    * - ``clk_reg``
      - SS
-     - 17.2 ps
-     - 17.2 ps
+     - 16.0 ps
+     - 21.0 ps
    * -
      - TT
-     - 12.4 ps
-     - 13.0 ps
+     - 11.3 ps
+     - 16.3 ps
    * -
      - FF
-     - 10.1 ps
-     - 11.2 ps
+     - 9.3 ps
+     - 14.3 ps
 
 Balancing against the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,43 +396,43 @@ block's port registers.
 
    * - Clock
      - Corner
-     - Mean arrival, run R25
+     - Mean arrival, run R30
      - Port registers
      - Farthest from the mean
    * - ``clk_core``
      - SS
-     - 411.9 ps
+     - 372.3 ps
      - 1,170
-     - 8.4 ps
+     - 7.3 ps
    * -
      - TT
-     - 307.5 ps
+     - 279.4 ps
      -
-     - 5.1 ps
+     - 7.2 ps
    * -
      - FF
-     - 249.3 ps
+     - 226.9 ps
      -
-     - 4.1 ps
+     - 7.0 ps
    * - ``clk_reg``
      - SS
-     - 80.0 ps
+     - 79.1 ps
      - 69
-     - 0.7 ps
+     - 0.6 ps
    * -
      - TT
-     - 60.1 ps
+     - 59.4 ps
      -
-     - 0.5 ps
+     - 0.6 ps
    * -
      - FF
-     - 49.0 ps
+     - 48.3 ps
      -
-     - 0.5 ps
+     - 0.7 ps
 
 The figures are the sign-off's, in ``func``. In ``shift`` the sign-off counts
-1,199 port registers on ``clk_core``, and the farthest is 8.4 ps from the mean at
-SS, as in ``func``.
+1,197 port registers on ``clk_core``, and the farthest is 8.2 ps from the mean at
+SS.
 
 Within its budgets the block's side has 51.8 ps of input setup slack and 171.8 ps
 of output setup slack at SS, and 8.7 ps of input hold slack and 45.1 ps of output
@@ -414,20 +446,20 @@ times its paths to and from the block with the models and its own clock arrival
 at the block's clock pin.
 
 * The chip should balance its ``clk_core`` tree to the block's ``clk_core`` pin as
-  to a sink whose own insertion is the mean arrival above (411.9 ps at SS). Its
+  to a sink whose own insertion is the mean arrival above (372.3 ps at SS). Its
   registers on the far side of each interface then see the same edge as the
   block's port registers, and the budgets of the interface specification are
   what the chip's side may take.
-* The models' clock tree paths on ``clk_core`` span 184.6 to 436.3 ps at SS with
+* The models' clock tree paths on ``clk_core`` span 136.8 to 394.5 ps at SS with
   a 20 ps input slew. The low end lies with the SRAM branch, far below every
   register, so this span is not a skew and is no target for balancing.
-* ``clk_reg`` has 80.0 ps of insertion at SS against budgets of 5 ns and 3 ns, so
+* ``clk_reg`` has 79.1 ps of insertion at SS against budgets of 5 ns and 3 ns, so
   its balance hardly matters.
 * The block's figures were made with each clock pin driven by a
   ``BUFx4_ASAP7_75t_L``. A slower edge at the pin adds to the insertion and to the
   slews inside, and the models give the insertion as a function of the input slew.
-  With 2.5 ps left to the 80 ps limit at SS, a driver slower than that should be
-  checked against the limit.
+  With 12.1 ps left to the 80 ps limit at SS, a driver much slower than that
+  should be checked against the limit.
 
 Resets
 ------
@@ -508,10 +540,11 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - 77
      - yes
 
-The chains hold all 11,231 flops of release 2.0 (11,230 in release 1.2). An
+The chains hold all 11,231 flops of releases 2.0 and 2.1 (11,230 in release 1.2).
+The 68 spare flops of release 2.1 are on no chain until a metal fix uses one. An
 inverted chain shows at ``scan_out`` the complement of each bit shifted in at
-``scan_in``. The lengths and the inversion are those of the netlist of run R25,
-as the scan shift check traced them. That check then shifted a random pattern
+``scan_in``. The lengths and the inversion are those of the netlists of runs R25
+and R29, which agree, as the scan shift check traced them. That check then shifted a random pattern
 through every chain at 100 MHz with the netlist's fast-corner delays, without
 timing checks, and passed. The order of the flops on each chain, from ``scan_in``
 to ``scan_out``, is in ``build/pnr/scan_chains.txt``, one line a flop with its
@@ -554,17 +587,17 @@ abstract and models of release 2.0 are under ``views/``. Those of releases 1.0,
      - ``views/``
 
 ``make copy-views`` copies the abstract and the six models to ``views/``, and the
-sign-off checks that they match a fresh build (in run R25 all seven did). The other
+sign-off checks that they match a fresh build (in run R30 all seven did). The other
 views are rebuilt from the layout and not committed. ``make check-abstract``
 compares the abstract with the routed DEF. On run R14 it found all 902 signal
 pins and 36 straps as routed, the obstructions over the L and nothing in the
-notch, and the abstract of run R25 is byte for byte that one. The kit's RC rules
+notch, and the abstracts of runs R25 and R29 are byte for byte that one. The kit's RC rules
 hold one model, so the three SPEF files are one extraction under three names.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models are new in release 2.0 and come from the layout of run R25. There is
+The models of release 2.1 come from the layout of run R29. There is
 one model per mode and corner, written in a session with that corner alone
 loaded, from the routed netlist and its parasitics, under the hand-off SDC of the
 mode without its ``set_driving_cell``, because the model writer would count the
@@ -611,32 +644,31 @@ paths of the core scan ports.
 
 Read with ``redbud_fss.v`` and the SPEF of the corner, the hand-off SDC must give
 the slack of the mode's own constraints and of the sign-off within 0.1 ps, in both
-modes and at every corner. ``make check-handoff-sdc`` checks this. For run R25 the
-hand-off SDC and the sign-off agree within 1 fs of the figures that the sign-off
-reports:
+modes and at every corner. ``make check-handoff-sdc`` checks this. The figures
+that the sign-off of run R30 reports:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Slack, run R25
+   * - Slack, run R30
      - SS setup
      - TT setup
      - FF setup
      - SS hold
      - FF hold
    * - ``func``
-     - 51.819 ps
-     - 143.808 ps
-     - 192.080 ps
-     - 18.822 ps
-     - 8.406 ps
+     - 79.187 ps
+     - 166.041 ps
+     - 206.912 ps
+     - 16.469 ps
+     - 4.573 ps
    * - ``shift``
-     - 582.749 ps
-     - 639.628 ps
-     - 670.177 ps
-     - 18.822 ps
-     - 8.406 ps
+     - 574.564 ps
+     - 633.907 ps
+     - 665.634 ps
+     - 16.469 ps
+     - 4.573 ps
 
 Paths that touch the SRAMs are estimates. The netlist was timed with copies of the
 kit's sequential libraries from which the clock gates' condition on ``ENA`` and
@@ -686,6 +718,11 @@ Known limits
 * The SRAM view is typical only. Every path through an SRAM, in the sign-off and
   in the models, and the block's power and IR drop, are estimates.
 * The abstract states the L only by obstructions, as described under Outline.
-* ``ID`` reads the same in releases 1.1, 1.2 and 2.0, and ``STASH_PEAK`` reads 0 in
-  release 1.1, so the registers alone do not tell the releases apart. No register
-  tells release 1.2 from release 2.0.
+* ``ID`` reads the same in every release. ``REVISION`` tells release 2.1 and any
+  later metal fix, and reads 0 in releases up to 2.0, which the registers alone
+  do not tell apart (``STASH_PEAK`` reads 0 in release 1.1, and no register tells
+  release 1.2 from release 2.0).
+* A metal fix is bounded by the spares within 50 um of the logic that it
+  changes, and by their types. The plan sizes them for a fix as large as release
+  1.2's ``STASH_PEAK`` change. A larger fix, or one that needs a type that no
+  spare has, changes the base layers.
