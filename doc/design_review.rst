@@ -19,8 +19,9 @@ Rows VR-01 to VR-09 are behaviours that the sign-off's mutants showed no bench r
 to observe. VR-01 to VR-03 and VR-05 now have runs that fail on the mutant. The
 others have no effect that the ports constrain, and their mutants survive. Rows
 VR-10 to VR-12 are survivors of the draw on the RTL of release 2.0 (run R25).
-The bench is locked for the grade, so each row names the run that would catch
-its mutant instead of adding it.
+The bench was locked for the grade, so each row named the run that would catch
+its mutant. Release 2.1 added the runs of VR-10 and VR-12. VR-12's mutant is now
+caught. VR-10's is not, and the row gives the reason.
 
 Row PD-01 is a fault of the layout of release 1.0, found by reading its GDS
 layer by layer against the outline.
@@ -449,9 +450,14 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - minor
      - None in the design. The count of timeouts before DOWN is a register
        setting, and the case needs frames from a peer that ignores the link.
-     - No run. The run to add: hold the link with ``LINK_HOLD``, let the peer
-       send frames, release it and check the cycle in which the link goes
-       DOWN against the reference model.
+     - Release 2.1 added that run to ``test=linkdown``: the peer sends while the
+       link is held, the release's probe and the replay timeouts to DOWN are
+       checked against a link model. The mutant still passes it
+       (``make bench-mutant-cases``, a listed miss): ``rx_seen`` is read only
+       while the link is UP, every way out of HELD, DOWN or INIT clears it, and
+       the link comes UP only on a frame that is not ignored, which sets it in
+       both designs. No ignored beat reaches it while it is read, so no port
+       shows the mutant, and the row stays a survivor.
    * - VR-11
      - Mutant 16 of run R25: bit 122 of counter 12's prefix tree (level 3,
        bit 29) stuck at 1. Bit 30 of the counter then toggles whenever its low
@@ -470,9 +476,11 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
      - None in the design, which is proven equal to release 1.2's (commit
        ca7a43b). The interface specification fixes the step at 64 records, and
        the bench counts frames but not the record at which each is sent.
-     - ``make equivalence-release-rtl`` at commit acb578e (proved). The run to
-       add: one-sided learn with a silent peer and a check of the acknowledge
-       number of each zero-record frame against 64-record steps.
+     - ``make equivalence-release-rtl`` at commit acb578e (proved). Release 2.1
+       added the run to ``test=link``: the peer sends 600 records one-sided and
+       every zero-record frame of the block must step its acknowledge or credit
+       by at least 64 records. The sign-off's draw now catches mutant 92 in that
+       run, and ``make bench-mutant-cases`` shows the edit failing it.
    * - PD-01
      - In the GDS of release 1.0 (run R08), 12,115 shapes on 17 layers lie
        outside the L, up to 23 nm past the south edge and the north edge of the

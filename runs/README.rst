@@ -263,13 +263,43 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 38,414 logic cells
+   * - R28
+     - working tree before 77a1a9f, with the first version of the spare stage
+     - first spare stage, routed with the flow's own timer; floorplan check fails the 25 um cover at the port buffers
+     - +52.0
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers
+     - 228.15 x 207.36 um, 43 spare clusters
+   * - R29
+     - 77a1a9f
+     - spare stage with pins, reach centres and port anchors, routed; own checks pass, timing ECO changes nothing
+     - +69.3
+     - 0
+     - +5.7
+     - 0
+     - 0 router markers
+     - 228.15 x 207.36 um, 55,698 cells placed, 45 spare clusters
+   * - R30
+     - 8f237de
+     - whole sign-off of R29's layout with ``--record``: SIGNOFF PASS
+     - +79.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,437 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
 (first sign-off of the layout), R05 (first whole sign-off), R06 (the first
 passing one), R07 with R08 (the notch markers and the clock slew limit), R09
 to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), R18 to R22
-(the ``STASH_PEAK`` ECO and release 1.2) and R23 on (the 769 ps grade and
-release 2.0). Runs up to R22 are at 943 ps. ``runs/signoff.csv`` holds R25's main
-figures for the record check. ``runs/redbud_fss_routed.png`` is the routed layout
-of R25 (``make pictures``).
+(the ``STASH_PEAK`` ECO and release 1.2), R23 to R27 (the 769 ps grade and
+release 2.0) and R28 on (spare cells, ``REVISION`` and release 2.1). Runs up to
+R22 are at 943 ps. R28 and R29 give the flow's own timer after extraction, the
+others the sign-off's. ``runs/signoff.csv`` holds R30's main figures for the
+record check. ``runs/redbud_fss_routed.png`` is the routed layout of R29 (``make
+pictures``) and ``runs/redbud_fss_spares.png`` its spare clusters (``make
+spare-picture``).
