@@ -1,7 +1,6 @@
 source flow/util.tcl
 load_design [file join $::env(PNR_DIR) 6_scan_stitch.odb]
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc centre_of {inst} {
   set box [$inst getBBox]
@@ -52,7 +51,6 @@ foreach inst [$block getInsts] {
 
 # The port buffers come later, beside the pins, and must be covered too.
 set pins {}
-set port_points {}
 set control_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -61,7 +59,6 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   lappend pins $point
-  lappend port_points $point
   foreach pattern $::env(SPARE_CONTROL_PORTS) {
     if {[string match $pattern [$bterm getName]]} {
       lappend control_pins $point
@@ -86,7 +83,7 @@ foreach point [concat $cells $pins] {
   dict incr weights "[expr {$x / $bin}] [expr {$y / $bin}]"
 }
 set candidates [dict create]
-foreach centre [concat $cells $port_points] {
+foreach centre [concat $cells $pins] {
   lassign $centre x y
   set square "[expr {$x / $grid}] [expr {$y / $grid}]"
   set middle [list [expr {[lindex $square 0] * $grid + $grid / 2}] [expr {[lindex $square 1] * $grid + $grid / 2}]]
@@ -107,7 +104,7 @@ foreach point $candidate_points {
   set bx [expr {$x / $bin}]
   set by [expr {$y / $bin}]
   set total 0
-  set list {}
+  set covered {}
   for {set i [expr {$bx - $reach}]} {$i <= $bx + $reach} {incr i} {
     for {set j [expr {$by - $reach}]} {$j <= $by + $reach} {incr j} {
       if {![dict exists $weights "$i $j"]} {
@@ -115,14 +112,14 @@ foreach point $candidate_points {
       }
       set middle [list [expr {$i * $bin + $bin / 2}] [expr {$j * $bin + $bin / 2}]]
       if {[distance $point $middle] <= $radius} {
-        lappend list "$i $j"
+        lappend covered "$i $j"
         incr total [dict get $weights "$i $j"]
         dict lappend covered_by "$i $j" $index
       }
     }
   }
   lappend gain $total
-  lappend covers $list
+  lappend covers $covered
   incr index
 }
 
