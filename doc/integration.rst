@@ -434,11 +434,11 @@ The figures are the sign-off's, in ``func``. In ``shift`` the sign-off counts
 1,197 port registers on ``clk_core``, and the farthest is 8.2 ps from the mean at
 SS.
 
-Within its budgets the block's side has 51.8 ps of input setup slack and 171.8 ps
-of output setup slack at SS, and 8.7 ps of input hold slack and 45.1 ps of output
-hold slack at FF, in ``func`` over all ports (run R25, timed with the hand-off
-SDC). The block's worst setup path is a port path, from ``learn_valid`` into the
-register of ``learn_ready``.
+Within its budgets the block's side has 79.2 ps of input setup slack and 138.5 ps
+of output setup slack at SS, and 6.2 ps of input hold slack and 51.9 ps of output
+hold slack at FF, in ``func`` over all ports (run R31, timed with the hand-off
+SDC). The block's worst setup path is a port path, from ``learn_data[73]`` into
+the learn skid buffer.
 
 The Liberty models hold the block's own insertion. Their clock-to-output arcs and
 their setup and hold checks at the pins count from the clock pin, so the chip
