@@ -941,8 +941,8 @@ address unmapped and read 0 there.
   no repair stage or the timing ECO moves, sizes or buffers them.
 * A metal fix that sets bit k cuts the bit's net from the pin of one cell and
   joins it to the pin of its neighbour, 0.2 um away, on M1 and M2 with their
-  vias. No cell is added or moved. The fix that ships release 2.2 changes the
-  bits of 0x0201 that differ from 0x0202 (bits 0 and 1).
+  vias. No cell is added or moved. A fix that made release 2.2 would move the
+  nets of the bits in which 0x0201 and 0x0202 differ (bits 0 and 1).
 
 Spare cells
 ~~~~~~~~~~~
