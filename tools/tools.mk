@@ -43,11 +43,13 @@ $(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) to
 synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
-# $(call PROVE_EQUIVALENT,NETLIST,FOLDER[,REFERENCE FILE LIST,STAGES]) proves NETLIST equal to the
-# RTL, with scan_en held low and scan_out taken off both designs. The reference is rtl/files.f and
-# the hints are the stages of the main synthesis unless others are given. The checker refuses paths
-# through links and inputs in its own folder, so it runs in the real path of FOLDER with its inputs
-# in FOLDER/in.
+# $(call PROVE_EQUIVALENT,NETLIST,FOLDER[,REFERENCE FILE LIST,STAGES,JOB KEYS]) proves NETLIST equal
+# to the RTL, with scan_en held low and scan_out taken off both designs. The reference is rtl/files.f
+# and the hints are the stages of the main synthesis unless others are given. JOB KEYS is a file of
+# further job lines, such as eqcheck_reset.yaml. The checker refuses paths through links and inputs
+# in its own folder, so it runs in the real path of FOLDER with its inputs in FOLDER/in.
+# job lines for a proof that starts from a reset of both clock domains
+RESET_PROOF_KEYS = tools/eqcheck_reset.yaml
 REFERENCE_LIBS = $(call asap7_libs,LVT) $(SRAM_LIB)
 EQCHECK_LIBS = $(call asap7_libs,LVT) $(call asap7_libs,SLVT) $(call asap7_libs,RVT) $(SRAM_LIB)
 
@@ -58,6 +60,7 @@ $(SYNTH) ref --top redbud_fss $(addprefix --lib ,$(REFERENCE_LIBS)) --remove-por
 python3 tools/drop_ports.py $(1) $(2)/in/netlist.v redbud_fss scan_out
 cp -r $(or $(4),$(SYNTH_DIR)/stages) $(2)/in/stages
 sed "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(2)/job.yaml
+$(if $(5),cat $(5) >> $(2)/job.yaml)
 cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
 endef
 
