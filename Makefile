@@ -145,20 +145,42 @@ bench:
 equivalence: $(PLACED_NETLIST)
 	$(call PROVE_EQUIVALENT,$(PLACED_NETLIST),build/equivalence/placed)
 
-# The RTL of release 1.2 with STASH_PEAK folded in, from the repository's history, for proofs that
-# the speed grade's rewrites keep every register and output
+# Release 2.0's netlist against the RTL of release 1.2 with STASH_PEAK folded in, both from the
+# repository's history. The copy key_open of lookup_ready has no partner in release 1.2, and the two
+# agree only once a reset has set both, so this proof starts from a reset of both clock domains.
 RELEASE_RTL_COMMIT = 478b4f1
-RELEASE_RTL_DIR = build/release_rtl
-RELEASE_RTL_LIST = $(RELEASE_RTL_DIR)/files.f
+RELEASE_NETLIST_COMMIT = 3d358b6
+RELEASE_PROOF_DIR = build/equivalence_release_rtl
+RELEASE_PROOF_CASE =
 
-$(RELEASE_RTL_LIST):
-	rm -rf $(RELEASE_RTL_DIR)
-	mkdir -p $(RELEASE_RTL_DIR)
-	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
-	sed 's|^rtl/|$(RELEASE_RTL_DIR)/rtl/|' $(RELEASE_RTL_DIR)/rtl/files.f > $@
+# $(call RTL_FROM_HISTORY,COMMIT,FOLDER) writes FOLDER/rtl and its file list FOLDER/files.f
+define RTL_FROM_HISTORY
+rm -rf $(2)
+mkdir -p $(2)
+git archive $(1) rtl | tar -x -C $(2)
+sed 's|^rtl/|$(2)/rtl/|' $(2)/rtl/files.f > $(2)/files.f
+endef
 
-equivalence-release-rtl: $(SYNTH_NETLIST) $(RELEASE_RTL_LIST)
-	$(call PROVE_EQUIVALENT,$(SYNTH_NETLIST),build/equivalence/release_rtl,$(RELEASE_RTL_LIST))
+$(RELEASE_PROOF_DIR)/reference/files.f:
+	$(call RTL_FROM_HISTORY,$(RELEASE_RTL_COMMIT),$(RELEASE_PROOF_DIR)/reference)
+
+$(RELEASE_PROOF_DIR)/design/files.f: $(RELEASE_PROOF_CASE)
+	$(call RTL_FROM_HISTORY,$(RELEASE_NETLIST_COMMIT),$(RELEASE_PROOF_DIR)/design)
+	$(if $(RELEASE_PROOF_CASE),sed -i -f $(RELEASE_PROOF_CASE) $(RELEASE_PROOF_DIR)/design/rtl/fss_lookup.sv)
+
+$(RELEASE_PROOF_DIR)/synth/redbud_fss.v: $(RELEASE_PROOF_DIR)/design/files.f $(wildcard constraints/*.sdc) \
+                                         tools/synth.tcl $(TECH_LEF)
+	$(call SYNTHESIZE,$(RELEASE_PROOF_DIR)/design/files.f,$(RELEASE_PROOF_DIR)/synth)
+
+equivalence-release-rtl: $(RELEASE_PROOF_DIR)/synth/redbud_fss.v $(RELEASE_PROOF_DIR)/reference/files.f
+	$(call PROVE_EQUIVALENT,$<,$(RELEASE_PROOF_DIR)/proof,$(word 2,$^),$(RELEASE_PROOF_DIR)/synth/stages,$(RESET_PROOF_KEYS))
+
+# A copy with another reset value must fail the proof.
+.PHONY: equivalence-release-rtl-case
+equivalence-release-rtl-case:
+	$(call must_fail,equivalence_key_open_reset,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  equivalence-release-rtl RELEASE_PROOF_DIR=build/equivalence_release_rtl_case \
+	  RELEASE_PROOF_CASE=tests/cases/equivalence_key_open_reset.sed,Verdict: NOT-EQUIVALENT)
 
 # TIMING PROFILE
 # Setup slack of every clk_core endpoint at SS, counted within 25, 50 and 100 ps and worst by unit,
