@@ -78,9 +78,10 @@ in every cycle at every port and register are those of release 1.2. For the chip
   interface specification, introduction).
 * ``lookup_ready`` is now driven by a register of its own, and a copy,
   ``key_open``, with the same next state and reset drives the internal loads. The
-  port, its budget and its behaviour do not change. The equivalence checker gives
-  no answer on the copy, which rests on an assertion that the two are equal,
-  checked in all twelve bench runs.
+  port, its budget and its behaviour do not change. Release 2.0's netlist is
+  proven equal to release 1.2's RTL from a reset of both clock domains, the copy
+  included, and an assertion that the two are equal is checked in all twelve
+  bench runs.
 * The scan chains hold 11,231 flops, one more than in release 1.2 because of
   ``key_open``, and their lengths change (section Scan).
 * Release 1.2's ``STASH_PEAK`` is now in the RTL. The ECO stage of release 1.2,

@@ -894,7 +894,9 @@ We close the grade in this order, and judge each step at placement:
   and carries split only where no read can see it. A rewrite that keeps every
   register is proven equal to release 1.2's RTL by the equivalence checker
   (``make equivalence-release-rtl``). A new register carries an assertion of the
-  invariant that makes it equal to the old logic.
+  invariant that makes it equal to the old logic. The one such register,
+  ``key_open``, is also proven with the rest of release 2.0's netlist against
+  release 1.2's RTL from a reset of both clock domains, since release 2.1.
 * Synthesis at 769 ps.
 * Placement guided by the data flow, and only then SLVT on cells of paths that
   still miss, under 32% of instances and with hold checked at FF.

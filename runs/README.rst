@@ -290,6 +290,33 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 39,437 logic cells
+   * - R31
+     - 8f237de
+     - ``make signoff`` from a clean checkout, rehearsal: SIGNOFF PASS, record included
+     - +79.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,437 logic cells
+   * - R32
+     - a74bc3d
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, release 2.1
+     - +79.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,437 logic cells
+   * - R33
+     - a74bc3d
+     - ``signoff run signoff/redbud_fss.toml --release`` after R32: SIGNOFF PASS
+     - +79.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,437 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04

@@ -1,4 +1,4 @@
-R28 to R32: spare cells and the revision register, release 2.1
+R28 to R33: spare cells and the revision register, release 2.1
 ==============================================================
 
 Release 2.1 is release 2.0 with spare cells in the base layers and the register
@@ -255,3 +255,67 @@ register check against the RTL, gate-level simulation and the clock checks took
 them as they are. A trial sign-off of R29's layout before the bench was updated
 failed only ``bench`` and ``gatesim``, on the old bench's check that 0x008 reads
 0.
+
+Release runs
+------------
+
+R31 cloned commit 8f237de into an empty folder and ran ``make signoff`` with an
+empty HOME, as a rehearsal: it rebuilt the layout with R29's figures to the last
+digit (setup +69.25 ps and hold +5.74 ps in the flow's timer, 45 clusters), and
+every own check, the views and their checks, the whole sign-off (``SIGNOFF PASS
+redbud_fss: 30 passed``, the record against R30 included) and the hand-off SDC
+against the sign-off passed, in 45 minutes. The commits after it changed the
+spare stage's text without changing its result (the routed DEF of a rebuild was
+the same line for line), and documents.
+
+R32 did the same from a clean clone of commit a74bc3d, the release commit of
+release 2.1, in 51 minutes beside other runs:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 11231 flops, 1496 shift cycles, 68 spare flops on no chain
+   XCHECK PASS: 7 control outputs and 6 registers known in each of 400 core cycles after reset
+   FLOORPLAN CHECK PASS
+   ABSTRACT CHECK PASS: 902 signal pins and 36 supply straps as routed, obstructions over the L, nothing in the notch
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels, faults
+   HANDOFF SDC PASS: 6 mode and corner sessions within 0.1 ps of the modes' own SDC and the sign-off
+
+R33 then ran ``signoff run signoff/redbud_fss.toml --release`` in R32's folder:
+``SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels,
+faults``, in 22 minutes, with the record against R30.
+
+CI (``.ci/run``, which runs ``make ci``) passed from clean clones with an empty
+HOME on commit 8f237de in 793 s and on a74bc3d in 1,025 s, each beside a whole
+``make signoff``, and on 5e8e355, the last commit that changes a make file, in
+1,060 s beside R33.
+
+From the review of release 2.0
+------------------------------
+
+* ``key_open`` now has its proof: release 2.0's netlist against release 1.2's
+  RTL ends ``EQUIVALENT (exit 0)`` when the job starts from a reset of both clock
+  domains, and ``NOT-EQUIVALENT (exit 1)`` with ``key_open`` reset to 1 (``make
+  equivalence-release-rtl`` and its case; tools notes, section Equivalence).
+* The clock-path slew margin at SS is 12.1 ps (67.9 ps), against 2.5 ps in
+  release 2.0. The 68 spare flops hang on the ungated tree; the worst pin is again
+  the input of a gated branch's leaf buffer in the stash.
+
+What failed or went unchecked
+-----------------------------
+
+* The first stage (R28) failed the 25 um cover at the port buffers; the stage
+  that stays covers the pins.
+* ``make bench-mutant-cases`` ends in a listed miss on design review row VR-10:
+  the run added for it does not catch mutant 7, which no port shows.
+* Hold at FF has 4.6 ps, 3.8 ps less than in release 2.0, on a scan hop inside
+  the stash. It passes, and the timing ECO has nothing to mend.
+* The 25 um cover is judged on the final layout and has 0.7 um to spare, at an
+  SRAM clock branch buffer that the tree places after the spare stage. A tree
+  built otherwise could move it past 25 um, and the floorplan check would fail.
+* No metal fix was made with the spares here. The plan's recipes (a gate in
+  place of a tie, a flop with reset, load enable and scan) rest on the cells'
+  connections and the floorplan check's counts, not on a rehearsed change.
+* The spare share is 1.6%, not the 1% first expected, because the 25 um cover
+  needs 45 clusters and the 50 um rule adds 393 cells at the edges.
+* Power and IR rest on the SRAMs' typical-only view and are estimates.
