@@ -22,6 +22,12 @@ Release 2.1 adds the read-only register ``REVISION`` at 0x008, which was
 unmapped before, and changes nothing else at the ports or registers. It also
 carries spare cells for fixes in metal alone, which no port or register can see.
 
+Release 2.2 is a fix in metal alone on release 2.1. It adds two sticky bits to
+``STATUS``, ``STASH_FULL`` in [6] and ``LINK_LOST`` in [7], their clears in
+``STATUS_CLEAR``, and ``REVISION`` reads 0x00000202. Releases up to 2.1 read 0 in
+``STATUS[7:6]`` and ignore writes to ``STATUS_CLEAR[7:6]``. Nothing else at the
+ports or registers changes.
+
 Conventions
 -----------
 
@@ -680,8 +686,8 @@ period never brings the link up.
        ``LINK_DOWN``: DOWN. ``LINK_RESTART``: INIT, in a new period.
    * - UP (2)
      - Normal operation as above.
-     - ``DOWN_RETRIES`` replay timeouts in a row with no beat received, or
-       ``LINK_DOWN``: DOWN. ``LINK_RESTART``: INIT.
+     - ``DOWN_RETRIES`` replay timeouts in a row with no beat received: DOWN,
+       and ``LINK_LOST`` is set. ``LINK_DOWN``: DOWN. ``LINK_RESTART``: INIT.
    * - DOWN (0)
      - Sends a zero-record ``init`` every ``DOWN_PROBE`` cycles. A received
        frame, well-formed or not, that is neither an ``init`` nor an
@@ -777,9 +783,10 @@ clear. Bits not named read 0.
    * - 0x008
      - ``REVISION``
      - RO
-     - 0x00000201
+     - 0x00000202
      - [15:8] major release, [7:0] minor release, as built into the part.
-       From release 2.1 on. Releases up to 2.0 read 0 here
+       From release 2.1 on (0x00000201 in release 2.1). Releases up to 2.0
+       read 0 here
    * - 0x010
      - ``CONTROL``
      - RW, W1
@@ -791,12 +798,15 @@ clear. Bits not named read 0.
      - RO
      - none
      - [1:0] link state (0 DOWN, 1 INIT, 2 UP, 3 HELD), [4] ``OUT_OF_SYNC``,
-       [5] ``INIT_DONE``, [13:8] ``STASH_USED``, [24:16] ``REPLAY_USED`` (0 to 256)
+       [5] ``INIT_DONE``, [6] ``STASH_FULL``, [7] ``LINK_LOST``,
+       [13:8] ``STASH_USED``, [24:16] ``REPLAY_USED`` (0 to 256).
+       [7:6] from release 2.2 on
    * - 0x018
      - ``STATUS_CLEAR``
      - W1C
      - 0x0
-     - [4] clears ``OUT_OF_SYNC``
+     - [4] clears ``OUT_OF_SYNC``, [6] clears ``STASH_FULL``, [7] clears
+       ``LINK_LOST``
    * - 0x01C
      - ``STASH_PEAK``
      - RO
@@ -868,6 +878,41 @@ core's ready ports rise. ``INIT_DONE`` always reads 1, because a core access
 waits for the init. ``OUT_OF_SYNC`` is sticky and is set only by a peer record
 dropped at ``MERGE_STALL_LIMIT``. A timer register written with 0 acts as 1.
 
+``STASH_FULL``, ``LINK_LOST`` and ``OUT_OF_SYNC`` are sticky: once set, each
+reads 1 until software writes 1 to its bit of ``STATUS_CLEAR`` or a core reset
+clears it. A register reset alone keeps them.
+
+``STASH_FULL`` tells software that a record found its four buckets taken and
+could not enter the stash because no entry was free. It is set on the
+``clk_core`` edge after every cycle in which either of these holds:
+
+* a local record for a new key has just been dropped for lack of room. This is
+  the update unit's learn-dropped event, the one that ``LEARN_DROPPED`` counts
+  one cycle later, so the bit reads 1 no later than the count.
+* a peer record for a new key is blocked. From the edge after the decision that
+  finds no room until the edge at which the record is applied or dropped at
+  ``MERGE_STALL_LIMIT``, it waits to be retried and the merge unit stalls.
+
+A ``STASH_PEAK`` of ``STASH_DEPTH`` with ``STASH_FULL`` at 0 therefore means that
+the stash filled up but no record needed an entry while it was full. Records
+that are held on a tombstone of their own key, stale or placed in a way do not
+set the bit.
+
+``LINK_LOST`` tells software that the peer fell silent. It is set on the edge
+on which the link goes from UP to DOWN because ``DOWN_RETRIES`` replay timeouts
+in a row saw no beat received, and it stays 1 when the link comes back up. A
+``LINK_DOWN`` write, ``LINK_HOLD``, ``LINK_RESTART``, a received ``init`` and
+every other change of the link state leave it unchanged. When the last timeout
+and a ``LINK_DOWN`` write take effect in the same cycle, the link goes down on
+the timeout and the bit is set. When ``LINK_HOLD`` is set in that cycle, the
+link goes to HELD and the bit is not set.
+
+A write of ``STATUS_CLEAR`` clears ``STASH_FULL`` and ``LINK_LOST`` on the edge
+at which the core decodes it, and ``OUT_OF_SYNC`` one edge later. A bit whose
+set condition holds in the cycle in which its clear takes effect stays 1. While
+a peer record is blocked, ``STASH_FULL`` is therefore set again in every cycle,
+and a clear takes effect only once the record has been applied or dropped.
+
 ``STASH_PEAK`` holds the highest ``STASH_USED`` since the later of the last core
 reset and the last ``COUNTER_CLEAR``. Software that sets ``MERGE_STALL_LIMIT``
 and watches ``OUT_OF_SYNC`` can see from it how close the stash came to full
@@ -888,8 +933,9 @@ the stash had a free entry in every cycle since the clear. A value of
 ``STASH_DEPTH`` does not mean that a record found the stash full.
 
 ``ID`` is the same in every release. ``REVISION`` tells releases from 2.1 on:
-it reads 0x00000201 in release 2.1, and a later fix made in metal alone changes
-its value with the fix. A part that reads 0 there is release 2.0 or older, and
+it reads 0x00000201 in release 2.1 and 0x00000202 in release 2.2, and each later
+fix made in metal alone changes its value with the fix. Software that finds
+``REVISION`` below 0x00000202 must not rely on ``STATUS[7:6]``. A part that reads 0 there is release 2.0 or older, and
 software that needs ``STASH_PEAK`` must then know the release from the system,
 because 0 is also what release 1.1 returns there.
 
@@ -992,6 +1038,7 @@ after the port rises. In ``scan_mode`` the synchronizers are bypassed.
      - Table (by the init that follows), stash, learn and merge queues, replay
        buffer, link state, sequence numbers, the tombstone release point,
        ``CONTROL``, timers, counters, ``STASH_PEAK``, ``OUT_OF_SYNC``,
+       ``STASH_FULL``, ``LINK_LOST``,
        ``TABLE_*``. Frames in
        progress are cut off.
      - The register bridge. ``ID``, ``RESET_STATUS`` and ``REVISION`` answer
@@ -1049,10 +1096,23 @@ Where requests meet
      - Held until the tombstone is freeable (section Tombstones), then inserted.
        Peer records go on meanwhile.
    * - Stash full, local record for a new key
-     - Dropped and counted in ``LEARN_DROPPED``. ``learn_ready`` is unaffected.
+     - Dropped and counted in ``LEARN_DROPPED``, with ``STASH_FULL`` set.
+       ``learn_ready`` is unaffected.
    * - Stash full, peer record for a new key
      - Blocked, retried, then dropped at ``MERGE_STALL_LIMIT`` with
        ``OUT_OF_SYNC`` set. Credit stops meanwhile, and local learns go on.
+       ``STASH_FULL`` is set from the first try on.
+   * - Stash at ``STASH_DEPTH`` with no record for a new key
+     - ``STASH_PEAK`` reads ``STASH_DEPTH``. ``STASH_FULL`` stays 0.
+   * - ``STATUS_CLEAR[6]`` or ``[7]`` in a cycle that sets the bit
+     - The bit stays 1. A clear of ``STASH_FULL`` while a peer record is
+       blocked has no lasting effect.
+   * - Last replay timeout with a ``LINK_DOWN`` write in the same cycle
+     - DOWN, with ``LINK_LOST`` set. With ``LINK_HOLD`` set in that cycle:
+       HELD, and ``LINK_LOST`` unchanged.
+   * - ``STATUS`` read while a sticky bit is set
+     - The value of the cycle in which the core samples the read. A bit set
+       after that shows in the next read.
    * - Frame during a link restart
      - A frame cut off by the peer's reset is not well-formed, by the place of
        ``last`` or by its ``check``, and is dropped with one ``nak``. An
