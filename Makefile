@@ -80,6 +80,7 @@ clean-pnr:
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/backend.mk
 include flow/views.mk
+include flow/metal_eco.mk
 
 # CHECKS
 # The floorplan check reads the layout's database, the only file that keeps dont_touch, and so runs
@@ -211,14 +212,21 @@ spare-picture: $(PNR_DIR)/$(CHECKED).def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_spares.png '^spare_' '$(REVISION_CELL_REGEX)'
 
 # CONTINUOUS INTEGRATION
-ci: bench check-assertions check-assertions-case ci-flow equivalence early check-floorplan-cases
+# The bench, its coverage and mutants run on the released RTL, release 2.2's patched copy. The flow
+# and its checks are release 2.1's, whose base layers release 2.2 keeps.
+ci: eco-bench check-assertions check-assertions-case ci-flow equivalence early check-floorplan-cases
 
 # SIGN-OFF
 # The whole sign-off of the layout built here, after the project's own checks on it and on its
 # hand-off views.
 SIGNOFF_CORES ?= 8
 
-# The hand-off SDC is timed against the sign-off's own slack once its report exists.
-signoff: check-assertions gds backend-checks check-floorplan-routed views check-abstract check-handoff-sdc
+# Release 2.1's layout is signed off first, since the ECO of release 2.2 starts from it. The hand-off
+# SDC is timed against the sign-off's own slack once its report exists.
+signoff: signoff-release-2.1
+	$(MAKE) --no-print-directory signoff-eco
+
+.PHONY: signoff-release-2.1
+signoff-release-2.1: check-assertions gds backend-checks check-floorplan-routed views check-abstract check-handoff-sdc
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)
 	$(HANDOFF_CHECK) $(HANDOFF_PAIRS) --report $(SIGNOFF_REPORT) --def $(VIEWS_SOURCE).def
