@@ -81,6 +81,7 @@ clean-pnr:
 include flow/backend.mk
 include flow/views.mk
 include flow/metal_eco.mk
+include flow/metal_eco_checks.mk
 
 # CHECKS
 # The floorplan check reads the layout's database, the only file that keeps dont_touch, and so runs

@@ -119,6 +119,37 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# The revision bits must read the REVISION of the RTL package that the layout was made from.
+set revision_package rtl/fss_pkg.sv
+if {[info exists ::env(REVISION_PACKAGE)] && $::env(REVISION_PACKAGE) ne ""} {
+  set revision_package $::env(REVISION_PACKAGE)
+}
+set handle [open $revision_package]
+if {![regexp {\mREVISION\s*=\s*[0-9]*'([hdb])([0-9A-Fa-f_]+)} [read $handle] -> base digits]} {
+  error "no REVISION value in $revision_package"
+}
+close $handle
+scan [string map {_ {}} $digits] [dict get {h %x d %d b %b} $base] target_revision
+
+# Spares that a metal fix has taken, one a line: instance, master, role and distance in um from the
+# logic that it joins, separated by tabs
+set used_spares [dict create]
+set fix_given [expr {[info exists ::env(SPARE_USED_FILE)] && $::env(SPARE_USED_FILE) ne ""}]
+if {$fix_given} {
+  set handle [open $::env(SPARE_USED_FILE)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] name master role distance
+    if {$master eq "" || ![string is double -strict $distance]} {
+      error "unreadable line in $::env(SPARE_USED_FILE): $line"
+    }
+    dict set used_spares $name [list $master $role $distance]
+  }
+  close $handle
+}
+
 # Instances of the synthesized netlist by master, counted from the text so that the placed design
 # stays the only one in the database
 set starting_cells [dict create]
@@ -130,8 +161,8 @@ foreach {- master} [regexp -all -inline -line {^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(} [
 }
 close $handle
 
-# A test case may change the design, the chain list or the netlist's instances here, to show that
-# the check catches it.
+# A test case may change the design, the chain list, the netlist's instances, the list of used spares
+# or the expected revision here, to show that the check catches it.
 if {[info exists ::env(FLOORPLAN_CASE)]} {
   puts "Applying $::env(FLOORPLAN_CASE)"
   source $::env(FLOORPLAN_CASE)
@@ -633,17 +664,22 @@ proc scan_loads {net} {
   return [list $loads $ports]
 }
 
-# Spare flops stay off the chains until a fix uses one.
+# Spare flops stay off the chains until a fix uses one, and then join a chain like any scan flop.
 set scan_flops [dict create]
-set spare_flops 0
+set spare_flops {}
+set used_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_flops
+  set name [$inst getName]
+  if {[dict exists $used_spares $name]} {
+    lappend used_flops $name
+    dict set scan_flops $name $inst
+  } elseif {[string match spare_* $name]} {
+    lappend spare_flops $name
   } else {
-    dict set scan_flops [$inst getName] $inst
+    dict set scan_flops $name $inst
   }
 }
 
@@ -726,11 +762,45 @@ foreach name [dict keys $scan_flops] {
   }
 }
 
-set missing [expr {[dict size $scan_flops] - [dict size $seen]}]
+# USED AND UNUSED SPARE FLOPS
+set chain_of [dict create]
+dict for {index items} $chains {
+  foreach item $items {
+    dict set chain_of [lindex $item 1] $index
+  }
+}
+foreach name $spare_flops {
+  if {[dict exists $seen $name]} {
+    fail chains "spare flop $name is on a chain, but it is not listed as used"
+  }
+}
+set used_chains {}
+foreach name $used_flops {
+  if {![dict exists $seen $name]} {
+    fail chains "used spare flop $name is on no chain in the netlist"
+  }
+  if {[dict exists $chain_of $name]} {
+    lappend used_chains [dict get $chain_of $name]
+  } else {
+    fail chains "used spare flop $name is not in the chain list"
+  }
+}
+
+set stitched 0
+set missing 0
+dict for {name inst} $scan_flops {
+  if {[dict exists $seen $name]} {
+    incr stitched
+  } elseif {$name ni $used_flops} {
+    incr missing
+  }
+}
 if {$missing != 0} {
   fail chains "$missing scan flops are on no chain"
 }
-note chains "$chain_count chains over [dict size $seen] of [dict size $scan_flops] scan flops, $spare_flops spare flops on none"
+set used_note [expr {[llength $used_flops] > 0 ? ", used spare flops [join $used_flops {, }] on chains [join $used_chains {, }]" : ""}]
+note chains "$chain_count chains over $stitched of [dict size $scan_flops] scan flops$used_note,\
+             [llength $spare_flops] spare flops on none"
 
 # SPARE CELLS
 # Spares are named spare_cNN_MASTER_K in control cluster NN and spare_dNN_MASTER_K in lookup-path
@@ -816,6 +886,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A used spare no longer counts for the cover or the reach, because a later fix can take only the
+# unused ones.
+set unused_points {}
+foreach point $spare_points {
+  if {![dict exists $used_spares [lindex $point 3]]} {
+    lappend unused_points $point
+  }
+}
+set spare_word [expr {$fix_given ? "unused spare" : "spare"}]
 
 # Registers, found by their units' instance names, with the control ports anchor the reach
 set registers {}
@@ -1007,19 +1087,21 @@ proc cover {cells spares radius} {
   return [list $worst $beyond]
 }
 
-if {[llength $spare_points] == 0} {
-  fail spare_cover "no spare cell to cover the design"
+if {[llength $unused_points] == 0} {
+  fail spare_cover "no $spare_word cell to cover the design"
 } else {
-  lassign [cover $cells $spare_points [dbu $target_spare_cover]] worst beyond
+  lassign [cover $cells $unused_points [dbu $target_spare_cover]] worst beyond
   set faults {}
   foreach item [lsort -integer -decreasing -index 0 $beyond] {
     lassign $item distance name
-    lappend faults [format "%s is %.1f um from the nearest spare, over %s um" $name [microns [expr {sqrt($distance)}]] $target_spare_cover]
+    lappend faults [format "%s is %.1f um from the nearest %s, over %s um" $name [microns [expr {sqrt($distance)}]] \
+                      $spare_word $target_spare_cover]
   }
   fail_list spare_cover $faults
   if {[llength $faults] == 0} {
-    note spare_cover [format "%d cells within %s um of a spare, the farthest %s at %.1f um" [llength $cells] \
-                        $target_spare_cover [lindex $worst 1] [microns [expr {sqrt([lindex $worst 0])}]]]
+    note spare_cover [format "%d cells within %s um of a%s %s, the farthest %s at %.1f um" [llength $cells] \
+                        $target_spare_cover [expr {$fix_given ? "n" : ""}] $spare_word [lindex $worst 1] \
+                        [microns [expr {sqrt([lindex $worst 0])}]]]
   }
 }
 
@@ -1067,10 +1149,47 @@ foreach item $short {
 fail_list spare_reach $faults
 if {$control_registers == 0} {
   fail spare_reach "no control register found"
-} elseif {[llength $faults] == 0} {
+} elseif {[llength $faults] == 0 && !$fix_given} {
   lassign $tightest margin family count need name
   note spare_reach "$control_registers control registers and [expr {[llength $anchors] - $control_registers}] control ports\
                     find the fix within $target_spare_reach um, the tightest $name with $count $family for the fix's $need"
+}
+
+# After a metal fix, an anchor that found the whole set before and lacks part of it among the unused
+# spares is reported, not failed: the set is planned for one fix, and this one has taken its cells.
+if {$fix_given && $control_registers > 0} {
+  lassign [reach $anchors [bin_points $unused_points $size] $size $reach_radius $target_spare_fix] left tightest
+  set short_before [dict create]
+  foreach item $short {
+    dict set short_before [lrange $item 0 1] 1
+  }
+  set remaining [dict create]
+  set by_family [dict create]
+  foreach item $left {
+    lassign $item name family count need
+    if {![dict exists $short_before [list $name $family]]} {
+      dict lappend remaining $name "$count of $need $family"
+      dict incr by_family $family
+    }
+  }
+  if {[dict size $remaining] == 0} {
+    lassign $tightest margin family count need name
+    note spare_reach "$control_registers control registers and [expr {[llength $anchors] - $control_registers}] control ports\
+                      find the fix among the unused spares within $target_spare_reach um, the tightest $name with\
+                      $count $family for the fix's $need"
+  } else {
+    set counts [join [lmap {family anchors_short} $by_family {string cat "$family short at $anchors_short"}] {, }]
+    note spare_reach "[dict size $remaining] of [llength $anchors] anchors find less than the whole fix among the unused\
+                      spares within $target_spare_reach um since the metal fix: $counts"
+    set shown 0
+    dict for {name lacking} $remaining {
+      if {[incr shown] > 40} {
+        note spare_reach "[expr {[dict size $remaining] - 40}] more anchors like these"
+        break
+      }
+      note spare_reach "$name finds [join $lacking {, }]"
+    }
+  }
 }
 
 # TIES
@@ -1139,6 +1258,9 @@ set clock_pins 0
 set tied_pins 0
 foreach inst $spare_insts {
   set name [$inst getName]
+  if {[dict exists $used_spares $name]} {
+    continue
+  }
   regexp {^spare_[cd][0-9]+} $name cluster
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
@@ -1164,10 +1286,11 @@ foreach inst $spare_insts {
     }
   }
 }
+set used_aside [expr {$fix_given ? ", the [dict size $used_spares] used spares aside" : ""}]
 fail_list spare_ties $tie_faults
 if {[llength $tie_faults] == 0} {
   note spare_ties "$tied_pins inputs on [dict size $tie_nets] tie nets of their own clusters, at most $target_tie_fanout each,\
-                   $clock_pins flop clocks on [lindex $target_domains 0]"
+                   $clock_pins flop clocks on [lindex $target_domains 0]$used_aside"
 }
 
 # OUTPUTS
@@ -1188,7 +1311,7 @@ proc net_loads {net} {
 set output_faults {}
 set outputs 0
 foreach inst [concat $spare_insts $tie_insts] {
-  if {[string match *_tie_low_* [$inst getName]]} {
+  if {[string match *_tie_low_* [$inst getName]] || [dict exists $used_spares [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -1205,7 +1328,7 @@ foreach inst [concat $spare_insts $tie_insts] {
 }
 fail_list spare_outputs $output_faults
 if {[llength $output_faults] == 0} {
-  note spare_outputs "$outputs spare and high tie outputs open or unloaded"
+  note spare_outputs "$outputs spare and high tie outputs open or unloaded$used_aside"
 }
 
 # KEEPING
@@ -1272,6 +1395,79 @@ if {[llength $keepout_faults] == 0} {
                         [llength $macros] $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 }
 
+# USED SPARES
+# A listed spare is taken as the plan describes: every input cut from the ties and wired to the
+# fix's nets, the output wired to its loads, and the cell still dont_touch.
+proc tie_driven {net} {
+  if {[regexp {^spare_[cd][0-9]+_low_[0-9]+$} [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$fix_given} {
+  set used_faults {}
+  set used_gates 0
+  set farthest {}
+  dict for {name item} $used_spares {
+    lassign $item listed_master role distance
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend used_faults "$name ($role) is not in the design"
+      continue
+    }
+    if {$inst ni $spare_insts} {
+      lappend used_faults "$name ($role) is no spare gate or flop"
+      continue
+    }
+    regsub {_ASAP7.*$} [[$inst getMaster] getName] {} short
+    if {$short ne $listed_master} {
+      lappend used_faults "$name is a $short, and the list has $listed_master"
+    }
+    if {[$inst findITerm SI] eq "NULL"} {
+      incr used_gates
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend used_faults "$name/$pin is open"
+        } elseif {[tie_driven $net]} {
+          lappend used_faults "$name/$pin is still on tie net [$net getName]"
+        }
+      } elseif {[$iterm isOutputSignal] && [net_loads $net] == 0} {
+        lappend used_faults "$name/$pin has no load"
+      }
+    }
+    if {!$from_def && ![$inst isDoNotTouch]} {
+      lappend used_faults "$name ($role) is not dont_touch"
+    }
+    if {$distance > $target_spare_reach} {
+      lappend used_faults "$name is $distance um from the logic that it joins, beyond $target_spare_reach um"
+    }
+    if {$farthest eq "" || $distance > [lindex $farthest 0]} {
+      set farthest [list $distance $name]
+    }
+  }
+  if {$from_def} {
+    lappend used_faults "the used spares' dont_touch cannot be checked from a DEF, which keeps none"
+  }
+  fail_list spare_used $used_faults
+  if {[dict size $used_spares] == 0} {
+    note spare_used "$::env(SPARE_USED_FILE) lists no spare"
+  } elseif {[llength $used_faults] == 0} {
+    note spare_used "[dict size $used_spares] spares ($used_gates gates, [expr {[dict size $used_spares] - $used_gates}] flops)\
+                     of their listed masters, every input off the ties and every output loaded, dont_touch, the farthest\
+                     [lindex $farthest 1] at [lindex $farthest 0] um from its logic"
+  }
+}
+
 # REVISION PAIRS
 # Each bit is a TIEHI and a TIELO abutting in a row, the high cell to the west, locked and
 # dont_touch. Exactly one of them drives the bit's net, and the other's output is open.
@@ -1327,13 +1523,16 @@ for {set bit 0} {$bit < $target_revision_bits} {incr bit} {
   }
   set value [expr {$value | (($high_loads > 0) << $bit)}]
 }
+if {$value != $target_revision} {
+  lappend revision_faults [format "the bits read 0x%04X, and REVISION in %s is 0x%04X" $value $revision_package $target_revision]
+}
 if {$from_def} {
   lappend revision_faults "the pairs' dont_touch cannot be checked from a DEF, which keeps none"
 }
 fail_list revision $revision_faults
 if {[llength $revision_faults] == 0} {
-  note revision [format "%d pairs abutting, locked and dont_touch, one cell of each driving its bit, reading 0x%04X" \
-                   $target_revision_bits $value]
+  note revision [format "%d pairs abutting, locked and dont_touch, one cell of each driving its bit, reading 0x%04X as in %s" \
+                   $target_revision_bits $value $revision_package]
 }
 
 # VERDICT

@@ -34,7 +34,12 @@ proc set_max_transition {args} {
 
 set ::clock_tree_built 1
 set ::test_inputs_free 0
-set log [file join $::env(PNR_DIR) clock_report_sdc.log]
+# A check of another layout than the final one keeps its reports in its own folder.
+set report_dir $::env(PNR_DIR)
+if {[info exists ::env(CLOCK_REPORT_DIR)] && $::env(CLOCK_REPORT_DIR) ne ""} {
+  set report_dir $::env(CLOCK_REPORT_DIR)
+}
+set log [file join $report_dir clock_report_sdc.log]
 log_begin $log
 read_sdc $::env(CLOCK_SDC)
 log_end
@@ -85,7 +90,7 @@ proc pin_slew {pin} {
 }
 
 set block [ord::get_db_block]
-set report [open [file join $::env(PNR_DIR) clock_report_${mode}_$corner.txt] w]
+set report [open [file join $report_dir clock_report_${mode}_$corner.txt] w]
 set failures 0
 foreach clock [all_clocks] {
   set name [get_name $clock]

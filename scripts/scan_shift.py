@@ -146,19 +146,28 @@ def main():
             raise CannotRun("scan_in and scan_out differ in width")
 
         chains = {index: trace(netlist, index) for index in range(count)}
-        # Spare flops stay off the chains until a metal fix puts one on.
+        listed = read_chain_file(args.chains) if args.chains else {}
+
+        # Spare flops stay off the chains until a metal fix puts one on, and the fix's chain list
+        # then names it.
         spares = {name for name, master in netlist.masters.items() if master.startswith("SDF") and name.startswith("spare_")}
-        scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")} - spares
+        used = spares & {flop for flops in listed.values() for flop in flops}
+        unused = spares - used
+        scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")} - unused
         plain_flops = sorted(name for name, master in netlist.masters.items() if re.match(r"DFF", master))
         stitched = [flop for flops, _ in chains.values() for flop in flops]
+        on_chain = set(stitched)
         problems = []
         if plain_flops:
             problems.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
-        if set(stitched) != scan_flops or len(stitched) != len(scan_flops):
-            left = sorted(scan_flops - set(stitched))
+        for name in sorted(unused & on_chain):
+            problems.append(f"spare flop {name} is on a chain but not in the chain list")
+        for name in sorted(used - on_chain):
+            problems.append(f"spare flop {name} is in the chain list but on no chain of the netlist")
+        left = sorted(scan_flops - on_chain - used)
+        if left or len(stitched) != len(on_chain):
             problems.append(f"{len(left)} scan flops on no chain{', first ' + left[0] if left else ''}")
         if args.chains:
-            listed = read_chain_file(args.chains)
             for index, (flops, _) in chains.items():
                 if listed.get(index) != flops:
                     problems.append(f"chain {index} differs from the flow's list {args.chains}")
@@ -186,7 +195,9 @@ def main():
             print(f"  {problem}")
         print(f"SCAN SHIFT FAIL: {len(problems)} faults")
         sys.exit(1)
-    print(f"SCAN SHIFT PASS: {len(chains)} chains, {len(stitched)} flops, {cycles} shift cycles, {len(spares)} spare flops on no chain")
+    used_spares = f" with {len(used)} used spare flops" if used else ""
+    print(f"SCAN SHIFT PASS: {len(chains)} chains, {len(stitched)} flops{used_spares}, {cycles} shift cycles, "
+          f"{len(unused)} spare flops on no chain")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,23 @@
+module redbud_fss (clk_core, clk_reg, rst_core_n, rst_reg_n, scan_mode, scan_en, scan_in, scan_out, learn_valid);
+  input clk_core;
+  input clk_reg;
+  input rst_core_n;
+  input rst_reg_n;
+  input scan_mode;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input learn_valid;
+  wire a_qn;
+  wire b_qn;
+  wire c_qn;
+  wire spare_qn;
+  wire spare_c00_low_0;
+  TIELOx1_ASAP7_75t_L spare_c00_tie_low_0 (.L(spare_c00_low_0));
+  SDFHx1_ASAP7_75t_L \a_reg (.CLK(clk_core), .D(learn_valid), .SE(scan_en), .SI(scan_in[0]), .QN(a_qn));
+  SDFHx1_ASAP7_75t_L spare_c00_SDFHx1_0 (.CLK(clk_core), .D(spare_c00_low_0), .SE(spare_c00_low_0), .SI(spare_c00_low_0), .QN(spare_qn));
+  SDFHx1_ASAP7_75t_L \b_reg (.CLK(clk_core), .D(a_qn), .SE(scan_en), .SI(a_qn), .QN(b_qn));
+  BUFx2_ASAP7_75t_L out0 (.A(b_qn), .Y(scan_out[0]));
+  SDFHx1_ASAP7_75t_SL \c_reg (.CLK(clk_reg), .D(learn_valid), .SE(scan_en), .SI(scan_in[1]), .QN(c_qn));
+  INVx1_ASAP7_75t_L out1 (.A(c_qn), .Y(scan_out[1]));
+endmodule
