@@ -68,17 +68,17 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "no register has a field in write-data bits 30 to 16; bit 31 selects the stash in TABLE_SELECT"
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models under views/ must equal those that make views builds
-# from the layout; -D views=FOLDER compares them with another build.
+# Release 2.1's committed abstract and timing models must equal those that make views builds from
+# its layout; -D views=FOLDER compares them with another build.
 [vars]
 views = "build/views"
 
 [[rebuilt]]
-committed = "views/redbud_fss.lef"
+committed = "views/release_2.1/redbud_fss.lef"
 built = "$views/redbud_fss.lef"
 
 [[rebuilt]]
-committed = "views/redbud_fss_*.lib"
+committed = "views/release_2.1/redbud_fss_*.lib"
 built = "$views/redbud_fss_*.lib"
 
 # SPEED GRADE
