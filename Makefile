@@ -189,10 +189,11 @@ equivalence-release-rtl-case:
 # on a layout and the sign-off's extraction of it, for the run records.
 PROFILE_ODB  ?= $(PNR_DIR)/$(CHECKED).odb
 PROFILE_SPEF ?= $(ECO_SPEF_SLOW)
+PROFILE_SPEF_FAST ?= $(ECO_SPEF_FAST)
 
 .PHONY: timing-profile
 timing-profile:
-	PROFILE_ODB=$(PROFILE_ODB) PROFILE_SPEF=$(PROFILE_SPEF) $(PNR) scripts/timing_profile.tcl > $(CHECK_DIR)/timing_profile.log 2>&1 || \
+	PROFILE_ODB=$(PROFILE_ODB) PROFILE_SPEF=$(PROFILE_SPEF) PROFILE_SPEF_FAST=$(PROFILE_SPEF_FAST) $(PNR) scripts/timing_profile.tcl > $(CHECK_DIR)/timing_profile.log 2>&1 || \
 	  { tail -20 $(CHECK_DIR)/timing_profile.log; exit 1; }
 	@grep -h "^Timing profile" $(CHECK_DIR)/timing_profile.log
 

@@ -44,3 +44,27 @@ foreach {unit worst} [lsort -stride 2 -real -index {1 0} $units] {
   lassign $worst slack endpoint
   puts [format "Timing profile: %-14s worst %7.2f ps at %s" $unit $slack $endpoint]
 }
+
+# WORST PATHS
+# The worst setup path at SS in func, and with the fast extraction the worst hold path at FF, test
+# inputs free so that scan hops count.
+proc path_ends {text} {
+  if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end] ||
+      ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+    flow_error "no path was read from the timer's report"
+  }
+  return [list $start $end $slack]
+}
+
+with_output_to_variable text {report_checks -path_delay max -scenes slow -to [get_clocks clk_core] -sort_by_slack -digits 2}
+lassign [path_ends $text] start end slack
+puts [format "Timing profile: worst setup at SS %.2f ps from %s to %s" $slack $start $end]
+
+if {[info exists ::env(PROFILE_SPEF_FAST)] && $::env(PROFILE_SPEF_FAST) ne ""} {
+  read_spef -corner fast $::env(PROFILE_SPEF_FAST)
+  unset_case_analysis [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable text {report_checks -path_delay min -scenes fast -sort_by_slack -digits 2}
+  lassign [path_ends $text] start end slack
+  puts [format "Timing profile: worst hold at FF %.2f ps from %s to %s" $slack $start $end]
+}
