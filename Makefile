@@ -6,7 +6,7 @@ include flow/settings.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl early check-floorplan-routed check-assertions check-assertions-case signoff check-floorplan check-floorplan-cases \
+.PHONY: all ci tech floorplan place ci-flow equivalence equivalence-release-rtl equivalence-vr10 early check-floorplan-routed check-assertions check-assertions-case signoff check-floorplan check-floorplan-cases \
         bench pictures spare-picture clean-pnr FORCE
 
 all: place
@@ -183,6 +183,35 @@ equivalence-release-rtl-case:
 	$(call must_fail,equivalence_key_open_reset,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  equivalence-release-rtl RELEASE_PROOF_DIR=build/equivalence_release_rtl_case \
 	  RELEASE_PROOF_CASE=tests/cases/equivalence_key_open_reset.sed,Verdict: NOT-EQUIVALENT)
+
+# Mutant 7 of fss_merge.sv (review row VR-10) counts ignored frames for rx_seen. Its netlist is
+# proved against the RTL as it stands, from a reset of both clock domains.
+VR10_PROOF_DIR = build/equivalence_vr10
+VR10_MUTANT = tests/cases/bench_mutant_vr10.sed
+
+# A sed that matches nothing would prove the RTL against itself, so the copy must differ.
+$(VR10_PROOF_DIR)/design/files.f: $(VR10_MUTANT) $(RTL_FILE_LIST) $(RTL_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	sed -i -f $(VR10_MUTANT) $(@D)/rtl/fss_merge.sv
+	! cmp -s rtl/fss_merge.sv $(@D)/rtl/fss_merge.sv || { echo "$(VR10_MUTANT) leaves fss_merge.sv unchanged"; exit 1; }
+	sed 's|^rtl/|$(@D)/rtl/|' $(RTL_FILE_LIST) > $@
+
+$(VR10_PROOF_DIR)/synth/redbud_fss.v: $(VR10_PROOF_DIR)/design/files.f $(wildcard constraints/*.sdc) \
+                                      tools/synth.tcl $(TECH_LEF)
+	$(call SYNTHESIZE,$<,$(VR10_PROOF_DIR)/synth)
+
+equivalence-vr10: $(VR10_PROOF_DIR)/synth/redbud_fss.v
+	$(call PROVE_EQUIVALENT,$<,$(VR10_PROOF_DIR)/proof,$(RTL_FILE_LIST),$(VR10_PROOF_DIR)/synth/stages,$(RESET_PROOF_KEYS))
+
+# A mutant that never sets rx_seen must fail the proof. Its log stays in its own folder.
+.PHONY: equivalence-vr10-case
+equivalence-vr10-case: CHECK_DIR = build/equivalence_vr10_case
+equivalence-vr10-case:
+	$(call must_fail,equivalence_vr10_no_frame,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  equivalence-vr10 VR10_PROOF_DIR=build/equivalence_vr10_case \
+	  VR10_MUTANT=tests/cases/equivalence_vr10_no_frame.sed,Verdict: NOT-EQUIVALENT)
 
 # TIMING PROFILE
 # Setup slack of every clk_core endpoint at SS, counted within 25, 50 and 100 ps and worst by unit,
