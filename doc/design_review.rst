@@ -47,6 +47,13 @@ layout. Every fix was made before the layout of release 2.1 was closed.
 Two smaller corrections needed no row: the stage budget is about 750 ps, not
 800 ps, and the lookup latency of 6 cycles (7 off slot) was recomputed and holds.
 
+Rows MF-01 to MF-07 come from a reading of the plan for the metal ECO of release
+2.2 (Redbud-FSS specification, section Release 2.2 metal ECO) and of the interface
+change, against the requirements, by a reader who had no part in the plan and saw
+neither the RTL nor the layout. It covered the interface change, the spares
+chosen, the new nets' timing and the hold paths at FF. Every fix was made before
+the ECO's layout was signed off.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -457,7 +464,10 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        while the link is UP, every way out of HELD, DOWN or INIT clears it, and
        the link comes UP only on a frame that is not ignored, which sets it in
        both designs. No ignored beat reaches it while it is read, so no port
-       shows the mutant, and the row stays a survivor.
+       shows the mutant, and the row stays a survivor. That rests on reasoning:
+       ``make equivalence-vr10``, the proof of the mutant's netlist against the
+       RTL from a reset of both clock domains, ends undecided (tools notes,
+       section Equivalence), a listed miss.
    * - VR-11
      - Mutant 16 of run R25: bit 122 of counter 12's prefix tree (level 3,
        bit 29) stuck at 1. Bit 30 of the counter then toggles whenever its low
@@ -709,3 +719,66 @@ Two smaller corrections needed no row: the stage budget is about 750 ps, not
        centres within 46 um gets another centre.
      - Floorplan check item spare_reach on the legalized and routed cells of
        run R29.
+   * - MF-01
+     - The last replay timeout in the same cycle as a ``LINK_RESTART`` write or
+       a received ``init``. The link-state table gave both as exits from UP with
+       no priority, so ``LINK_LOST`` could be set although the link did not go
+       DOWN, as far as the specification said.
+     - medium
+     - None in the design: the timeout takes the link DOWN over a restart and
+       over the ``init``, which is not answered. The interface specification now
+       says so for ``LINK_DOWN``, ``LINK_RESTART`` and a received ``init``, and
+       keeps ``LINK_HOLD`` as the one that wins.
+     - Equivalence of the ECO's netlist with the patched RTL (sign-off equiv
+       and rtl). No bench run can place a write or a beat in the timeout's
+       cycle from the ports, so the case is not simulated.
+   * - MF-02
+     - A new flop put into a scan hop that has a hold buffer takes the buffer's
+       output on its ``SI`` and drives the next flop's ``SI`` directly, so the
+       hop that needed the buffer loses it and can miss hold at FF in shift.
+       Two new flops into chains of 744 also leave the chains two flops apart.
+     - medium
+     - The stage passes over hops with a hold buffer, and puts each flop into
+       one of the shortest core chains, so the chains stay within one flop.
+     - Run R34: chains 6 and 13, no hold buffer on either hop, 743 or 744
+       flops in every core chain, +21.1 ps of hold at FF on the touched
+       endpoints. Run R35: hold at FF in shift +4.6 ps, as in release 2.1.
+   * - MF-03
+     - ``STASH_PEAK`` of ``STASH_DEPTH`` with ``STASH_FULL`` at 0 was said to
+       mean that no record found the stash full. After a clear of ``STASH_FULL``
+       alone, ``STASH_PEAK`` still holds the peak from before it.
+     - minor
+     - The interface specification qualifies the inference with both clears.
+     - Bench run test=full reads ``STASH_PEAK`` 40 with ``STASH_FULL`` 0.
+   * - MF-04
+     - The ``LINK_LOST`` set took the one ``NOR3x1`` within reach of the
+       framer's registers, so the ``STASH_PEAK`` set was no longer whole there.
+     - minor
+     - The set is built from ``NOR2x1`` and ``AND2x2`` on ``records_out``, which
+       also removes the setup cost on the framer's sequence compare. The
+       floorplan check reports the anchors that the taken spares leave short.
+     - Run R34 stage report and floorplan check item spare_reach (notes).
+   * - MF-05
+     - The timing section said every new path passes four gates and named no
+       long wire. The clear passes six spare gates, and the ``LINK_LOST`` clear
+       and read each run about 100 um on an x1 driver.
+     - minor
+     - The plan lists the three long paths. Slew and capacitance of the new nets
+       are judged by the sign-off.
+     - Sign-off of run R35: electrical and slack checks.
+   * - MF-06
+     - The plan counted two revision nets a bit, while release 2.1's plan said
+       the unused cell's output is open.
+     - minor
+     - Each cell of a pair drives a net of its own, the unused one a net with no
+       load, and a moved bit changes both. The plan now says so.
+     - Run R34 net list: four revision nets changed.
+   * - MF-07
+     - The router may move a neighbour's wire to make room, and nothing
+       excluded the clock nets, whose wires the frozen clock tree item does not
+       compare.
+     - minor
+     - The run record lists every net whose wires changed against release
+       2.1's DEF.
+     - Run R34: 57 nets rerouted, 54 with new pins and three neighbours, none
+       of them a clock net.

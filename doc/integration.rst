@@ -6,17 +6,42 @@ with the metal stack cut at M7, twenty ``fakeram_256x64`` macros inside,
 ``clk_core`` at 769 ps (1.30 GHz) at SS and ``clk_reg`` at 10 ns. The 769 ps clock
 is the speed grade of release 2.0, and releases up to 1.2 ran ``clk_core`` at
 943 ps. Release 2.1 adds spare cells and a revision register for fixes in metal
-alone. The chip places the inter-switch MAC in the block's notch, connects the
+alone, and release 2.2 is the first such fix. The chip places the inter-switch MAC in the block's notch, connects the
 pins on the block's edges and feeds the block's M7 straps. What the ports do is
 specified in the Redbud-FSS interface specification, and how the block is built in
 the Redbud-FSS specification.
 
-The figures come from run R30, the whole sign-off with ``--record`` of release
-2.1's layout (run R29), and from the project's own checks and the hand-off views
-of that layout. R30 ended in ``SIGNOFF PASS`` with 79.2 ps of setup slack at SS
+The figures come from run R35, the whole sign-off with ``--record`` of release
+2.2's layout (run R34), and from the project's own checks and the hand-off views
+of that layout. R35 ended in ``SIGNOFF PASS`` with 80.3 ps of setup slack at SS
 and 4.6 ps of hold slack at FF. Figures that rest on the typical-only SRAM timing
 view are marked as estimates. A sentence that names an earlier run gives that
-run's figure for a part of the block that release 2.1 does not change.
+run's figure for a part of the block that the later releases do not change.
+
+Release 2.2
+-----------
+
+Release 2.2 is a fix in metal alone on release 2.1 (Redbud-FSS specification,
+section Release 2.2 metal ECO). For the chip:
+
+* ``STATUS[6]`` ``STASH_FULL`` and ``STATUS[7]`` ``LINK_LOST`` are new sticky bits,
+  cleared by ``STATUS_CLEAR[6]`` and ``[7]`` and by a core reset, and
+  ``REVISION`` reads 0x00000202. Software that finds a lower ``REVISION`` must
+  not use ``STATUS[7:6]`` (interface specification, section Register map).
+* The base layers are those of release 2.1: every cell keeps its master, place
+  and orientation, and fill, taps and decaps stay. Only metal and vias change,
+  on 57 nets. The abstract is byte for byte that of releases 1.2 to 2.1, so the
+  chip's floorplan and its routing to the block stay as they are.
+* The six timing models under ``views/`` are new, written from the ECO's layout
+  of run R34, and the chip must take them with the new netlist and SPEF. Their
+  arcs move by at most a few ps. The mean ``clk_core`` arrival at the registers
+  is 372.3 ps at SS, as in release 2.1, so the chip's clock balance stays.
+* Two spare flops now sit on scan chains 6 and 13, which grow from 743 to 744
+  flops, and their ``scan_out`` is no longer inverted. The chip's scan patterns
+  must follow (section Scan). Every core chain has 743 or 744 flops, and chain 15
+  keeps its 77 ``clk_reg`` flops.
+* The block draws 142.9 mW at TT with the workload (142.8 mW in release 2.1), an
+  estimate.
 
 Release 2.1
 -----------
@@ -528,11 +553,11 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - Clock
      - Flops
      - ``scan_out`` inverted
-   * - 0, 2, 4, 5, 7, 9, 10, 12, 14
+   * - 0, 2, 4, 5, 6, 7, 9, 10, 12, 13, 14
      - ``clk_core``
      - 744 each
      - no
-   * - 1, 3, 6, 8, 11, 13
+   * - 1, 3, 8, 11
      - ``clk_core``
      - 743 each
      - yes
@@ -541,22 +566,28 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - 77
      - yes
 
-The chains hold all 11,231 flops of releases 2.0 and 2.1 (11,230 in release 1.2).
-The 68 spare flops of release 2.1 are on no chain until a metal fix uses one. An
-inverted chain shows at ``scan_out`` the complement of each bit shifted in at
-``scan_in``. The lengths and the inversion are those of the netlists of runs R25
-and R29, which agree, as the scan shift check traced them. That check then shifted a random pattern
+The chains hold all 11,233 flops of release 2.2: the 11,231 of releases 2.0 and
+2.1 (11,230 in release 1.2) and the two spare flops that the fix uses, in chains
+6 and 13. The other 66 spare flops are on no chain. An inverted chain shows at
+``scan_out`` the complement of each bit shifted in at ``scan_in``. The lengths and
+the inversion are those of the ECO's netlist of run R34, as the scan shift check
+traced them. In releases 2.0 and 2.1 chains 6 and 13 had 743 flops and were
+inverted. That check then shifted a random pattern
 through every chain at 100 MHz with the netlist's fast-corner delays, without
 timing checks, and passed. The order of the flops on each chain, from ``scan_in``
-to ``scan_out``, is in ``build/pnr/scan_chains.txt``, one line a flop with its
-chain and clock. It is not among the hand-off views.
+to ``scan_out``, is in ``build/pnr/metal_eco_scan_chains.txt`` (release 2.1's
+in ``build/pnr/scan_chains.txt``), one line a flop with its chain and clock. It
+is not among the hand-off views.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of the layout into ``build/views``. The committed
-abstract and models of release 2.0 are under ``views/``. Those of releases 1.0,
-1.1 and 1.2 are under ``views/`` in commits ea0077a, e182ed5 and a53e6a7.
+``make eco-views`` builds the views of release 2.2's layout into
+``build/views_eco``, and ``make views`` those of release 2.1's into
+``build/views``. The committed abstract and models of release 2.2 are under
+``views/``, and those of release 2.1 under ``views/release_2.1``. Those of
+releases 1.0, 1.1, 1.2 and 2.0 are under ``views/`` in commits ea0077a, e182ed5,
+a53e6a7 and 3d358b6.
 
 .. list-table::
    :header-rows: 1
@@ -587,18 +618,19 @@ abstract and models of release 2.0 are under ``views/``. Those of releases 1.0,
      - timing models, for ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
      - ``views/``
 
-``make copy-views`` copies the abstract and the six models to ``views/``, and the
-sign-off checks that they match a fresh build (in run R30 all seven did). The other
+``make eco-copy-views`` copies the abstract and the six models to ``views/``, and
+the sign-off checks that they match a fresh build and that the abstract is
+release 2.1's (in run R35 all eight comparisons did). The other
 views are rebuilt from the layout and not committed. ``make check-abstract``
 compares the abstract with the routed DEF. On run R14 it found all 902 signal
 pins and 36 straps as routed, the obstructions over the L and nothing in the
-notch, and the abstracts of runs R25 and R29 are byte for byte that one. The kit's RC rules
+notch, and the abstracts of runs R25, R29 and R34 are byte for byte that one. The kit's RC rules
 hold one model, so the three SPEF files are one extraction under three names.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models of release 2.1 come from the layout of run R29. There is
+The models of release 2.2 come from the ECO's layout of run R34. There is
 one model per mode and corner, written in a session with that corner alone
 loaded, from the routed netlist and its parasitics, under the hand-off SDC of the
 mode without its ``set_driving_cell``, because the model writer would count the
@@ -646,29 +678,29 @@ paths of the core scan ports.
 Read with ``redbud_fss.v`` and the SPEF of the corner, the hand-off SDC must give
 the slack of the mode's own constraints and of the sign-off within 0.1 ps, in both
 modes and at every corner. ``make check-handoff-sdc`` checks this. The figures
-that the sign-off of run R30 reports:
+that the sign-off of run R35 reports:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Slack, run R30
+   * - Slack, run R35
      - SS setup
      - TT setup
      - FF setup
      - SS hold
      - FF hold
    * - ``func``
-     - 79.187 ps
-     - 166.041 ps
-     - 206.912 ps
-     - 16.469 ps
+     - 80.319 ps
+     - 164.047 ps
+     - 207.020 ps
+     - 17.869 ps
      - 4.573 ps
    * - ``shift``
-     - 574.564 ps
-     - 633.907 ps
-     - 665.634 ps
-     - 16.469 ps
+     - 574.544 ps
+     - 633.894 ps
+     - 665.624 ps
+     - 17.869 ps
      - 4.573 ps
 
 Paths that touch the SRAMs are estimates. The netlist was timed with copies of the

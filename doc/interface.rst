@@ -893,8 +893,10 @@ could not enter the stash because no entry was free. It is set on the
   finds no room until the edge at which the record is applied or dropped at
   ``MERGE_STALL_LIMIT``, it waits to be retried and the merge unit stalls.
 
-A ``STASH_PEAK`` of ``STASH_DEPTH`` with ``STASH_FULL`` at 0 therefore means that
-the stash filled up but no record needed an entry while it was full. Records
+A ``STASH_PEAK`` of ``STASH_DEPTH`` with ``STASH_FULL`` at 0, both cleared
+together (``COUNTER_CLEAR`` and ``STATUS_CLEAR[6]`` in one write sequence),
+therefore means that the stash filled up after the clears but no record needed
+an entry while it was full. Records
 that are held on a tombstone of their own key, stale or placed in a way do not
 set the bit.
 
@@ -902,10 +904,12 @@ set the bit.
 on which the link goes from UP to DOWN because ``DOWN_RETRIES`` replay timeouts
 in a row saw no beat received, and it stays 1 when the link comes back up. A
 ``LINK_DOWN`` write, ``LINK_HOLD``, ``LINK_RESTART``, a received ``init`` and
-every other change of the link state leave it unchanged. When the last timeout
-and a ``LINK_DOWN`` write take effect in the same cycle, the link goes down on
-the timeout and the bit is set. When ``LINK_HOLD`` is set in that cycle, the
-link goes to HELD and the bit is not set.
+every other change of the link state leave it unchanged. The last timeout takes
+the link DOWN even when a ``LINK_DOWN`` or ``LINK_RESTART`` write or a received
+``init`` takes effect in the same cycle, and the bit is then set. Such an
+``init`` is not answered, and the peer's next ``init`` brings the link up from
+DOWN. Only ``LINK_HOLD`` set in that cycle wins: the link goes to HELD and the
+bit is not set.
 
 A write of ``STATUS_CLEAR`` clears ``STASH_FULL`` and ``LINK_LOST`` on the edge
 at which the core decodes it, and ``OUT_OF_SYNC`` one edge later. A bit whose
@@ -1107,9 +1111,11 @@ Where requests meet
    * - ``STATUS_CLEAR[6]`` or ``[7]`` in a cycle that sets the bit
      - The bit stays 1. A clear of ``STASH_FULL`` while a peer record is
        blocked has no lasting effect.
-   * - Last replay timeout with a ``LINK_DOWN`` write in the same cycle
-     - DOWN, with ``LINK_LOST`` set. With ``LINK_HOLD`` set in that cycle:
-       HELD, and ``LINK_LOST`` unchanged.
+   * - Last replay timeout with a ``LINK_DOWN`` or ``LINK_RESTART`` write, or a
+       received ``init``, in the same cycle
+     - DOWN, with ``LINK_LOST`` set. The ``init`` is not answered.
+   * - Last replay timeout with ``LINK_HOLD`` set in the same cycle
+     - HELD, and ``LINK_LOST`` unchanged.
    * - ``STATUS`` read while a sticky bit is set
      - The value of the cycle in which the core samples the read. A bit set
        after that shows in the next read.

@@ -1117,7 +1117,227 @@ item has a failing case:
   tree is built. A DEF keeps no dont_touch, so the check reads the database;
 * no spare in the notch or in a macro's halo;
 * the 16 revision pairs abutting, high cell to the west, locked and dont_touch,
-  with exactly one cell of each driving its bit, and the bits reading 0x0201.
+  with exactly one cell of each driving its bit, and the bits reading the
+  ``REVISION`` of the RTL package (0x0201 for release 2.1).
 
 The starting utilization counts the spares. The scan shift check leaves the
 spare flops out of its chains and reports their number.
+
+A metal fix hands the check its list of used spares (``SPARE_USED_FILE``) and
+its patched package (``REVISION_PACKAGE``). Then:
+
+* each listed spare must be a spare of the listed master, with every input off
+  the tie nets, its output loaded and its dont_touch kept (item ``spare_used``);
+* the ties and outputs items judge the unlisted spares, so a spare that the fix
+  uses without listing it still fails;
+* the cover and the reach count the unused spares only. An anchor that the fix
+  leaves short of the ``STASH_PEAK`` set is reported with the types it lacks,
+  not failed, because the set is planned for one fix;
+* a used spare flop must be on its chain, in the netlist and in the chain list,
+  and the scan shift check shifts through it like any other scan flop.
+
+The failing cases of a fix run on its own database (``tests/cases/eco_floorplan_*``).
+
+Release 2.2 metal ECO
+---------------------
+
+Release 2.2 adds the sticky bits ``STASH_FULL`` and ``LINK_LOST`` to ``STATUS``,
+their clears to ``STATUS_CLEAR``, and sets ``REVISION`` to 0x00000202 (interface
+specification, sections Register map and Where requests meet). It is the first fix
+made with release 2.1's spares, in metal and vias alone, on release 2.1's routed
+database as make rebuilds it. No cell of the base layers is added, removed, moved
+or resized, and fill, taps and decaps stay. Release 2.1's RTL, bench and flow
+scripts do not change, so release 2.1 is still rebuilt and signed off from them.
+
+Logic
+~~~~~
+
+The RTL change is small and lives in ``eco/release_2_2_rtl.patch``. The bench and
+reference model changes are a second patch beside it. Make copies ``rtl/`` and
+``tb/`` to ``build/eco/src``, applies both, and synthesizes the copy with the
+release's settings to learn the logic.
+
+* ``fss_regs`` gains the flops ``stash_full`` and ``link_lost``, reset by the core
+  reset, and puts them into ``STATUS[6]`` and ``STATUS[7]``.
+* ``stash_full`` is set by ``ev_learn_dropped | peer_blocked``. The first is the
+  update unit's registered learn-dropped event, which ``LEARN_DROPPED`` counts
+  one cycle later. The second is ``source_retry[PEER]``, the update unit's
+  register that holds a peer record blocked on a full stash for its retry and
+  stalls the merge unit. A peer record never takes the hold outcome, so the
+  register is set only by a record that found no room.
+* ``link_lost`` is set by the framer's new output ``link_lost_now``, which is
+  ``timeout_down & ~go_held``: the link leaves UP for DOWN on the timeouts, and
+  no hold takes it to HELD instead.
+* The clears are ``write_strobe & (access_addr == STATUS_CLEAR) &
+  access_wdata[6]`` and ``[7]``, which act in the DECODE cycle. The next state is
+  ``set | (q & ~clear)``, so a set wins.
+* ``REVISION`` in ``fss_pkg`` becomes 16'h0202.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``flow/metal_eco.tcl`` maps the change
+by hand. It finds every net that it joins by query from named registers and the
+gates next to them, checks each net's cone of registers, and stops when the
+layout differs from what it expects. The signals that the RTL names do not all
+exist as nets in the layout, where synthesis merged them into their loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Function
+     - Layout nets used
+     - Spares
+   * - ``STATUS_CLEAR`` decode
+     - the four terms of ``status_clear_oos``'s AND5 besides
+       ``access_wdata[4]`` (write strobe, core reset, address terms)
+     - ``AND4x1``, ``INVx1``, then one ``NOR2x1`` a bit with
+       ``access_wdata[6]`` or ``[7]`` QN
+   * - ``STASH_FULL`` register
+     - QN of ``u_update.ev_learn_dropped`` and ``u_update.source_retry[1]``
+     - ``SDFHx1``, ``NAND2x1`` (set), ``NOR2x1`` (hold), ``OR2x2``, ``AND2x2``
+       (reset)
+   * - ``LINK_LOST`` register
+     - ``records_out``, the inverter after the framer's sequence compare; the
+       OR4 of ``link_up``, ``replay_expired``, ``rx_seen`` and ``down_due``; and
+       ``go_held``. The OR4 and ``go_held`` feed the link register's OA211
+     - ``SDFHx1``, ``NOR2x1`` and ``AND2x2`` (set), ``NOR2x1`` (hold),
+       ``OR2x2``, ``AND2x2`` (reset)
+   * - Read of ``STATUS[7:6]``
+     - ``core_rdata[6]`` and ``[7]`` take NOR2 of the read strobe's complement
+       and of their value's complement. STATUS's select comes from bit 4's read
+       logic next to ``OUT_OF_SYNC``
+     - ``OR2x2`` (strobe or select, shared), then one ``NOR2x1`` and one
+       ``OR2x2`` a bit in front of the flop's D
+
+Each register's D is ``AND2(rst_n, OR2(set, NOR2(QN, clear)))``, the plan's
+synchronous reset through a spare gate, with the load through the flop's QN. The
+reset comes from a buffered branch of the core reset tree, of the polarity that
+the AND5 of ``status_clear_oos`` shows, whose driver lies nearest to the flop.
+The tree's first net also carries the ``scan_mode`` bypass and is not used.
+
+The sequence compare (``next_seq`` equal to ``acked``) is a weak AND5 on the
+framer's worst path, from ``acked`` to ``send_ptr``. A first mapping took it
+straight into a ``NOR3x1`` 21 um away, and the layout's worst setup slack at SS
+in the stage's own extraction fell from +69.3 ps to +57.2 ps. The compare's one
+inverter, whose output ``records_out`` has a single load off that path, serves
+instead, and the set becomes ``AND2(records_out, NOR2(OR4, go_held))``. The worst
+slack then stays at +69.2 ps, and the cluster's only ``NOR3x1`` is kept.
+
+The stage takes the free spare of each master nearest to the middle of the logic
+that it joins, and stops if none lies within 50 um. The ECO stage of run R34 took
+20 spares from five clusters, 18 gates and 2 flops, none farther than 20.9 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Group (middle of its logic)
+     - Spares
+     - Farthest
+   * - ``STATUS_CLEAR`` decode (102.2, 43.1)
+     - ``spare_c04``: AND4, INV, 2 NOR2
+     - 12.9 um
+   * - ``STASH_FULL`` (96.9, 57.6)
+     - ``spare_c00``: SDFH, NAND2, NOR2, OR2, AND2
+     - 11.7 um
+   * - ``LINK_LOST`` (140.8, 107.7)
+     - ``spare_c05``: SDFH, 2 NOR2, OR2, 2 AND2
+     - 17.7 um
+   * - Read (104.1, 38.2)
+     - ``spare_c04``: 3 OR2. ``spare_c16``: 2 NOR2
+     - 20.9 um
+
+Taking them leaves ``spare_c05`` without a ``NOR2x1`` or an ``AND2x2``, and
+``spare_c00`` and ``spare_c04`` with fewer of the types used. The floorplan check
+reports which control registers and ports are then short of a whole
+``STASH_PEAK`` set within 50 um, and by which types (run record of release 2.2).
+
+Clock, scan and revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each flop keeps the ``clk_core`` leaf that the tree gave it, and joins one of
+  the shortest core chains, so that the chains stay within one flop of each
+  other, between two neighbouring flops on its own leaf where such a hop exists
+  and on another ungated leaf otherwise. A hop with a hold buffer is passed over, since the new flop's own hop to the next flop would lose the
+  buffer. The new flop's ``SI`` takes the previous flop's ``QN``, its ``QN``
+  feeds the next flop's ``SI``, and ``SE`` moves to the ``scan_en`` branch of the
+  flop before it. In run R34 the ``STASH_FULL`` flop joined chain 6 (hops of 13.8
+  and 13.4 um, on another ungated leaf, since no hop of a shortest chain lay on
+  its own) and the ``LINK_LOST`` flop chain 13 (7.4 and 7.6 um). The stage
+  writes the new chain list.
+* ``REVISION`` bits 0 and 1 differ between 0x0201 and 0x0202. Each cell of a pair
+  drives a net of its own, and only the bit's cell has loads on it, the other's
+  net being a single pin. A moved bit's read-mux loads go from one net to the
+  other, so each moved bit changes two nets. The stage takes the value from the
+  patched package.
+
+Nets and routing
+~~~~~~~~~~~~~~~~
+
+The edits change the pins of these nets:
+
+* 20 new nets, on the outputs of the 20 spares taken;
+* 21 old functional nets that gain or lose a pin: the two QN nets of the
+  ``STASH_FULL`` set, the three framer nets, the four decode terms (one of them
+  a core reset branch), ``access_wdata[6]`` and ``[7]``, the read strobe and
+  STATUS select, the two old D nets of ``core_rdata[6]`` and ``[7]``, the two
+  reset branches of the new registers, two scan hops and two ``scan_en``
+  branches;
+* 4 revision nets, two a bit;
+* the tie nets of the spares taken, 9 in run R34.
+
+That makes 54. The wires of the old ones are taken up, the global router routes
+them incrementally, and the detailed router routes what is open. The router can
+also move a neighbour's wire where a new wire needs its track. We allow one in
+ten more for that, so the ECO's goal is 59 rerouted nets. Run R34 moved three
+neighbours and no clock net, for 57.
+
+Timing
+~~~~~~
+
+* The longest new path is the clear: from the ``access_*`` flops through the
+  existing decode and six spare gates (AND4, INV, NOR2 at ``spare_c04``, then
+  NOR2, OR2 and AND2 at the register) to the new flop's D. For ``LINK_LOST`` the
+  clear runs about 100 um from ``spare_c04`` to ``spare_c05``, on a ``NOR2x1``.
+* The ``LINK_LOST`` set starts at the framer's registers and passes the sequence
+  compare, its inverter and four spare gates.
+* The read of ``LINK_LOST`` runs about 100 um from the flop's QN, an
+  ``SDFHx1``, to ``spare_c16``'s NOR2 beside the read data flops.
+* Each of these has most of the 769 ps cycle. The stage's own timing gives
+  +80.9 ps of setup at SS on the eight touched endpoints, and the layout's worst
+  stays +69.2 ps. The sign-off of run R35 gives +80.3 ps for the layout, against
+  +79.2 ps for release 2.1, with every slew, capacitance and fanout limit met.
+* Hold at FF on the touched endpoints is +21.1 ps in the stage's view, where
+  ``scan_en`` is free, so the scan hops are timed too. The worst hold path of the
+  layout, the scan hop into a stash entry behind its clock gate, is not touched.
+  The reset branches are buffered nets of the synchronized reset, not the
+  ``scan_mode`` bypass.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration keeps the locked limits and ``period_ns`` at
+0.769 ns, starts ``[frozen]`` from the rebuilt ``final.def`` of release 2.1 with
+``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` kept and
+no exception, and sets ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` to 0 and ``nets_rerouted`` to at most 59. The final netlist is
+proven against the patched copy's synthesis (``equiv``) and against the patched
+RTL (``rtl``). The abstract stays release 2.1's, byte for byte. The clock tree's
+cells, places and sinks are kept, and the run record lists every net whose
+wires changed, so a clock wire moved by the router would show there.
+
+Checks of the ECO's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The floorplan check reads the ECO's database with the stage's list of used
+  spares. The used ones must have no input on a tie net, a loaded output, and
+  dont_touch. The unused ones are held to the plan of release 2.1, and the cover
+  is judged with them alone. Where the taken spares leave a control register or
+  port short of a whole ``STASH_PEAK`` set within 50 um, the check reports what
+  remains instead of failing.
+* The revision item compares the bits with ``REVISION`` of the layout's RTL
+  (0x0202 here, 0x0201 for release 2.1).
+* The scan shift check runs through every chain of the new chain list, the two
+  new flops included, and the check of unknowns after reset watches them.

@@ -317,6 +317,24 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 39,437 logic cells
+   * - R34
+     - 8752b21
+     - metal ECO of release 2.2 on release 2.1's rebuilt database: 20 spares, 57 nets routed again, 0 router markers; own checks and views pass
+     - +69.2 (flow's timer)
+     - 0
+     - +5.7 (flow's timer)
+     - 0
+     - 0 router markers
+     - 228.15 x 207.36 um, 55,698 cells placed, no cell added, removed, moved or resized
+   * - R35
+     - 8752b21
+     - whole sign-off of R34's layout with ``--record`` (``signoff/redbud_fss_eco.toml``): SIGNOFF PASS
+     - +80.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,498 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
@@ -324,9 +342,11 @@ Each run with a record has a note in this folder under its run number: R01
 passing one), R07 with R08 (the notch markers and the clock slew limit), R09
 to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), R18 to R22
 (the ``STASH_PEAK`` ECO and release 1.2), R23 to R27 (the 769 ps grade and
-release 2.0) and R28 on (spare cells, ``REVISION`` and release 2.1). Runs up to
-R22 are at 943 ps. R28 and R29 give the flow's own timer after extraction, the
-others the sign-off's. ``runs/signoff.csv`` holds R30's main figures for the
-record check. ``runs/redbud_fss_routed.png`` is the routed layout of R29 (``make
-pictures``) and ``runs/redbud_fss_spares.png`` its spare clusters (``make
-spare-picture``).
+release 2.0), R28 to R33 (spare cells, ``REVISION`` and release 2.1) and R34 on
+(the metal ECO and release 2.2). Runs up to R22 are at 943 ps. R28, R29 and R34
+give the flow's own timer after extraction, the others the sign-off's.
+``runs/signoff.csv`` holds R30's main figures for release 2.1's record check and
+R35's for the ECO's. ``runs/redbud_fss_routed.png`` is the routed layout of R29
+(``make pictures``), ``runs/redbud_fss_spares.png`` its spare clusters (``make
+spare-picture``) and ``runs/redbud_fss_eco.png`` the fix of R34 (``make
+eco-picture``).
