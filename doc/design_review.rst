@@ -466,8 +466,9 @@ the ECO's layout was signed off.
        both designs. No ignored beat reaches it while it is read, so no port
        shows the mutant, and the row stays a survivor. That rests on reasoning:
        ``make equivalence-vr10``, the proof of the mutant's netlist against the
-       RTL from a reset of both clock domains, ends undecided (tools notes,
-       section Equivalence), a listed miss.
+       RTL from a reset of both clock domains, ends undecided, and so does
+       the same proof of an edit that the ports show (tools notes, section
+       Equivalence). Both stay as listed misses.
    * - VR-11
      - Mutant 16 of run R25: bit 122 of counter 12's prefix tree (level 3,
        bit 29) stuck at 1. Bit 30 of the counter then toggles whenever its low
