@@ -335,6 +335,24 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 39,498 logic cells
+   * - R36
+     - eb41ad6
+     - ``make signoff`` from a clean checkout: release 2.1's layout and the ECO, SIGNOFF PASS for both, records included
+     - +80.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,498 logic cells
+   * - R37
+     - eb41ad6
+     - ``signoff run signoff/redbud_fss_eco.toml --release`` after R36: SIGNOFF PASS, release 2.2
+     - +80.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,498 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04

@@ -38,6 +38,37 @@ R35 is the whole sign-off of that layout with ``--record``, which wrote the
    :width: 480
    :alt: The 20 used spares in red in four clusters between the register block and the notch, with the new nets in yellow and the changed nets in cyan
 
+R36 cloned commit eb41ad6 into an empty folder and ran ``make signoff`` with an
+empty HOME, in 90 minutes: release 2.1's layout with its own checks, views and
+sign-off, then the patched copy, the ECO stage, the own checks and views of the
+ECO's layout and its sign-off. Its ECO DEF and spare list are byte for byte those
+of R34. The folder has no lock of the specification beside it, so the lock check
+had nothing to compare there (``signoff lock`` in the working tree passes):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS redbud_fss: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   HANDOFF SDC PASS: 6 mode and corner sessions within 0.1 ps of the modes' own SDC and the sign-off
+   ECO spares: 20 used, 2 of them flops, farthest 20.9 um from its logic
+   SCAN SHIFT PASS: 16 chains, 11233 flops with 2 used spare flops, 1496 shift cycles, 66 spare flops on no chain
+   XCHECK PASS: 7 control outputs and 8 registers known in each of 400 core cycles after reset
+   FLOORPLAN CHECK PASS
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS redbud_fss_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   HANDOFF SDC PASS: 6 mode and corner sessions within 0.1 ps of the modes' own SDC and the sign-off
+
+R37 then ran ``signoff run signoff/redbud_fss_eco.toml --release`` in the same
+folder, against the record of R35:
+
+.. code-block:: text
+
+   SIGNOFF PASS redbud_fss_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+CI (``.ci/run``) passed from clean clones with an empty HOME of eb41ad6 in 949 s,
+beside R36, and of e063d28 in 1,023 s, beside R37.
+
 Plan against layout
 -------------------
 
