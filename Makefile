@@ -121,7 +121,7 @@ check-floorplan-cases: $(PNR_DIR)/8_detail_place.odb $(PLACED_DEF) $(SCAN_CHAIN_
 # RTL ASSERTIONS
 # The sign-off builds its bench without assertions, so the simulator runs each of the bench's runs
 # on the RTL with them. The copy of lookup_ready must equal the port register in every cycle.
-ASSERTIONS = ready_copy_equal
+ASSERTIONS = ready_copy_equal ram_clock_on_access
 ASSERTION_CHECK = SIM="$(SIM)" $(PYTHON_EXE) scripts/check_assertions.py --design design.json \
                     $(addprefix --assertion ,$(ASSERTIONS))
 
