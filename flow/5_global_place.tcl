@@ -1,6 +1,23 @@
 source flow/util.tcl
 load_design [file join $::env(PNR_DIR) 4_scan_swap.odb]
 
+# SRAM CLOCK GATES
+# Each SRAM's own clock gate takes the free site nearest to the SRAM's clock pin and keeps it, so
+# the gated clock wire stays short and global placement pulls the gate's enable driver towards it.
+set worst_distance 0
+foreach sram [macro_instances] {
+  set gate [sram_clock_gate $sram]
+  lassign [[$sram findITerm $::env(SRAM_CLOCK_PIN)] getAvgXY] - x y
+  lassign [nearest_free_site $gate $x $y [dbu $::env(SRAM_GATE_REACH)]] left bottom orient distance
+  $gate setOrient $orient
+  $gate setLocation $left $bottom
+  $gate setPlacementStatus FIRM
+  set worst_distance [expr {max($worst_distance, $distance)}]
+  puts [format "SRAM clock gate %s at (%.2f, %.2f), %.1f um from its clock pin" [$gate getName] \
+          [microns $left] [microns $bottom] [microns $distance]]
+}
+puts [format "SRAM clock gates: %d placed, farthest %.1f um from its clock pin" [llength [macro_instances]] [microns $worst_distance]]
+
 # GLOBAL PLACEMENT
 # Timing-driven against the functional constraints. The scan chains are not stitched yet, so
 # their wires do not pull on the placement.

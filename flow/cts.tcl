@@ -11,20 +11,21 @@ proc tool_args {name} {
 # The platform's clock wire estimate is 51 ohm/um, the M5 tracks that carry the trunks have 19.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would hang every SRAM on one macro tree of its own, clocked without regard to
-# the registers that drive the SRAM inputs. The SRAMs get their own branches from the clock root
-# once the register tree stands, and the lead that SRAM input hold needs is measured on them.
+# SRAM CLOCK GATES OFF THE TREE
+# The tree builder would hang every SRAM's clock gate on one macro tree of its own, clocked without
+# regard to the registers that drive the SRAM inputs. The gates get their own branches from the
+# clock root once the register tree stands, and the lead that SRAM input hold needs is measured on
+# the SRAM clock pins behind them.
 set srams [macro_instances]
 set clock_root ""
 foreach sram $srams {
-  set pin [$sram findITerm $::env(SRAM_CLOCK_PIN)]
+  set pin [[sram_clock_gate $sram] findITerm CLK]
   set net [$pin getNet]
   if {$net eq "NULL"} {
-    flow_error "[$sram getName] has no clock"
+    flow_error "the clock gate of [$sram getName] has no clock"
   }
   if {$clock_root ne "" && $net ne $clock_root} {
-    flow_error "SRAM clocks come from [$clock_root getName] and [$net getName], one net is expected"
+    flow_error "SRAM clock gates are clocked from [$clock_root getName] and [$net getName], one net is expected"
   }
   set clock_root $net
   $pin disconnect
@@ -159,13 +160,13 @@ foreach pair $pairs {
   add_buffer sram_clock_head_$index $clock_root $trunk $root_x $root_y
 
   foreach sram $pair {
-    [$sram findITerm $::env(SRAM_CLOCK_PIN)] connect $trunk
+    [[sram_clock_gate $sram] findITerm CLK] connect $trunk
   }
   incr index
 }
 
-# The tree builder buffers each trunk from its head to the SRAM clock pins. Given the trunk
-# nets alone, it leaves the register tree as it stands.
+# The tree builder buffers each trunk from its head to the SRAM clock gates. Given the trunk
+# nets alone, it leaves the register tree and the gates' own short nets as they stand.
 clock_tree_synthesis \
   -clk_nets [lmap net $trunks {$net getName}] \
   -buf_list $::env(CTS_BUFFER) \
@@ -173,7 +174,7 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(SRAM_CLUSTER_SIZE) \
   {*}[tool_args CTS_BRANCH_ARGS]
 
-# The last wire of a branch runs up a pin channel, where no cell can stand, so it is drawn at
+# The gated clock runs from the gate up a pin channel, where no cell can stand, so it is drawn at
 # twice the width and spacing to keep the SRAM clock edge sharp.
 set widths {}
 set spacings {}

@@ -105,3 +105,6 @@ export PLACE_DENSITY     = 0.62
 # over the SRAMs were legalized up to 65 um away, which cost 200 ps on the framer's paths.
 export PLACE_OVERFLOW    = 0.03
 export SETUP_GOAL_PS     = -47
+# An SRAM's clock gate stands within this distance of the SRAM's clock pin, across the macro rows'
+# halo and, for a row on the die's edge, down the pin channel to the first free row.
+export SRAM_GATE_REACH   = 60

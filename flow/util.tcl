@@ -309,3 +309,111 @@ proc follower {inst} {
   }
   return ""
 }
+
+# SRAM CLOCK GATES
+# The clock gate that drives an SRAM's clock pin, found through the pin's net
+proc sram_clock_gate {sram} {
+  set net [[$sram findITerm $::env(SRAM_CLOCK_PIN)] getNet]
+  if {$net eq "NULL"} {
+    flow_error "[$sram getName] has no clock"
+  }
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  if {[llength $gates] != 1} {
+    flow_error "[$sram getName] is clocked by [llength $gates] clock gates, one is expected"
+  }
+  return [lindex $gates 0]
+}
+
+proc box_overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+        [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+proc rect_box {rect} {
+  list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+}
+
+# The free site nearest to a point, within a square of the given half width: on a row, clear of
+# blockages, macros and placed cells. Each result is taken, so the next call avoids it. Rows are
+# tried nearest first, and sites outward from the point, so the search stops early.
+proc nearest_free_site {inst x y reach} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set window [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+
+  if {![info exists ::taken_sites]} {
+    set ::taken_sites {}
+  }
+  set obstacles $::taken_sites
+  foreach blockage [$block getBlockages] {
+    lappend obstacles [rect_box [$blockage getBBox]]
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [rect_box [$other getBBox]]
+    if {[box_overlaps $box $window]} {
+      lappend obstacles $box
+    }
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [rect_box [$row getBBox]]
+    if {[box_overlaps $row_box $window]} {
+      lappend rows [list [expr {abs([lindex $row_box 1] + $height / 2 - $y)}] $row]
+    }
+  }
+
+  set best ""
+  foreach item [lsort -integer -index 0 $rows] {
+    lassign $item row_distance row
+    if {$best ne "" && $row_distance >= [lindex $best 0]} {
+      break
+    }
+    set site_width [[$row getSite] getWidth]
+    lassign [rect_box [$row getBBox]] row_x row_y row_right
+    set centre [expr {int(round(($x - $width / 2 - $row_x) / double($site_width)))}]
+    set last_site [expr {([$row getSiteCount] * $site_width - $width) / $site_width}]
+    for {set step 0} {$step * $site_width <= $reach} {incr step} {
+      if {$best ne "" && $row_distance + $step * $site_width >= [lindex $best 0] + $site_width} {
+        break
+      }
+      foreach site [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+        if {$site < 0 || $site > $last_site} {
+          continue
+        }
+        set left [expr {$row_x + $site * $site_width}]
+        set box [list $left $row_y [expr {$left + $width}] [expr {$row_y + $height}]]
+        set distance [expr {abs($left + $width / 2 - $x) + $row_distance}]
+        if {$best ne "" && $distance >= [lindex $best 0]} {
+          continue
+        }
+        set clear 1
+        foreach obstacle $obstacles {
+          if {[box_overlaps $box $obstacle]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $distance $left $row_y [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    flow_error "no free site within [microns $reach] um of ([microns $x], [microns $y]) for [$inst getName]"
+  }
+  lassign $best distance left bottom orient
+  lappend ::taken_sites [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+  return [list $left $bottom $orient $distance]
+}
