@@ -4,9 +4,16 @@ load_design [file join $::env(PNR_DIR) 4_scan_swap.odb]
 # SRAM CLOCK GATES
 # Each SRAM's own clock gate takes the free site nearest to the SRAM's clock pin and keeps it, so
 # the gated clock wire stays short and global placement pulls the gate's enable driver towards it.
+# The SRAM clock pin takes 25 fF, on which the wrapper's smallest gate gives edges of about 290 ps
+# at SS, so the gate is sized up first.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+  flow_error "no master $::env(SRAM_CLOCK_GATE) for the SRAM clock gates"
+}
 set worst_distance 0
 foreach sram [macro_instances] {
   set gate [sram_clock_gate $sram]
+  $gate swapMaster $gate_master
   lassign [[$sram findITerm $::env(SRAM_CLOCK_PIN)] getAvgXY] - x y
   lassign [nearest_free_site $gate $x $y [dbu $::env(SRAM_GATE_REACH)]] left bottom orient distance
   $gate setOrient $orient

@@ -108,3 +108,4 @@ export SETUP_GOAL_PS     = -47
 # An SRAM's clock gate stands within this distance of the SRAM's clock pin, across the macro rows'
 # halo and, for a row on the die's edge, down the pin channel to the first free row.
 export SRAM_GATE_REACH   = 60
+export SRAM_CLOCK_GATE   = ICGx8DC_ASAP7_75t_L
