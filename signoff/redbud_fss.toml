@@ -92,3 +92,14 @@ max = 0.769
 [[coverage.exclude]]
 module = "fss_metal_bit"
 reason = "each revision bit is a tie cell's constant, which a metal fix changes and no stimulus can"
+
+# POWER
+# The workload's power at TT. Release 2.3 (run R41) spent 142.8 mW, 69.9 mW of it on the SRAMs' clock
+# pins (3.49 mW a macro at 769 ps), which see every clock edge. Gated by their chip enables, the
+# macros are clocked only in the shares of cycles that the workload enables them (table 0.194,
+# replay 0.497, merge queue 0.110): 142.8 - 69.9 + 3.49 x (16 x 0.194 + 2 x 0.497 + 2 x 0.110) =
+# 88.0 mW, before the gates' own cost and any standard-cell recovery. The limit leaves 2 mW of that
+# margin (Redbud-FSS specification, section Release 3.0 power).
+[[goal]]
+figure = "power_mw"
+max = 90.0
