@@ -61,7 +61,7 @@ $(eval $(call stage,4_scan_swap,$(PNR_DIR)/3_pdn.odb,SCAN))
 $(eval $(call stage,5_global_place,$(PNR_DIR)/4_scan_swap.odb,PLACEMENT))
 $(eval $(call stage,6_scan_stitch,$(PNR_DIR)/5_global_place.odb,SCAN))
 $(eval $(call stage,7_spare_cells,$(PNR_DIR)/6_scan_stitch.odb,SPARE))
-$(eval $(call stage,8_detail_place,$(PNR_DIR)/7_spare_cells.odb,PLACEMENT))
+$(eval $(call stage,8_detail_place,$(PNR_DIR)/7_spare_cells.odb,PLACEMENT SPARE))
 
 # A DEF of any stage, for pictures and other tools
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb flow/export_def.tcl

@@ -10,9 +10,24 @@ repair_design
 global_connect
 
 # LEGALIZATION
+# The spare stage chose its clusters round the control registers' places, so those registers hold
+# them here. Left free, improve_placement moved u_regs.core_ack 17 um, out of reach of a whole set
+# of the planned fix's cells.
+set held {}
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] .] 0]
+  if {[$inst findITerm SI] ne "NULL" && $unit in $::env(SPARE_CONTROL_UNITS) && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
 improve_placement
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "Legalization: [llength $held] control registers held at the places that the spare stage chose for"
 check_placement -verbose
 
 check_macros

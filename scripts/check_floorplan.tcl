@@ -35,6 +35,11 @@ set target_control_units {u_framer u_merge u_update u_regs u_reg_bridge u_stash 
 set target_lookup_units {u_lookup u_table}
 set target_control_ports {reg_* *_valid *_ready *_last}
 set target_revision_bits 16
+# Each SRAM's own clock gate stands beside its clock pin, and is strong enough for the pin's 25 fF
+# (Redbud-FSS specification, section Release 3.0 power). A macro on the die's north edge has its
+# clock pin at the edge, and its gate stands on the first free row down its pin channel.
+set target_sram_gate ICGx8DC_ASAP7_75t_L
+set target_sram_gate_distance 45
 set target_edges {
   {learn_*} west_upper
   {lookup_* result_*} west_lower
@@ -518,6 +523,50 @@ foreach row [$block getRows] {
 }
 if {$slivers > 0} {
   fail macros "$slivers rows are shorter than 14 um, too short for taps"
+}
+
+# SRAM CLOCK GATES
+set gate_faults 0
+set farthest_gate 0
+foreach inst $macros {
+  set name [$inst getName]
+  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  set net [$pin getNet]
+  set gates {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  if {[llength $gates] != 1} {
+    fail sram_gates "$name's clock pin is driven by [llength $gates] clock gates, not one"
+    incr gate_faults
+    continue
+  }
+  set gate [lindex $gates 0]
+  set master [[$gate getMaster] getName]
+  if {$master ne $target_sram_gate} {
+    fail sram_gates "[$gate getName] is $master, not $target_sram_gate"
+    incr gate_faults
+  }
+  if {[$gate getPlacementStatus] ni {FIRM LOCKED}} {
+    fail sram_gates "[$gate getName] is [$gate getPlacementStatus], not fixed beside its SRAM"
+    incr gate_faults
+  }
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set box [$gate getBBox]
+  set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+  set farthest_gate [expr {max($farthest_gate, $distance)}]
+  if {$distance > $target_sram_gate_distance} {
+    fail sram_gates [format "%s is %.1f um from %s's clock pin, over %d um" [$gate getName] $distance $name $target_sram_gate_distance]
+    incr gate_faults
+  }
+}
+if {$gate_faults == 0} {
+  note sram_gates [format "%d SRAM clock gates of %s, fixed, the farthest %.1f um from its clock pin" \
+                     [llength $macros] $target_sram_gate $farthest_gate]
 }
 
 # PINS
