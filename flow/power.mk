@@ -35,3 +35,22 @@ power-groups-case: $(POWER_GROUPS_DIR)/macros.tsv
 	    echo "$$case: the split did not fail on $$expect"; tail -5 $$copy.log; exit 1; fi; \
 	  echo "$$case: failed as expected"; grep -F "POWER GROUPS FAIL" $$copy.log; \
 	done
+
+# SRAM SHARES
+# Each macro's enabled cycles and clock edges in the bench's workload window and in the whole run,
+# from the simulator on the RTL, beside the sign-off's activity where that folder holds one.
+SRAM_SHARES_DIR = build/sram_shares
+SRAM_SHARES = SIM="$(SIM)" $(PYTHON_EXE) scripts/sram_shares.py --design design.json
+sram_shares_signoff = $(if $(wildcard $(1)/activity/activity.tcl),--signoff $(1))
+
+.PHONY: sram-shares sram-shares-release-2.3
+sram-shares:
+	$(SRAM_SHARES) --work $(SRAM_SHARES_DIR)/rtl $(call sram_shares_signoff,$(POWER_SIGNOFF))
+
+# Release 2.3's RTL from the history, on the same bench. Its macros are clocked in every cycle.
+RELEASE_2_3_COMMIT = 38c2237
+RELEASE_2_3_SIGNOFF ?=
+sram-shares-release-2.3:
+	$(call RTL_FROM_HISTORY,$(RELEASE_2_3_COMMIT),$(SRAM_SHARES_DIR)/release_2.3)
+	$(SRAM_SHARES) --files $(SRAM_SHARES_DIR)/release_2.3/files.f --define "EXPECTED_REVISION=16'h0203" \
+	  --macro-clock free --work $(SRAM_SHARES_DIR)/release_2.3/run $(call sram_shares_signoff,$(RELEASE_2_3_SIGNOFF))
