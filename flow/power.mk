@@ -43,7 +43,7 @@ SRAM_SHARES_DIR = build/sram_shares
 SRAM_SHARES = SIM="$(SIM)" $(PYTHON_EXE) scripts/sram_shares.py --design design.json
 sram_shares_signoff = $(if $(wildcard $(1)/activity/activity.tcl),--signoff $(1))
 
-.PHONY: sram-shares sram-shares-release-2.3
+.PHONY: sram-shares sram-shares-release-2.3 sram-shares-cases
 sram-shares:
 	$(SRAM_SHARES) --work $(SRAM_SHARES_DIR)/rtl $(call sram_shares_signoff,$(POWER_SIGNOFF))
 
@@ -54,3 +54,16 @@ sram-shares-release-2.3:
 	$(call RTL_FROM_HISTORY,$(RELEASE_2_3_COMMIT),$(SRAM_SHARES_DIR)/release_2.3)
 	$(SRAM_SHARES) --files $(SRAM_SHARES_DIR)/release_2.3/files.f --define "EXPECTED_REVISION=16'h0203" \
 	  --macro-clock free --work $(SRAM_SHARES_DIR)/release_2.3/run $(call sram_shares_signoff,$(RELEASE_2_3_SIGNOFF))
+
+# A monitor that counts offered lookups or learns, a window that starts four cycles late, and a gate
+# held open with its assertion taken out must each fail.
+sram-shares-cases: CHECK_DIR = $(SRAM_SHARES_DIR)/cases
+sram-shares-cases:
+	$(call must_fail,sram_shares_lookups_offered,$(SRAM_SHARES) --work $(SRAM_SHARES_DIR)/cases/lookups_offered \
+	  --case sram_shares_monitor.sv tests/cases/sram_shares_lookups_offered.sed,SRAM SHARES FAIL: the window has .* lookups)
+	$(call must_fail,sram_shares_learns_offered,$(SRAM_SHARES) --work $(SRAM_SHARES_DIR)/cases/learns_offered \
+	  --case sram_shares_monitor.sv tests/cases/sram_shares_learns_offered.sed,SRAM SHARES FAIL: the window has .* learns)
+	$(call must_fail,sram_shares_window_late,$(SRAM_SHARES) --work $(SRAM_SHARES_DIR)/cases/window_late \
+	  --case sram_shares_monitor.sv tests/cases/sram_shares_window_late.sed,SRAM SHARES FAIL: the monitor's window ends)
+	$(call must_fail,sram_shares_gate_open,$(SRAM_SHARES) --work $(SRAM_SHARES_DIR)/cases/gate_open \
+	  --case fss_sram_256x64.sv tests/cases/sram_shares_gate_open.sed,SRAM SHARES FAIL: 20 macros have clock edges)
