@@ -33,6 +33,10 @@ base layers. ``STATUS[7:6]`` and ``STATUS_CLEAR[7:6]`` behave as in release 2.2
 in every cycle, and ``REVISION`` reads 0x00000203. Nothing else at the ports or
 registers changes.
 
+Release 3.0 carries release 2.3's function and cuts its power inside the block,
+where no port or register can see it. ``REVISION`` reads 0x00000300. Nothing
+else at the ports or registers changes.
+
 Conventions
 -----------
 
@@ -788,10 +792,10 @@ clear. Bits not named read 0.
    * - 0x008
      - ``REVISION``
      - RO
-     - 0x00000203
+     - 0x00000300
      - [15:8] major release, [7:0] minor release, as built into the part.
        From release 2.1 on (0x00000201 in release 2.1, 0x00000202 in release
-       2.2). Releases up to 2.0 read 0 here
+       2.2, 0x00000203 in release 2.3). Releases up to 2.0 read 0 here
    * - 0x010
      - ``CONTROL``
      - RW, W1
@@ -942,8 +946,8 @@ the stash had a free entry in every cycle since the clear. A value of
 ``STASH_DEPTH`` does not mean that a record found the stash full.
 
 ``ID`` is the same in every release. ``REVISION`` tells releases from 2.1 on:
-it reads 0x00000201 in release 2.1, 0x00000202 in release 2.2 and 0x00000203 in
-release 2.3. A later release, on new base layers or by a fix in metal alone,
+it reads 0x00000201 in release 2.1, 0x00000202 in release 2.2, 0x00000203 in
+release 2.3 and 0x00000300 in release 3.0. A later release, on new base layers or by a fix in metal alone,
 changes its value. Software that finds
 ``REVISION`` below 0x00000202 must not rely on ``STATUS[7:6]``. A part that reads 0 there is release 2.0 or older, and
 software that needs ``STASH_PEAK`` must then know the release from the system,

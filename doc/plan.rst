@@ -14,9 +14,11 @@ at 943 ps (1.06 GHz), the longest period that the requirements allow. Release 2.
 adds spare cells and a revision register, so that later fixes can be made in the
 metal layers alone (section Release 2.1 metal-fix readiness), and release 2.2 was
 the first such fix (section Release 2.2 metal ECO). Release 2.3 carries that fix
-in its RTL and is laid out on new base layers (section Release 2.3). What is seen
-at the ports and registers is specified in the Redbud-FSS interface
-specification. This note covers how the block is built and where it sits.
+in its RTL and is laid out on new base layers (section Release 2.3), and release
+3.0 gates each SRAM's clock by its chip enable to cut the power of the workload
+(section Release 3.0 power). What is seen at the ports and registers is
+specified in the Redbud-FSS interface specification. This note covers how the
+block is built and where it sits.
 
 Data flow
 ---------
@@ -399,7 +401,8 @@ stash entry, frame staging, queue staging and the counters). Every gate's enable
 includes the synchronized reset, so a gated bank takes its reset. Without that a
 stash entry behind a closed gate would keep its valid bit through a core reset.
 In ``shift`` the gates are forced on through their test enable. SRAM enables are
-held off in ``scan_mode``.
+held off in ``scan_mode``. From release 3.0 on each SRAM's clock also passes a
+gate of its own, which ``scan_mode`` holds open (section Release 3.0 power).
 
 Technology
 ----------
@@ -1446,3 +1449,386 @@ SRAMs' clock-pin energy, their other energy, the 2.5 mW that the sign-off adds
 for each SRAM, the clock network, the registers, the combinational logic and
 leakage, and gives the share of cycles in which each group of SRAMs has its chip
 enable asserted. It is the basis of the next power plan.
+
+Release 3.0 power
+-----------------
+
+Release 3.0 is release 2.3's function at 769 ps with less power. Each SRAM's
+clock passes a clock gate of its own, enabled by the macro's chip enable, and the
+standard cells' power is cut where it is spent without need. The outline, the
+pins and their order, the macro placement and the power grid are those of
+release 2.3, and the abstract stays byte for byte that of releases 2.1 to 2.3.
+Nothing that software sees changes except ``REVISION``, which reads 0x00000300.
+Release 2.3 is rebuilt from commit 38c2237.
+
+Power target
+~~~~~~~~~~~~
+
+Run R41 gives 142.8 mW for the workload at TT, the sign-off's ``power_mw``
+(section Release 2.3, Power by group). The SRAMs' typical-only view charges
+1.345 pJ on every edge of ``clk``, rising and falling, whatever ``ce_in`` is.
+That is 3.49 mW a macro at the workload's 770 ps and 69.9 mW for the twenty,
+although each macro is enabled in only a tenth to a half of the cycles. Another
+50 mW is the sign-off's 2.5 mW for each macro, which no design change moves.
+
+Behind its gate a macro sees an edge only in a cycle in which it is enabled, so
+its clock-pin energy falls to its enable share. The shares are run R41's, from
+the sign-off's own activity of the whole run (22,133 ``clk_core`` cycles):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 40
+
+   * - SRAMs
+     - Count
+     - Enable share
+     - Clock-pin energy when gated, mW
+   * - table banks
+     - 16
+     - 19.4%
+     - 16 x 0.194 x 3.49 = 10.83
+   * - replay buffer
+     - 2
+     - 49.7%
+     - 2 x 0.497 x 3.49 = 3.47
+   * - merge queue
+     - 2
+     - 11.0%
+     - 2 x 0.110 x 3.49 = 0.77
+   * - all
+     - 20
+     -
+     - 3.49 x 4.318 = 15.07
+
+With the SRAM clocks gated alone the workload takes
+
+   142.8 - 69.9 + 3.49 x (16 x 0.194 + 2 x 0.497 + 2 x 0.110) = 88.0 mW,
+
+and the goal is ``power_mw`` at most 90.0 mW. The 2.0 mW between them rests on
+four things:
+
+* The gates' own cost. An SRAM's gate (section Gate cell) spends about 0.8 fJ
+  in a cycle in which it stays closed and 5.6 to 6.6 fJ in one in which it
+  opens, and its clock pin of about 6 fF takes 3.0 fJ a cycle from the branch.
+  At the mean share of 21.6% that is about 5.1 fJ a cycle, or 0.13 mW for the
+  twenty. The branches no longer charge the macros' 25 fF clock pins in idle
+  cycles, which gives back about 0.25 mW, so the gates cost nothing net.
+* The SRAM view. Every SRAM figure rests on the typical-only view and is an
+  estimate. The goal is judged on the same view, so the view does not spend the
+  margin, but neither figure says what the silicon draws.
+* The shares. They cover the whole run, with the reset, the init sweep (256
+  cycles with all 16 table macros enabled, 1.2 points of each bank's share or
+  0.65 mW) and the run's tail, not the bench's workload window alone. Release 3.0
+  enables every macro in the same cycles as release 2.3, since the function is
+  the same cycle for cycle and the bench is locked. The sign-off takes the
+  activity of every pin from that run, clock pins included, so a gated clock is
+  charged by the edges that it passes in simulation.
+* The standard cells. They took 19.7 mW in run R41 (clock network 4.45,
+  registers 7.98, combinational logic 7.20 and leakage 0.09 mW), so the margin
+  is a tenth of them. The new layout adds a root delay buffer and repair on the
+  gates' enables. The items of section Standard cells below should lower the
+  standard cells' power, and the 88.0 mW counts none of it.
+
+``make power-groups`` compares release 3.0 with release 2.3 group by group, with
+the SRAMs' clock-pin energy apart. The run record gives the enable shares and
+the macros' clock-edge shares over the workload window from a simulator trace,
+beside the whole-run figures of the sign-off's activity.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+* Each ``fss_sram_256x64`` wrapper holds one ``fss_clock_gate`` between ``clk``
+  and the macro's clock pin. Its enable is the macro's chip enable,
+  ``enable & ~scan_mode``, the net that also drives ``ce_in``, and its test
+  enable is ``scan_mode``.
+* In the table each bank's ``enable`` is its bit of the ``bank_enable`` register
+  at the macro block. The replay buffer and the merge queue drive one enable for
+  both macros of a pair from logic (``push_take | read_issue`` in the framer,
+  ``store_now | read_issue`` in the merge unit).
+* In functional mode a macro therefore sees a clock edge only in a cycle in which
+  it is accessed. A core reset clears the table's enable registers and the
+  framer's and merge unit's state at its first edge. An access set up in the
+  cycle before completes at that edge, as in release 2.3, and no macro sees
+  another edge in reset.
+* The init sweep enables all 16 table macros in each of its 256 cycles, so they
+  are clocked throughout the sweep.
+* A macro that is not enabled keeps its contents, and ``rd_out`` keeps the word
+  of its last access (section What a read sees).
+* Before the first core reset the enables are unknown in simulation and random
+  in silicon, as were the SRAM inputs of release 2.3. The init sweep writes the
+  table after the reset, and the replay buffer and the merge queue are read only
+  where they were written since.
+
+Gate cell
+~~~~~~~~~
+
+The gate drives the macro's clock pin, 25 fF in the SRAM view, and the wire to
+it, which adds up to about 10 fF (section Place and wire). The ``ICGx1`` of the
+other gates is far too weak for that load. Clock to ``GCLK`` rising, at 40 ps on
+the gate's clock pin, from the kit's LVT Liberty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Gate, load
+     - Delay at SS, ps
+     - Transition at SS, ps
+     - Delay at FF, ps
+     - Transition at FF, ps
+   * - ``ICGx1``, 25 fF
+     - 143.6
+     - 290.6
+     - 66.7
+     - 133.2
+   * - ``ICGx1``, 40 fF
+     - 219.6
+     - 462.8
+     - 100.9
+     - 211.8
+   * - ``ICGx8DC``, 25 fF
+     - 36.2
+     - 40.9
+     - 19.2
+     - 19.4
+   * - ``ICGx8DC``, 40 fF
+     - 45.9
+     - 62.1
+     - 23.6
+     - 29.2
+
+``ICGx1`` would miss the 80 ps of section Budgets, Clock slew, by 3.6 to 5.8
+times at SS and would miss it at FF as well, and its delay would come out of the
+SRAM lead. Each SRAM's gate is therefore the kit's ``ICGx8DC`` (2.592 um, one
+row), and the other gates stay ``ICGx1``. Of the weaker cells, ``ICGx6p67DC``
+keeps 80 ps at 40 fF (73.4 ps at SS) and ``ICGx5`` does not (99.8 ps).
+``ICGx8DC`` asks 92 ps of enable setup at SS where ``ICGx1`` asks 52 ps, which
+section Enable timing counts.
+
+Scan shift
+~~~~~~~~~~
+
+The macros' chip enables are held off in ``scan_mode`` (section Scan and clock
+gating), so shifting never writes a macro. The gate's test enable is tied to
+``scan_mode``. In scan mode the gate is therefore open, and each macro is clocked
+on every shift edge with ``ce_in`` low, as in release 2.3.
+
+A test enable held low would stop the macros' clocks in shift, since their
+enables are already off. The macros would not mind, but the timer would then see
+twenty SRAM clock pins unclocked in the shift mode, and their input checks would
+drop out of that mode. Tied to ``scan_mode``, the shift mode's timing is release
+2.3's with the gate in the branch. ``scan_mode`` is 1 by case analysis there, so
+``SE`` holds the gate open, and ``ENA`` and ``ce_in`` are constant 0 with no
+check. The address, write enable and write data of each macro toggle while the
+chains shift, and their hold at SS and FF is checked against the gated clock with
+the same lead as in ``func``. Their setup has the 10 ns shift period.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's clock pin stands ahead of the gate's own delay in the SRAM branch, so
+it leads the flops that launch the enable by the SRAM lead plus that delay. The
+flow still measures the lead at the SRAM clock pins and holds it to at least
+75 ps at FF (section Budgets, SRAM clock lead). Run R41's branches, which ended
+on the SRAM pins, led by 82.0 to 127.6 ps at FF and by 151.0 to 211.6 ps at SS.
+The ``ICGx8DC``'s 19 to 24 ps at FF takes R41's shortest lead to about 60 ps, and
+the flow restores it with one root delay buffer on the register tree
+(``BUFx12``, about 21 ps at FF and 33 ps at SS). The gate's clock then leads the
+earliest driver of a pair by up to 211.6 + 33 = 245 ps at SS, and the latest
+driver sits up to 23 ps later (run R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 20
+
+   * - Enable path at SS, 769 ps
+     - ps
+   * - period
+     - 769
+   * - setup uncertainty
+     - -28
+   * - ``ICGx8DC`` enable setup, 40 ps on enable and clock
+     - -92
+   * - clock OCV of the unshared tree, with the data path's
+     - -50
+   * - lead of the gate's clock, 245 + 23
+     - -268
+   * - clock-to-output, logic and wire to ``ENA``
+     - 331
+
+Release 2.3 gave the same chip enable 769 - 28 - 55 - 50 - 235 = 401 ps at
+``ce_in``, so the gate takes 70 ps of it, 37 ps by its larger setup and 33 ps by
+the root delay.
+
+* The table banks' enables come from ``bank_enable`` beside the macros through
+  the AND with ``scan_mode``, well under 150 ps, and keep about 180 ps.
+* The replay buffer's and the merge queue's enables are cones of about seven
+  levels, which took 330 to 370 ps at SS in run R24 (section Release 2.0 speed
+  grade, SRAM clock lead). Against the longest lead they keep between +1 and
+  -39 ps, and against R41's shortest (151.0 ps) between +62 and +22 ps.
+
+For these two pairs the gate's clock may lead the latest enable driver by at
+most 769 - 28 - 92 - 50 - 370 = 229 ps at SS, which is 229 - 23 - 40 = 166 ps of
+lead at the SRAM pins with the gate's 40 ps. The flow therefore holds the lead
+of the replay and merge-queue pairs to at most 166 ps at SS, by delay buffers on
+their own trunks, while their lead at FF stays at 75 ps or more. At run R41's
+ratios of the corners a lead of 75 ps at FF comes with 125 to 140 ps at SS.
+Where a pair's enable is still short, it comes from a register loaded one cycle
+ahead with the next-state terms of the same cone, as in release 2.0's closure,
+with an assertion that the register equals the cone.
+
+Hold at ``ENA`` needs no care. The gate's clock leads the launch by at least
+75 + 19 ps at FF, and the Liberty asks at most -19 ps of hold there.
+
+Place and wire
+~~~~~~~~~~~~~~
+
+* Before global placement the flow puts each SRAM's gate on the free site
+  nearest the macro's clock pin, within 60 um, and fixes it there. The gated
+  clock wire stays short, and global placement draws the enable's driver
+  towards the gate.
+* Macros on the die's north edge have their clock pin at the edge, where there
+  is no row, so their gates stand below the macro row, up to about 45 um down
+  the pin channel. The other gates stand beside their pins across the halo.
+* The gated clock wire is drawn at twice the width and spacing, as the last wire
+  of the SRAM branch was in release 2.3. 45 um of it adds about 10 fF to the
+  pin's 25 fF, and the ``ICGx8DC`` then gives about 55 ps at its output and
+  about 60 ps at the far pin at SS.
+* The SRAM branches now end on the gates' clock pins, about 6 fF each where the
+  macros' pins had 25 fF, and the tree builder still builds them to 40 ps.
+* The gates are placed before the spare stage, so its cover counts them like any
+  other placed cell. A gate deep in a pin channel can need a cluster of its own,
+  and the floorplan check judges the cover on the routed layout, gates included.
+
+Clock slew
+~~~~~~~~~~
+
+The twenty gates add forty clock pins and twenty clock nets to ``clk_core``. On
+25 to 40 fF the gated nets come to 41 to 62 ps at SS, 27 to 41 ps at TT and 19
+to 29 ps at FF, plus the wire's share at the far pin, against the plan's 80 ps.
+The gates' clock pins sit on branches built to 40 ps. Run R41's worst clock pin
+had 67.1 ps at SS, on the register tree, and that tree does not change. The own
+clock report reads every pin of the tree, the gates included, at each corner and
+mode.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+* SRAM input hold needs 33 ps of lead at FF, and we keep 75 ps (section Budgets,
+  SRAM clock lead). The gate's delay from clock to ``GCLK`` now counts inside the
+  lead, which the flow measures at the SRAM clock pins behind the gates. Where
+  the lead falls under 75 ps at FF, the flow adds root delay buffers to the
+  register tree. The 5% derate on the gate's 19 to 24 ps costs about 1 ps.
+* The lead's upper bound at SS holds as well (section Release 2.0 speed grade,
+  SRAM clock lead). At the SRAM pins the lead at SS moves by the root delay less
+  the gate's delay, 33 - 40 = -7 ps with one root buffer, so the 11.9 ps of hold
+  at SS that run R41 had on read data into ``read_data[44]`` does not shrink. A
+  second root buffer would take about 26 ps of it. The window of the lead is
+  therefore at least 75 ps at FF, at most R41's 211.6 ps at SS, and at most
+  166 ps at SS for the replay and merge-queue pairs.
+
+What a read sees
+~~~~~~~~~~~~~~~~
+
+The macro's model drives ``rd_out`` unknown on an edge with ``ce_in`` low. In
+release 2.3 every macro is clocked in every cycle, so a read of a macro that was
+not enabled shows as unknown in every simulation, and a bank select that picked
+the wrong bank would spread unknowns that the bench sees. Behind its gate the
+macro gets no such edge and holds the word of its last access instead, so the
+same fault would read stale data that no simulation marks.
+
+An RTL assertion, evaluated in every bench run (``make check-assertions``),
+therefore holds each read-data register to taking a macro's word only in the
+cycle after that macro was enabled. In the table, the bank that a way's
+``read_data`` selects in the cycle after a read is the bank whose chip enable was
+high for that read. The framer's beat staging and the merge unit's ``peer_rec``
+load only in the cycle after their pair was enabled for a read. The assertion
+must fail on an edit that selects another bank, as a failing case of the check.
+
+Equivalence with release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the RTL with ``REVISION`` set back to 0x0203 is proven equal to release
+2.3's RTL from commit 38c2237, from a reset of both clock domains, in the pattern
+of release 2.3's proof against release 2.2. The proof must fail on an edit that
+gates a macro by another macro's enable.
+
+Gate checks
+~~~~~~~~~~~
+
+The assertion ``ram_clock_on_access`` in the wrapper holds every edge of the gated
+clock to a chip enable that was high before it, in every bench run from the
+first core reset on. A mutant of the gate that holds its enable high changes
+only power. The macro is then clocked in every cycle with ``ce_in`` as before, as
+in release 2.3, and no port sees it. The assertion fails on that edit, which stands
+as a failing case of ``make check-assertions``. The design and the draw are not
+changed to remove the mutant.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+Each item is fixed at its cause, with its figures before and after in the run
+record.
+
+* Port paths into gated branches. Functional hold buffers rose from 4,018 in
+  release 2.2 to 5,022 in release 2.3, with 340 more in front of the merge
+  unit's receive skid ``g_skid[1].entry``, 110 on framer inputs and 40 on
+  ``sync_tx_data``. Their registers sit on gated branches that arrive about
+  35 ps after the port's reference pin at FF, and the same buffers set release
+  2.3's worst setup path (``sync_rx_data[4]``, +61.9 ps). We bring these
+  branches to the reference, by the tree's latency targets, the gate's place in
+  the tree or the register's clock, and take the buffers out.
+* The port reference. The flow's timer and the sign-off disagree by up to 4.2 ps
+  of hold on port paths with a reference pin (``scan_in[5]``: 3.1 ps in the
+  flow, 7.3 ps in the sign-off). The flow's view of the port reference is made
+  to match the sign-off's, so that repair works on the paths that the sign-off
+  sees.
+* Registers that load under an enable and are not behind a gate. They are
+  counted from the netlist, and each bank at or above the width below is gated.
+* Recovery. A scripted stage takes back the cells that repair upsized or moved
+  to SLVT where the new layout no longer needs them, cell by cell by slack,
+  while setup at SS and hold at FF keep their margins. The run record gives the
+  cells, area and power that it recovered.
+
+The width comes from the gate's own energy against the flops' clock energy, at
+TT with 40 ps on the clock, VDD and VSS tables summed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Rising edge, fJ
+     - Falling edge, fJ
+     - Clock pin, fF
+   * - ``ICGx1``, closed
+     - 0.17
+     - 0.31
+     - 2.27
+   * - ``ICGx1``, open, with the fall of ``GCLK``
+     - 0
+     - 1.67
+     - 2.27
+   * - ``DFFHQNx1``, holding
+     - 0.62
+     - 0.64
+     - 0.49
+   * - ``SDFHx1``, holding, ``SE`` low
+     - 0.64
+     - 0.65
+     - 0.49
+
+Charging a clock pin takes its capacitance times (0.7 V)^2 a cycle from the
+branch, 1.11 fJ for the gate and 0.24 fJ for a flop. A scan flop that holds then
+costs 1.53 fJ a cycle, and the gate 1.59 fJ in a cycle in which it stays closed
+and 2.78 fJ in one in which it opens. A bank of N flops whose enable is high in a
+share a of the cycles gains from a gate when
+
+   N x 1.53 x (1 - a) > 1.59 + 1.19 a,
+
+which needs N above 1.0 at a = 0, 1.6 at 25%, 2.9 at 50% and 6.5 at 75%. We gate
+banks of four flops or more whose enable is high in at most half of the
+workload's cycles, and of eight or more up to three quarters. The flop or more
+over each break-even covers the gated net's wire and the enable's load, which
+the figures leave out, and the load multiplexer that a gated flop no longer
+needs is a further gain.
