@@ -25,8 +25,9 @@ module fss_sram_256x64 (
     .gclk        (ram_clock)
   );
 
-  // The gate passes an edge only when the enable was high before it.
-  ram_clock_on_access: assert property (@(posedge ram_clock) scan_mode | chip_enable);
+  // The gate passes an edge only when the enable was high before it. Edges before reset, with
+  // the enable still unknown, are not checked.
+  ram_clock_on_access: assert property (@(posedge ram_clock) !$isunknown(chip_enable) |-> scan_mode | chip_enable);
 
   fakeram_256x64 u_ram (
     .clk     (ram_clock),
