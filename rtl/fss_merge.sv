@@ -422,6 +422,8 @@ module fss_merge (
     end
   end
 
+  queue_record_after_read: assert property (@(posedge clk) rst_n && read_pending |-> $past(sram_enable && !store_now && !scan_mode));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending   <= 1'b0;

@@ -128,6 +128,13 @@ module fss_table
       read_data[way] <= bank_data[bank_read];
     end
 
+    // A macro that is not clocked holds its last word, so the register must select the bank that
+    // was read in the cycle before and take that bank's new word.
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_check
+      table_read_bank_enabled: assert property (@(posedge clk) bank_read == bank && $past(bank_enable != '0 && !write_enable && !scan_mode) |-> $past(bank_enable[bank]));
+      table_read_bank_word: assert property (@(posedge clk) $past(bank_enable[bank] && !write_enable && !scan_mode) |=> read_data[way] === $past(bank_data[bank]));
+    end
+
     // Signature compare
     assign way_hit[way] = read_data[way][STATE_LIVE] &&
                           entry_signature(read_data[way]) == signature_data;

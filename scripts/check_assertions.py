@@ -70,6 +70,7 @@ def main():
         bench = [str(path.resolve()) for path in bench]
         models = [model for model in platform_models([]) if "fakeram" not in model] + [str(SRAM_MODEL)]
         failures = []
+        labels_fired = set()
         for index, plusargs in enumerate(runs):
             log = work / f"run_{index}.log"
             command = ["--timescale", "1ns/1ps"] + defines + models + [str(path) for path in sources] + bench
@@ -82,6 +83,7 @@ def main():
             print(f"  {plusargs}: {'pass' if passed else 'FAIL'} (exit {status}, log {log})")
             for line in fired[:3]:
                 print(f"    {line.strip()}")
+            labels_fired.update(label for label in args.assertion if any(label in line for line in fired))
             if not passed:
                 failures.append(plusargs)
     except CannotRun as error:
@@ -90,6 +92,8 @@ def main():
 
     if failures:
         print(f"ASSERTIONS FAIL: {len(failures)} of {len(runs)} runs failed: {', '.join(failures)}")
+        if labels_fired:
+            print(f"ASSERTIONS FIRED: {', '.join(label for label in args.assertion if label in labels_fired)}")
         sys.exit(1)
     print(f"ASSERTIONS PASS: {', '.join(args.assertion)} held in {len(runs)} bench runs")
 

@@ -1,0 +1,1 @@
+s/\.enable      (chip_enable),/.enable      (1'b1),/

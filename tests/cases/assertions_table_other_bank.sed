@@ -1,0 +1,1 @@
+s/bank_read      <= bank_address;/bank_read      <= bank_address + 2'd1;/
