@@ -221,39 +221,57 @@ equivalence-release-rtl-case:
 	  equivalence-release-rtl RELEASE_PROOF_DIR=build/equivalence_release_rtl_case \
 	  RELEASE_PROOF_CASE=tests/cases/equivalence_key_open_reset.sed,Verdict: NOT-EQUIVALENT)
 
-# Release 2.3's RTL against release 2.2's, which is the RTL of commit eb41ad6 with that commit's
-# patch applied. The two must differ in REVISION alone, so the copy that is synthesized is set back
-# to 0x0202. The proof starts from a reset of both clock domains, as the sticky bits and key_open
-# are defined only after one.
-ROLL_IN_COMMIT    = eb41ad6
-ROLL_IN_PATCH     = eco/release_2_2_rtl.patch
-ROLL_IN_DIR       = build/equivalence_release_2_2
-ROLL_IN_REVISION  = tests/cases/equivalence_revision_0202.sed
+# Release 3.0's RTL against release 2.3's, the RTL of commit 38c2237. The two must differ in
+# REVISION and the macros' clock gates alone, so the copy that is synthesized is set back to 0x0203.
+# The proof starts from a reset of both clock domains, as the sticky bits and key_open are defined
+# only after one, and reads each macro's clock gate as an enable of its clock pin.
+RELEASE_2_3_COMMIT   = 38c2237
+RELEASE_2_3_DIR      = build/equivalence_release_2_3
+RELEASE_2_3_REVISION = tests/cases/equivalence_revision_0203.sed
+RELEASE_2_3_CASE     =
+MACRO_CLOCK_GATE      = ICGx1_ASAP7_75t_L
+MACRO_GATE_MODEL_CELL = OA21x2_ASAP7_75t_L
 
-$(ROLL_IN_DIR)/reference/files.f:
-	$(call RTL_FROM_HISTORY,$(ROLL_IN_COMMIT),$(ROLL_IN_DIR)/reference)
-	git show $(ROLL_IN_COMMIT):$(ROLL_IN_PATCH) > $(ROLL_IN_DIR)/reference/release.patch
-	cd $(ROLL_IN_DIR)/reference && git apply -p1 release.patch
+$(RELEASE_2_3_DIR)/reference/files.f:
+	$(call RTL_FROM_HISTORY,$(RELEASE_2_3_COMMIT),$(RELEASE_2_3_DIR)/reference)
 
-$(ROLL_IN_DIR)/design/files.f: $(ROLL_IN_REVISION) $(RTL_FILE_LIST) $(RTL_FILES)
+$(RELEASE_2_3_DIR)/design/files.f: $(RELEASE_2_3_REVISION) $(RELEASE_2_3_CASE) $(RTL_FILE_LIST) $(RTL_FILES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
-	$(if $(ROLL_IN_REVISION),sed -i -f $(ROLL_IN_REVISION) $(@D)/rtl/fss_pkg.sv)
-	$(if $(ROLL_IN_REVISION),! cmp -s rtl/fss_pkg.sv $(@D)/rtl/fss_pkg.sv || { echo "$(ROLL_IN_REVISION) leaves fss_pkg.sv unchanged"; exit 1; })
+	sed -i -f $(RELEASE_2_3_REVISION) $(@D)/rtl/fss_pkg.sv
+	! cmp -s rtl/fss_pkg.sv $(@D)/rtl/fss_pkg.sv || { echo "$(RELEASE_2_3_REVISION) leaves fss_pkg.sv unchanged"; exit 1; }
+	$(if $(RELEASE_2_3_CASE),sed -i -f $(RELEASE_2_3_CASE) $(@D)/rtl/fss_table.sv)
+	$(if $(RELEASE_2_3_CASE),! cmp -s rtl/fss_table.sv $(@D)/rtl/fss_table.sv || { echo "$(RELEASE_2_3_CASE) leaves fss_table.sv unchanged"; exit 1; })
 	sed 's|^rtl/|$(@D)/rtl/|' $(RTL_FILE_LIST) > $@
 
-$(ROLL_IN_DIR)/synth/redbud_fss.v: $(ROLL_IN_DIR)/design/files.f $(wildcard constraints/*.sdc) tools/synth.tcl $(TECH_LEF)
-	$(call SYNTHESIZE,$<,$(ROLL_IN_DIR)/synth)
+$(RELEASE_2_3_DIR)/synth/redbud_fss.v: $(RELEASE_2_3_DIR)/design/files.f $(wildcard constraints/*.sdc) tools/synth.tcl $(TECH_LEF)
+	$(call SYNTHESIZE,$<,$(RELEASE_2_3_DIR)/synth)
 
-.PHONY: equivalence-release-2.2 equivalence-release-2.2-case
-equivalence-release-2.2: $(ROLL_IN_DIR)/synth/redbud_fss.v $(ROLL_IN_DIR)/reference/files.f
-	$(call PROVE_EQUIVALENT,$<,$(ROLL_IN_DIR)/proof,$(word 2,$^),$(ROLL_IN_DIR)/synth/stages,$(RESET_PROOF_KEYS))
+# The checker compares a macro at its pins, and release 2.3's macros take the clock itself. In the
+# copy that is proven, each macro's gate is taken out, the macro takes the gate's clock, and its chip
+# enable is ANDed with the gate's enable (or its test enable), so that an edge that the gate stops is
+# an edge on which the macro is not enabled.
+$(RELEASE_2_3_DIR)/model/redbud_fss.v: $(RELEASE_2_3_DIR)/synth/redbud_fss.v scripts/model_gated_macros.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/model_gated_macros.py $< $@ --macro $(MACRO_MASTER) --gate $(MACRO_CLOCK_GATE) \
+	  --enable-cell $(MACRO_GATE_MODEL_CELL) --expect 20
 
-# The RTL as it stands reads 0x0203 and must fail the same proof.
-equivalence-release-2.2-case:
-	$(call must_fail,equivalence_revision_0203,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-	  equivalence-release-2.2 ROLL_IN_DIR=build/equivalence_release_2_2_case ROLL_IN_REVISION=,Verdict: NOT-EQUIVALENT)
+.PHONY: equivalence-release-2.3 equivalence-release-2.3-case
+equivalence-release-2.3: $(RELEASE_2_3_DIR)/model/redbud_fss.v $(RELEASE_2_3_DIR)/reference/files.f
+	$(call PROVE_EQUIVALENT,$<,$(RELEASE_2_3_DIR)/proof,$(word 2,$^),$(RELEASE_2_3_DIR)/synth/stages,$(RESET_PROOF_KEYS))
+
+# A copy in which each table macro is clocked by its neighbour bank's enable must fail the proof,
+# and the model must refuse a netlist with a macro that is behind no gate.
+equivalence-release-2.3-case:
+	$(call must_fail,equivalence_gate_swapped,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  equivalence-release-2.3 RELEASE_2_3_DIR=build/equivalence_release_2_3_case \
+	  RELEASE_2_3_CASE=tests/cases/equivalence_gate_swapped.sed,Verdict: NOT-EQUIVALENT)
+	sed -f tests/cases/model_macro_ungated.sed build/equivalence_release_2_3_case/synth/redbud_fss.v \
+	  > build/equivalence_release_2_3_case/ungated.v
+	$(call must_fail,model_macro_ungated,$(PYTHON_EXE) scripts/model_gated_macros.py \
+	  build/equivalence_release_2_3_case/ungated.v build/equivalence_release_2_3_case/ungated_model.v \
+	  --macro $(MACRO_MASTER) --gate $(MACRO_CLOCK_GATE) --enable-cell $(MACRO_GATE_MODEL_CELL) --expect 20,MACRO GATE MODEL FAIL)
 
 # Mutant 7 of fss_merge.sv (review row VR-10) counts ignored frames for rx_seen. Its netlist is
 # proved against the RTL as it stands, from a reset of both clock domains.
@@ -314,7 +332,8 @@ spare-picture: $(PNR_DIR)/$(CHECKED).def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_spares.png '^spare_' '$(REVISION_CELL_REGEX)'
 
 # CONTINUOUS INTEGRATION
-ci: bench check-assertions check-assertions-case bench-release-cases formal formal-cases ci-flow equivalence early check-floorplan-cases
+ci: bench check-assertions check-assertions-case bench-release-cases formal formal-cases equivalence-release-2.3 \
+    equivalence-release-2.3-case ci-flow equivalence early check-floorplan-cases
 
 # SIGN-OFF
 # The whole sign-off of the layout built here, after the project's own checks on it and on its
