@@ -119,10 +119,10 @@ check-floorplan-cases: $(PNR_DIR)/8_detail_place.odb $(PLACED_DEF) $(SCAN_CHAIN_
 	done
 
 # RTL ASSERTIONS
-# The sign-off builds its bench without assertions, so the simulator runs each of the bench's runs
-# on the RTL with them. The copy of lookup_ready must equal the port register in every cycle. A
-# gated macro clocks only when enabled, and each register that takes a macro's word takes it only
-# in the cycle after that macro was enabled for a read.
+# The simulator runs each of the bench's runs on the RTL with its assertions, in four states. The
+# copy of lookup_ready must equal the port register in every cycle. A gated macro clocks only when
+# enabled, and each register that takes a macro's word takes it only in the cycle after that macro
+# was enabled for a read.
 ASSERTIONS = ready_copy_equal ram_clock_on_access table_read_bank_enabled table_read_bank_word \
              replay_beat_after_read replay_check_after_read queue_record_after_read
 ASSERTION_CHECK = SIM="$(SIM)" $(PYTHON_EXE) scripts/check_assertions.py --design design.json \
@@ -132,13 +132,16 @@ check-assertions:
 	$(ASSERTION_CHECK) --work build/assertions/rtl
 
 # A copy with another next state must fail the check, and so must each edit below on the
-# assertions that it names: a table read register that selects the next bank, a macro clock gate
-# held open (power alone, the bench passes), and replay and queue reads taken after a write.
+# assertions that it names: a table read select register that names the next bank, a read
+# multiplexer that picks the neighbour bank, a macro clock gate held open (power alone, the bench
+# passes), and replay and queue reads taken after a write.
 check-assertions-case:
 	$(call must_fail,assertions_copy_differs,$(ASSERTION_CHECK) --work build/assertions/case \
 	  --case fss_lookup.sv tests/cases/assertions_copy_differs.sed,ASSERTIONS FAIL)
 	$(call must_fail,assertions_table_other_bank,$(ASSERTION_CHECK) --work build/assertions/table_other_bank \
 	  --case fss_table.sv tests/cases/assertions_table_other_bank.sed,FIRED: .*table_read_bank_enabled.*table_read_bank_word)
+	$(call must_fail,assertions_table_mux_other_bank,$(ASSERTION_CHECK) --work build/assertions/table_mux_other_bank \
+	  --case fss_table.sv tests/cases/assertions_table_mux_other_bank.sed,FIRED: table_read_bank_word$$)
 	$(call must_fail,assertions_gate_always_on,$(ASSERTION_CHECK) --work build/assertions/gate_always_on \
 	  --case fss_sram_256x64.sv tests/cases/assertions_gate_always_on.sed,FIRED: ram_clock_on_access$$)
 	$(call must_fail,assertions_replay_after_push,$(ASSERTION_CHECK) --work build/assertions/replay_after_push \

@@ -378,7 +378,9 @@ module fss_framer (
     end
   end
 
+  // REPLAY READ CHECKS
   replay_check_after_read: assert property (@(posedge clk) rst_n && send_state == SEND_SUM && read_pending |-> $past(sram_enable && !sram_write && !scan_mode));
+  replay_beat_after_read: assert property (@(posedge clk) rst_n && capture_half != 2'b00 |-> $past(sram_enable && !sram_write && !scan_mode));
 
   // BEAT STAGING
   // Each half loads only when its record is read. The upper half of a beat
@@ -396,8 +398,6 @@ module fss_framer (
     always_ff @(posedge half_clk) begin
       beat_data[128*half +: 128] <= sram_read_data;
     end
-
-    replay_beat_after_read: assert property (@(posedge clk) rst_n && capture_half[half] |-> $past(sram_enable && !sram_write && !scan_mode));
   end
 
   // TRANSMIT REGISTER
