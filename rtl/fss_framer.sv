@@ -378,6 +378,10 @@ module fss_framer (
     end
   end
 
+  // REPLAY READ CHECKS
+  replay_check_after_read: assert property (@(posedge clk) rst_n && send_state == SEND_SUM && read_pending |-> $past(sram_enable && !sram_write && !scan_mode));
+  replay_beat_after_read: assert property (@(posedge clk) rst_n && capture_half != 2'b00 |-> $past(sram_enable && !sram_write && !scan_mode));
+
   // BEAT STAGING
   // Each half loads only when its record is read. The upper half of a beat
   // that ends an odd count is left stale and masked when the beat goes out.
