@@ -1377,8 +1377,9 @@ Logic
   changes the design description alone.
 * A copy of the RTL with ``REVISION`` set back to 0x0202 is proven equal to
   release 2.2's patched RTL, taken from the history, from a reset of both clock
-  domains (``make equivalence-release-2.2``). The same proof of the RTL as it
-  stands must fail.
+  domains (``make equivalence-release-2.2`` at commit 38c2237; release 3.0's
+  RTL no longer builds that copy, and its own proof is against release 2.3).
+  The same proof of the RTL as it stands must fail.
 * Two edits of the sticky bits are reached by no bench run, because none lines
   up the two events in one cycle from the ports: a clear that wins over a set,
   and ``LINK_LOST`` set in spite of ``LINK_HOLD`` in the cycle of the last replay
@@ -1605,6 +1606,15 @@ keeps 80 ps at 40 fF (73.4 ps at SS) and ``ICGx5`` does not (99.8 ps).
 ``ICGx8DC`` asks 92 ps of enable setup at SS where ``ICGx1`` asks 52 ps, which
 section Enable timing counts.
 
+``fss_clock_gate`` instantiates ``ICGx1`` for every gate, and synthesis and
+repair never choose a clock gate, so the layout flow gives the SRAMs' gates the
+stronger cell. The placement stage finds each SRAM's gate from the net on the
+SRAM's clock pin and swaps its master to ``ICGx8DC`` before it places it. The
+floorplan check fails where an SRAM's gate is any other cell (item
+``sram_gates``). Run R44, the first layout, still had ``ICGx1`` and failed the
+sign-off's electrical check on six gated nets of way 0, the worst at 387 ps
+against the 320 ps limit of the pin.
+
 Scan shift
 ~~~~~~~~~~
 
@@ -1630,12 +1640,13 @@ The gate's clock pin stands ahead of the gate's own delay in the SRAM branch, so
 it leads the flops that launch the enable by the SRAM lead plus that delay. The
 flow still measures the lead at the SRAM clock pins and holds it to at least
 75 ps at FF (section Budgets, SRAM clock lead). Run R41's branches, which ended
-on the SRAM pins, led by 82.0 to 127.6 ps at FF and by 151.0 to 211.6 ps at SS.
-The ``ICGx8DC``'s 19 to 24 ps at FF takes R41's shortest lead to about 60 ps, and
-the flow restores it with one root delay buffer on the register tree
-(``BUFx12``, about 21 ps at FF and 33 ps at SS). The gate's clock then leads the
-earliest driver of a pair by up to 211.6 + 33 = 245 ps at SS, and the latest
-driver sits up to 23 ps later (run R24).
+on the SRAM pins, led by 82.0 to 127.6 ps at FF and by 151.0 to 211.6 ps at SS,
+with four root delay buffers on the register tree. The ``ICGx8DC``'s 19 to
+24 ps at FF takes part of that lead, and the flow's loop keeps the lead at 75 ps
+or more with root delay buffers (``BUFx12``, about 21 ps at FF and 33 ps at SS).
+The budget below allows one buffer more than release 2.3 had. The gate's clock
+then leads the earliest driver of a pair by up to 211.6 + 33 = 245 ps at SS, and
+the latest driver sits up to 23 ps later (run R24).
 
 .. list-table::
    :header-rows: 1
@@ -1669,13 +1680,34 @@ the root delay.
 
 For these two pairs the gate's clock may lead the latest enable driver by at
 most 769 - 28 - 92 - 50 - 370 = 229 ps at SS, which is 229 - 23 - 40 = 166 ps of
-lead at the SRAM pins with the gate's 40 ps. The flow therefore holds the lead
-of the replay and merge-queue pairs to at most 166 ps at SS, by delay buffers on
-their own trunks, while their lead at FF stays at 75 ps or more. At run R41's
-ratios of the corners a lead of 75 ps at FF comes with 125 to 140 ps at SS.
-Where a pair's enable is still short, it comes from a register loaded one cycle
-ahead with the next-state terms of the same cone, as in release 2.0's closure,
-with an assertion that the register equals the cone.
+lead at the SRAM pins with the gate's 40 ps. Where a pair's enable came out
+short, its lead at SS would be capped by delay buffers on its own trunk, while
+its lead at FF stays at 75 ps or more, or its enable would come from a register
+loaded one cycle ahead with the next-state terms of the same cone.
+
+Neither was needed. With the gates beside the macros, placement draws the
+pairs' enable logic to them, and the cones came out far shorter than in run
+R24. Run R46 (the sign-off's timing of that layout) gives, at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Gate enable (``ENA``)
+     - Setup slack, ps
+     - Launched by
+   * - replay buffer, both gates
+     - +83.7
+     - ``capture_index[2]``
+   * - merge queue, both gates
+     - +87.2
+     - ``read_pointer[1]``
+   * - table banks, worst of sixteen
+     - +193.0
+     - ``bank_enable``
+
+The flow's loop added three root delay buffers in that run, one fewer than in
+release 2.3, and the SRAM branches led their drivers by 85.5 ps at FF.
 
 Hold at ``ENA`` needs no care. The gate's clock leads the launch by at least
 75 + 19 ps at FF, and the Liberty asks at most -19 ps of hold there.
@@ -1688,8 +1720,11 @@ Place and wire
   clock wire stays short, and global placement draws the enable's driver
   towards the gate.
 * Macros on the die's north edge have their clock pin at the edge, where there
-  is no row, so their gates stand below the macro row, up to about 45 um down
-  the pin channel. The other gates stand beside their pins across the halo.
+  is no row, so their gates stand on the four rows between the block's two macro
+  rows, 44.0 um down the pin channel for way 0. The merge queue's gates stand
+  20.3 and 25.5 um from their pins, and the other fourteen 2.8 um, across the
+  halo (run R44 onwards). The placement blockages cover each macro row with its
+  halo, not the gap between the rows.
 * The gated clock wire is drawn at twice the width and spacing, as the last wire
   of the SRAM branch was in release 2.3. 45 um of it adds about 10 fF to the
   pin's 25 fF, and the ``ICGx8DC`` then gives about 55 ps at its output and
@@ -1737,21 +1772,70 @@ the wrong bank would spread unknowns that the bench sees. Behind its gate the
 macro gets no such edge and holds the word of its last access instead, so the
 same fault would read stale data that no simulation marks.
 
-An RTL assertion, evaluated in every bench run (``make check-assertions``),
-therefore holds each read-data register to taking a macro's word only in the
-cycle after that macro was enabled. In the table, the bank that a way's
-``read_data`` selects in the cycle after a read is the bank whose chip enable was
-high for that read. The framer's beat staging and the merge unit's ``peer_rec``
-load only in the cycle after their pair was enabled for a read. The assertion
-must fail on an edit that selects another bank, as a failing case of the check.
+Assertions in the RTL, evaluated in every bench run (``make check-assertions``),
+therefore hold each register that takes a macro's word to a read of that very
+macro in the cycle before. They are held off in reset and in scan mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Assertion
+     - Rule
+   * - ``table_read_bank_enabled``
+     - After a read of a way, the bank that the way's read multiplexer selects
+       is the bank whose enable was high for that read.
+   * - ``table_read_bank_word``
+     - Two cycles after a read of a bank, the way's ``read_data`` holds the
+       word that the bank gave.
+   * - ``replay_beat_after_read``
+     - The framer's beat staging captures a half only in the cycle after a read
+       of the replay pair.
+   * - ``replay_check_after_read``
+     - The frame check folds the pair's word only in the cycle after such a read.
+   * - ``queue_record_after_read``
+     - The merge unit's ``peer_rec`` takes the queue's word only in the cycle
+       after a read of the queue pair, with no store in that cycle.
+
+The table's ``read_data`` loads in every cycle, and after an update write masked
+to one way the other ways reload from banks that were not enabled, so the rule
+is stated for the cycle after a read and not for every load. No stale word is
+used, because lookups take ``read_data`` only two cycles after their own read.
+Edits that put the read multiplexer or its select register on the neighbour
+bank, take the replay read after a push or the queue read after a store each fail
+the check (``make check-assertions-case``).
 
 Equivalence with release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A copy of the RTL with ``REVISION`` set back to 0x0203 is proven equal to release
 2.3's RTL from commit 38c2237, from a reset of both clock domains, in the pattern
-of release 2.3's proof against release 2.2. The proof must fail on an edit that
-gates a macro by another macro's enable.
+of release 2.3's proof against release 2.2 (``make equivalence-release-2.3``).
+
+The equivalence checker compares each macro as a box at its pins, ``clk``
+included, and a macro's ``clk`` is now a gate's output where release 2.3's is
+``clk_core``. The proof therefore runs on a model of the synthesized netlist in
+which each gate that clocks a macro is taken out, the macro's ``clk`` is joined
+to the gate's clock net, and its ``ce_in`` becomes ``(ENA | SE) & ce_in``, from
+the gate's own enable nets. An edge that the gate stops is then an edge on which
+the macro is not enabled. The model is sound on three facts that the checker
+does not see:
+
+* The gate's latch is open while its clock is low, so it passes a rising edge
+  exactly when ``ENA | SE`` is high before it, as a register samples an enable.
+  The enable's setup to the gate is left to timing (section Enable timing).
+* The macro does nothing on an edge with ``ce_in`` low. It writes nothing and
+  keeps its words.
+* The macro's outputs are free inputs paired by name, so the word that a gated
+  macro holds, against the unknown that release 2.3's gives after an edge with
+  ``ce_in`` low, is not compared. That no register uses such a word rests on the
+  assertions of section What a read sees, in simulation.
+
+The script that writes the model fails unless it models all twenty macros. The
+proof fails on an edit that gates each table macro by its neighbour bank's
+enable (``make equivalence-release-2.3-case``). A gate whose enable is held high
+models as the plain ``ce_in`` and passes the proof, so that edit, which changes
+only power, is left to the assertion of section Gate checks.
 
 Gate checks
 ~~~~~~~~~~~
@@ -1761,7 +1845,8 @@ clock to a chip enable that was high before it, in every bench run from the
 first core reset on. A mutant of the gate that holds its enable high changes
 only power. The macro is then clocked in every cycle with ``ce_in`` as before, as
 in release 2.3, and no port sees it. The assertion fails on that edit, which stands
-as a failing case of ``make check-assertions``. The design and the draw are not
+as a failing case of the check (``make check-assertions-case``), while every
+bench run passes on it. The design and the draw are not
 changed to remove the mutant.
 
 Standard cells
