@@ -62,6 +62,16 @@ the formal checks through the plan. The plan was corrected before the release
 was signed off. Rows RL-05 and RL-06 are the two edits of release 2.2's sticky
 bits that no bench run reached, and the checks that now catch them.
 
+Rows PW-01 to PW-05 come from a reading of the plan for release 3.0
+(Redbud-FSS specification, section Release 3.0 power) against the requirements,
+by a reader who had no part in it. The reader worked the init sweep, a core reset
+in mid-traffic, the first access after reset, scan shift, reads of the replay
+and queue pairs while they are written, the enable path at SS, the input hold
+at FF and the power target through the plan, and found no fault in the sweep,
+the resets, scan, the enable budget or the power figure. Rows PW-06 and PW-07
+were found while the section's budgets were derived. The plan was corrected
+before the layout was closed.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -860,3 +870,83 @@ bits that no bench run reached, and the checks that now catch them.
        and ``make bench-mutant-cases`` catches the edit (case
        bench_link_lost_held). ``make formal-cases`` shows each proof failing on
        an edit.
+   * - PW-01
+     - Every SRAM gate is built as ``ICGx1``, which ``fss_clock_gate``
+       instantiates, and synthesis and repair never change a clock gate. On the
+       SRAM clock pin's 25 fF and up to 10 fF of wire it gives 290 to 405 ps
+       edges at SS against 80 ps, and 67 to 90 ps of delay at FF, which takes
+       the SRAM lead below zero and the enable budget below the replay and queue
+       cones.
+     - serious
+     - The placement stage swaps each SRAM's gate to ``ICGx8DC`` before it
+       places it, and the floorplan check fails on any other cell (item
+       ``sram_gates``).
+     - Run R44 (``ICGx1``) failed the sign-off's electrical check on six gated
+       nets, 387 ps worst. Runs R45 and R46 pass it. Failing case
+       ``floorplan_sram_gate_small`` of ``make check-floorplan-cases``.
+   * - PW-02
+     - The gates of way 0, whose clock pins lie on the north edge, find no free
+       site within 60 um, because one blockage covers the whole north-west block
+       with the gap between its macro rows, and placement stops.
+     - serious, as reported
+     - None needed. The blockages cover each macro row with its halo, so four
+       rows stay open between the two rows of a block. The plan now gives the
+       gates' places as measured.
+     - Run R44 placed all twenty gates, way 0's 44.0 um from their pins and the
+       others at most 25.5 um. The floorplan check holds them within 45 um
+       (failing case ``floorplan_sram_gate_far``).
+   * - PW-03
+     - The proof against release 2.3 cannot pass as planned. The equivalence
+       checker compares each macro as a box at its pins, ``clk`` included, and a
+       gated macro's ``clk`` differs from release 2.3's ``clk_core``. Every copy
+       fails, so the planned failing case shows nothing.
+     - medium
+     - The proof runs on a model of the netlist in which each SRAM gate is
+       read as an enable of its macro (Redbud-FSS specification, section
+       Equivalence with release 2.3). The failing case gates each table macro
+       by its neighbour bank's enable.
+     - ``make equivalence-release-2.3``: EQUIVALENT. ``make
+       equivalence-release-2.3-case``: NOT-EQUIVALENT. The model refuses a
+       netlist with a macro left ungated.
+   * - PW-04
+     - ``ram_clock_on_access`` fires in all twelve bench runs on the first clock
+       edges, before the core reset, where the gate's enable and so its output
+       are unknown.
+     - medium
+     - Edges with the enable unknown are not judged. Every edge with the enable
+       known low still fails.
+     - ``make check-assertions`` passes in all twelve runs. Case
+       ``assertions_gate_always_on`` (gate held open) fails the assertion while
+       the bench passes.
+   * - PW-05
+     - The read-data rule as first worded is false for two registers and leaves
+       one reader out. The framer's beat staging loads the pair's held word in
+       every reset cycle, the table's ``read_data`` reloads from banks that were
+       not enabled after an update write masked to another way, and the frame
+       check's fold of the pair's word was not named.
+     - minor
+     - The assertions are held off in reset, the table's rule is stated for the
+       cycle after a read, and ``replay_check_after_read`` covers the frame
+       check.
+     - ``make check-assertions`` passes. ``make check-assertions-case`` fails
+       on each of its five edits.
+   * - PW-06
+     - The replay and merge-queue pairs take their enables from logic cones,
+       which took 330 to 370 ps at SS in run R24. Against the gate's early clock
+       and its 92 ps of enable setup they keep between +1 and -39 ps.
+     - serious, by the budget
+     - A cap on those pairs' SRAM lead at SS, or a register loaded one cycle
+       ahead, was planned in case. Neither was needed: with the gates beside the
+       macros the cones came out short.
+     - Run R46, sign-off timing at SS: replay enables +83.7 ps, queue enables
+       +87.2 ps, table banks +193.0 ps or more.
+   * - PW-07
+     - Each root delay buffer that the SRAM lead needs takes about 13 ps of
+       hold at SS from the read data into the table's ``read_data``, which had
+       11.9 ps in run R41, and the flow's loop has no bound of its own below
+       its limit of ten buffers.
+     - medium
+     - The stronger gate (row PW-01) keeps its delay in the lead small. The
+       sign-off judges hold at every corner.
+     - Run R46: three root delay buffers (four in release 2.3), hold at SS
+       +15.2 ps on ``read_data[1]``.
