@@ -35,3 +35,31 @@ power-groups-case: $(POWER_GROUPS_DIR)/macros.tsv
 	    echo "$$case: the split did not fail on $$expect"; tail -5 $$copy.log; exit 1; fi; \
 	  echo "$$case: failed as expected"; grep -F "POWER GROUPS FAIL" $$copy.log; \
 	done
+
+# ENABLE REGISTERS
+# Registers that load under an enable outside a clock gate, by bank, from a netlist. A clk_core bank
+# wider than ENABLE_GATE_WIDTH flops must sit behind a gate, but for the port capture registers,
+# whose clock stays at the port reference, and the banks that load in more than half the cycles.
+# ENABLE_SIGNOFF adds each bank's load share and its flops' power from a sign-off of that very
+# netlist. An empty ENABLE_GATE_WIDTH only counts.
+.PHONY: enable-registers enable-registers-case
+
+ENABLE_NETLIST    ?= $(SYNTH_NETLIST)
+ENABLE_SIGNOFF    ?=
+ENABLE_DIR        ?= build/enable_registers
+ENABLE_GATE_WIDTH ?= 6
+ENABLE_PORT_BANKS  = u_learn.skid_data[0] u_learn.skid_data[1] u_lookup.key
+ENABLE_BUSY_BANKS  = u_framer.frame_timer u_framer.ack_timer u_framer.replay_timer u_framer.init_timer \
+                     u_merge.stall_count u_merge.read_pointer $(foreach way,0 1 2 3,u_table.g_way[$(way)].address)
+ENABLE_CHECK = $(PYTHON_EXE) scripts/enable_registers.py $(addprefix --lib ,$(call asap7_libs,LVT) $(SRAM_LIB)) \
+                 $(if $(ENABLE_GATE_WIDTH),--width $(ENABLE_GATE_WIDTH))
+
+enable-registers: $(ENABLE_NETLIST)
+	@mkdir -p $(ENABLE_DIR)
+	$(ENABLE_CHECK) $< --table $(ENABLE_DIR)/banks.tsv \
+	  $(if $(ENABLE_GATE_WIDTH),$(foreach bank,$(ENABLE_PORT_BANKS) $(ENABLE_BUSY_BANKS),--allow '$(bank)')) \
+	  $(if $(ENABLE_SIGNOFF),--activity $(ENABLE_SIGNOFF)/activity/activity.tcl --power $(ENABLE_SIGNOFF)/power/instances.tsv)
+
+# Seven flops that hold through their own mux on the free clock must fail the check.
+enable-registers-case:
+	$(call must_fail,enable_registers_ungated_bank,$(ENABLE_CHECK) tests/cases/enable_registers_ungated_bank.v,ENABLE REGISTERS FAIL: u_unit.data)
