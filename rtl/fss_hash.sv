@@ -3,6 +3,7 @@ module fss_hash
   import fss_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                scan_en,
   input  logic                                enable,
   input  logic [KEY_BITS-1:0]                 key,
   output logic [WAYS-1:0][INDEX_BITS-1:0]     index,
@@ -20,11 +21,19 @@ module fss_hash
   assign signature_next = key_signature(key);
 
   // HASH REGISTER
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      index     <= index_next;
-      signature <= signature_next;
-    end
+  // No reset, so the gate follows the load alone.
+  logic hash_clk;
+
+  fss_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    index     <= index_next;
+    signature <= signature_next;
   end
 
 endmodule

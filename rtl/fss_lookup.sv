@@ -4,6 +4,7 @@ module fss_lookup
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            init_done,
   output logic [1:0]                      slot,
 
@@ -88,6 +89,7 @@ module fss_lookup
   // HASH REGISTER
   fss_hash u_hash (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (key_pop),
     .key       (key),
     .index     (table_index),

@@ -5,6 +5,7 @@ module fss_table
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_mode,
+  input  logic                               scan_en,
 
   // LOOKUP READ
   input  logic                               lookup_read,
@@ -33,11 +34,20 @@ module fss_table
   logic [SIGNATURE_BITS-1:0] signature_address;
   logic [SIGNATURE_BITS-1:0] signature_read;
   logic [SIGNATURE_BITS-1:0] signature_data;
+  logic                      signature_clk;
+
+  fss_clock_gate u_signature_gate (
+    .clk         (clk),
+    .enable      (lookup_read),
+    .test_enable (scan_en),
+    .gclk        (signature_clk)
+  );
+
+  always_ff @(posedge signature_clk) begin
+    signature_address <= lookup_signature;
+  end
 
   always_ff @(posedge clk) begin
-    if (lookup_read) begin
-      signature_address <= lookup_signature;
-    end
     signature_read <= signature_address;
     signature_data <= signature_read;
   end
@@ -47,10 +57,19 @@ module fss_table
   logic [1:0][ENTRY_BITS-1:0] block_write_data;
 
   for (genvar block = 0; block < 2; block++) begin : g_block_data
-    always_ff @(posedge clk) begin
+    logic block_clk;
+
+    fss_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((update_write & update_write_mask[2*block +: 2] != 2'b00) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
       if (!rst_n) begin
         block_write_data[block] <= '0;
-      end else if (update_write && update_write_mask[2*block +: 2] != 2'b00) begin
+      end else begin
         block_write_data[block] <= update_write_entry;
       end
     end

@@ -4,6 +4,7 @@ module fss_update
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic [1:0]                      slot,
   output logic                            init_done,
 
@@ -113,18 +114,30 @@ module fss_update
 
   // INIT SWEEP
   logic init_active;
+  logic init_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_active  <= 1'b1;
+      init_active <= 1'b1;
+      init_done   <= 1'b0;
+    end else if (init_active && init_address == 8'd255) begin
+      init_active <= 1'b0;
+      init_done   <= 1'b1;
+    end
+  end
+
+  fss_clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_active | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    if (!rst_n) begin
       init_address <= 8'd0;
-      init_done    <= 1'b0;
-    end else if (init_active) begin
+    end else begin
       init_address <= init_address + 8'd1;
-      if (init_address == 8'd255) begin
-        init_active <= 1'b0;
-        init_done   <= 1'b1;
-      end
     end
   end
 
@@ -190,10 +203,19 @@ module fss_update
     assign count_kept   = source_count[source] + {1'b0, push};
     assign count_popped = count_kept - 2'd1;
 
-    // Ring of two entries
-    always_ff @(posedge clk) begin
-      if (push) begin
-        source_data[source][write_pointer] <= source_input[source];
+    // Ring of two entries, each behind its own gate
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic entry_clk;
+
+      fss_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push & (write_pointer == 1'(entry))),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        source_data[source][entry] <= source_input[source];
       end
     end
 
@@ -266,12 +288,9 @@ module fss_update
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_request     <= 1'b0;
-      prefer_peer       <= 1'b0;
-      retry_issued      <= 1'b0;
-      maintenance_phase <= 1'b0;
-      stash_pointer     <= '0;
-      scrub_row         <= '0;
+      table_request <= 1'b0;
+      prefer_peer   <= 1'b0;
+      retry_issued  <= 1'b0;
     end else begin
       if (tbl_req) begin
         table_request <= 1'b1;
@@ -284,13 +303,31 @@ module fss_update
       if (arbitrate) begin
         retry_issued <= (take_learn & source_retry[LEARN]) | (take_peer & source_retry[PEER]);
       end
-      if (arbitrate && take_maintenance) begin
-        maintenance_phase <= ~maintenance_phase;
-        if (!maintenance_phase) begin
-          stash_pointer <= pointer_advanced;
-        end else begin
-          scrub_row <= scrub_row + 1'b1;
-        end
+    end
+  end
+
+  // The maintenance gate opens in every arbitration slot and the step is
+  // still chosen inside, which keeps take_maintenance off the gate's enable.
+  logic maintenance_clk;
+
+  fss_clock_gate u_maintenance_gate (
+    .clk         (clk),
+    .enable      (arbitrate | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (maintenance_clk)
+  );
+
+  always_ff @(posedge maintenance_clk) begin
+    if (!rst_n) begin
+      maintenance_phase <= 1'b0;
+      stash_pointer     <= '0;
+      scrub_row         <= '0;
+    end else if (take_maintenance) begin
+      maintenance_phase <= ~maintenance_phase;
+      if (!maintenance_phase) begin
+        stash_pointer <= pointer_advanced;
+      end else begin
+        scrub_row <= scrub_row + 1'b1;
       end
     end
   end
@@ -343,20 +380,29 @@ module fss_update
   assign other_record = peer_wanted ? source_data[PEER][source_oldest[PEER] ^ source_issued[PEER][0]] :
                                       {stash_read_key, 24'd0};
 
-  always_ff @(posedge clk) begin
-    if (arbitrate) begin
-      a_kind     <= a_kind_next;
-      a_source   <= take_peer;
-      a_stash    <= tbl_stash;
-      a_in_range <= tbl_stash_in_range;
-      a_way      <= tbl_way;
-      a_row      <= take_table ? tbl_index : scrub_row;
-      a_entry    <= stash_read_index;
-      if (take_learn) begin
-        a_record <= source_data[LEARN][source_oldest[LEARN] ^ source_issued[LEARN][0]];
-      end else begin
-        a_record <= other_record;
-      end
+  // Stages A and B and the forwarding registers load only in the arbitration
+  // slot and carry no reset.
+  logic arbitrate_clk;
+
+  fss_clock_gate u_arbitrate_gate (
+    .clk         (clk),
+    .enable      (arbitrate),
+    .test_enable (scan_en),
+    .gclk        (arbitrate_clk)
+  );
+
+  always_ff @(posedge arbitrate_clk) begin
+    a_kind     <= a_kind_next;
+    a_source   <= take_peer;
+    a_stash    <= tbl_stash;
+    a_in_range <= tbl_stash_in_range;
+    a_way      <= tbl_way;
+    a_row      <= take_table ? tbl_index : scrub_row;
+    a_entry    <= stash_read_index;
+    if (take_learn) begin
+      a_record <= source_data[LEARN][source_oldest[LEARN] ^ source_issued[LEARN][0]];
+    end else begin
+      a_record <= other_record;
     end
   end
 
@@ -366,6 +412,7 @@ module fss_update
 
   fss_hash u_hash (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (slot == 2'd3 && a_valid),
     .key       (record_key(a_record)),
     .index     (hash_index),
@@ -404,28 +451,26 @@ module fss_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arbitrate) begin
-      b_kind            <= a_kind;
-      b_source          <= a_source;
-      b_stash           <= a_stash;
-      b_in_range        <= a_in_range;
-      b_way             <= a_way;
-      b_record          <= a_record;
-      b_stash_found     <= stash_found;
-      b_stash_entry     <= stash_entry;
-      b_stash_live      <= stash_live;
-      b_stash_tombstone <= stash_tombstone;
-      b_stash_moving    <= stash_moving;
-      b_stash_peer      <= stash_peer;
-      b_stash_freeable  <= stash_tombstone &
-                           (window_all_free |
-                            ~sequence_unacknowledged(stash_backend, window_start, window_next, window_wraps));
-      b_stash_backend   <= stash_backend;
-      b_stash_version   <= stash_version;
-      b_stash_wins      <= record_wins(record_version(a_record), record_backend(a_record), stash_version,
-                                       stash_tombstone ? DELETE_BACKEND : stash_backend);
-    end
+  always_ff @(posedge arbitrate_clk) begin
+    b_kind            <= a_kind;
+    b_source          <= a_source;
+    b_stash           <= a_stash;
+    b_in_range        <= a_in_range;
+    b_way             <= a_way;
+    b_record          <= a_record;
+    b_stash_found     <= stash_found;
+    b_stash_entry     <= stash_entry;
+    b_stash_live      <= stash_live;
+    b_stash_tombstone <= stash_tombstone;
+    b_stash_moving    <= stash_moving;
+    b_stash_peer      <= stash_peer;
+    b_stash_freeable  <= stash_tombstone &
+                         (window_all_free |
+                          ~sequence_unacknowledged(stash_backend, window_start, window_next, window_wraps));
+    b_stash_backend   <= stash_backend;
+    b_stash_version   <= stash_version;
+    b_stash_wins      <= record_wins(record_version(a_record), record_backend(a_record), stash_version,
+                                     stash_tombstone ? DELETE_BACKEND : stash_backend);
   end
 
   // TABLE READ REQUEST
@@ -449,12 +494,10 @@ module fss_update
   logic [WAYS-1:0][INDEX_BITS-1:0] b_index;
   logic [WAYS-1:0]                 b_forward;
 
-  always_ff @(posedge clk) begin
-    if (arbitrate) begin
-      b_index <= table_index;
-      for (int way = 0; way < WAYS; way++) begin
-        b_forward[way] <= d_table_write & d_table_mask[way] & (d_table_index == table_index[way]);
-      end
+  always_ff @(posedge arbitrate_clk) begin
+    b_index <= table_index;
+    for (int way = 0; way < WAYS; way++) begin
+      b_forward[way] <= d_table_write & d_table_mask[way] & (d_table_index == table_index[way]);
     end
   end
 
@@ -485,6 +528,7 @@ module fss_update
   logic [SIGNATURE_BITS-1:0] c_signature;
   logic [ENTRY_BITS-1:0]     c_read_entry;
   logic [4:0]                forward_flags;
+  logic                      stage_c_clk;
 
   function automatic logic [3:0] way_state(
     input logic [ENTRY_BITS-1:0]     entry,
@@ -507,13 +551,18 @@ module fss_update
     return {match, tombstone, freeable, ~live & (~tombstone | freeable)};
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (arbitrate) begin
-      forward_flags <= {way_state(d_table_entry, hash_signature, window_all_free, window_start, window_next, window_wraps),
-                        record_wins(record_version(a_record), record_backend(a_record), entry_version(d_table_entry),
-                                    d_table_entry[STATE_TOMBSTONE] ? DELETE_BACKEND : entry_backend(d_table_entry))};
-    end
+  always_ff @(posedge arbitrate_clk) begin
+    forward_flags <= {way_state(d_table_entry, hash_signature, window_all_free, window_start, window_next, window_wraps),
+                      record_wins(record_version(a_record), record_backend(a_record), entry_version(d_table_entry),
+                                  d_table_entry[STATE_TOMBSTONE] ? DELETE_BACKEND : entry_backend(d_table_entry))};
   end
+
+  fss_clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (slot == 2'd3),
+    .test_enable (scan_en),
+    .gclk        (stage_c_clk)
+  );
 
   // The version and backend compares of the read ways are trees of kept
   // nets, as record_wins would be built as ripple chains that miss in
@@ -565,19 +614,15 @@ module fss_update
     assign read_flags = {way_state(read_data[way], hash_signature, window_all_free, window_start, window_next, window_wraps),
                          version_newer_read | (version_low_same & ~version_high_differs & backend_above)};
 
-    always_ff @(posedge clk) begin
-      if (slot == 2'd3) begin
-        {c_match[way], c_tombstone[way], c_freeable[way], c_room[way], c_wins[way]} <=
-          b_forward[way] ? forward_flags : read_flags;
-      end
+    always_ff @(posedge stage_c_clk) begin
+      {c_match[way], c_tombstone[way], c_freeable[way], c_room[way], c_wins[way]} <=
+        b_forward[way] ? forward_flags : read_flags;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot == 2'd3) begin
-      c_signature  <= hash_signature;
-      c_read_entry <= b_forward[b_way] ? d_table_entry : read_data[b_way];
-    end
+  always_ff @(posedge stage_c_clk) begin
+    c_signature  <= hash_signature;
+    c_read_entry <= b_forward[b_way] ? d_table_entry : read_data[b_way];
   end
 
   // DECISION
@@ -777,13 +822,20 @@ module fss_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      d_table_mask  <= scrub_table ? (c_tombstone & c_freeable) : (4'b0001 << place_way);
-      d_table_index <= b_index[place_way];
-      d_table_entry <= scrub_table ? '0 : new_entry;
-      d_stash_index <= place_entry;
-    end
+  logic decide_clk;
+
+  fss_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .gclk        (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    d_table_mask  <= scrub_table ? (c_tombstone & c_freeable) : (4'b0001 << place_way);
+    d_table_index <= b_index[place_way];
+    d_table_entry <= scrub_table ? '0 : new_entry;
+    d_stash_index <= place_entry;
   end
 
   assign table_write       = d_table_write & (slot == 2'd2);

@@ -137,6 +137,7 @@ module redbud_fss
   fss_lookup u_lookup (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .init_done       (init_done),
     .slot            (slot),
     .lookup_valid    (lookup_valid),
@@ -171,6 +172,7 @@ module redbud_fss
     .clk                (clk_core),
     .rst_n              (rst_n),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .lookup_read        (lookup_table_read),
     .lookup_index       (lookup_table_index),
     .lookup_signature   (lookup_table_signature),
@@ -258,6 +260,7 @@ module redbud_fss
   fss_update u_update (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .slot                  (slot),
     .init_done             (init_done),
     .learn_rec_valid       (learn_rec_valid),
