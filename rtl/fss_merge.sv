@@ -252,7 +252,6 @@ module fss_merge (
       discard_to_last <= 1'b1;
       in_frame        <= 1'b0;
       frame_malformed <= 1'b0;
-      check_residual  <= '0;
       record_index    <= '0;
       records_left    <= 1'b0;
       last_record     <= 1'b1;
@@ -265,7 +264,6 @@ module fss_merge (
 
       if (is_header) begin
         frame_malformed <= header_count == 5'd0 | header_oversize;
-        check_residual  <= header_check;
         record_index    <= '0;
         records_left    <= header_count != 5'd0;
         last_record     <= header_count <= 5'd1;
@@ -276,10 +274,9 @@ module fss_merge (
 
       if (is_data) begin
         if (record_counted) begin
-          check_residual <= residual_after;
-          record_index   <= record_index + 5'd1;
-          records_left   <= ~last_record;
-          last_record    <= record_index + 5'd2 >= frame_count;
+          record_index <= record_index + 5'd1;
+          records_left <= ~last_record;
+          last_record  <= record_index + 5'd2 >= frame_count;
         end else begin
           frame_malformed <= 1'b1;
         end
@@ -292,6 +289,27 @@ module fss_merge (
           in_frame <= 1'b0;
         end
       end
+    end
+  end
+
+  // The check changes only on a header or a counted record. residual_after
+  // holds it in every other cycle, so the gate may open more often.
+  logic residual_clk;
+
+  fss_clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (is_header | record_counted | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    if (!rst_n) begin
+      check_residual <= '0;
+    end else if (is_header) begin
+      check_residual <= header_check;
+    end else begin
+      check_residual <= residual_after;
     end
   end
 
@@ -496,11 +514,32 @@ module fss_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      queue_free  <= 9'd256;
+      window_size <= '0;
+    end else begin
+      queue_free  <= commit ? free_committed : free_kept;
+      window_size <= tx_next_seq - init_first;
+    end
+  end
+
+  // The sequence state changes only when a beat with last leaves the skid
+  // buffer, a peer record retires or the oldest pair is ready. The gate opens
+  // on those three, which come from flops, and the commit and frame result
+  // stay in the data path.
+  logic sequence_clk;
+
+  fss_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      ((beat_valid & beat_last) | peer_retire | pair_ready | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (!rst_n) begin
       write_base     <= '0;
-      queue_free     <= 9'd256;
       expected       <= '0;
       backlog        <= '0;
-      window_size    <= '0;
       tomb_free_seq  <= '0;
       pair_valid[0]  <= 1'b0;
       pair_valid[1]  <= 1'b0;
@@ -509,10 +548,8 @@ module fss_merge (
       pair_wait[0]   <= '0;
       pair_wait[1]   <= '0;
     end else begin
-      write_base  <= write_base_next;
-      queue_free  <= commit ? free_committed : free_kept;
-      backlog     <= backlog_next;
-      window_size <= tx_next_seq - init_first;
+      write_base   <= write_base_next;
+      backlog      <= backlog_next;
       pair_wait[0] <= wait_next[0];
       pair_wait[1] <= wait_next[1];
 
