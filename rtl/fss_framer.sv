@@ -299,14 +299,9 @@ module fss_framer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_state    <= SEND_IDLE;
-      frame_seq     <= '0;
-      frame_end_seq <= '0;
-      frame_count   <= '0;
-      frame_init    <= 1'b0;
       issue_index   <= '0;
       capture_index <= '0;
       read_pending  <= 1'b0;
-      frame_check   <= '0;
     end else begin
       read_pending <= read_issue;
 
@@ -314,19 +309,10 @@ module fss_framer (
         SEND_IDLE: begin
           issue_index   <= '0;
           capture_index <= '0;
-          frame_check   <= '0;
           if (start_data) begin
-            frame_seq     <= send_ptr;
-            frame_end_seq <= send_ptr + 16'(data_count);
-            frame_count   <= data_count;
-            frame_init    <= 1'b0;
-            send_state    <= SEND_SUM;
+            send_state <= SEND_SUM;
           end else if (start_empty | start_init) begin
-            frame_seq     <= start_init ? next_seq : send_ptr;
-            frame_end_seq <= start_init ? next_seq : send_ptr;
-            frame_count   <= '0;
-            frame_init    <= start_init;
-            send_state    <= SEND_HEADER;
+            send_state <= SEND_HEADER;
           end
         end
 
@@ -337,7 +323,6 @@ module fss_framer (
             issue_index <= issue_index + 5'd1;
           end
           if (read_pending) begin
-            frame_check   <= frame_check ^ read_fold;
             capture_index <= capture_index + 5'd1;
             if (capture_index + 5'd1 == frame_count) begin
               send_state <= SEND_HEADER;
@@ -375,6 +360,56 @@ module fss_framer (
           send_state <= SEND_IDLE;
         end
       endcase
+    end
+  end
+
+  // FRAME REGISTERS
+  // Every start of a frame leaves IDLE, so the frame's number, end and count
+  // load only then.
+  logic frame_clk;
+
+  fss_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (start_data | start_empty | start_init | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!rst_n) begin
+      frame_seq     <= '0;
+      frame_end_seq <= '0;
+      frame_count   <= '0;
+      frame_init    <= 1'b0;
+    end else if (start_data) begin
+      frame_seq     <= send_ptr;
+      frame_end_seq <= send_ptr + 16'(data_count);
+      frame_count   <= data_count;
+      frame_init    <= 1'b0;
+    end else begin
+      frame_seq     <= start_init ? next_seq : send_ptr;
+      frame_end_seq <= start_init ? next_seq : send_ptr;
+      frame_count   <= '0;
+      frame_init    <= start_init;
+    end
+  end
+
+  // The check is cleared in IDLE, where the gate opens only while it is not
+  // yet zero. Elsewhere the gate opens only for a read in SEND_SUM.
+  logic check_clk;
+
+  fss_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      ((send_state == SEND_IDLE & frame_check != '0) | (send_state == SEND_SUM & read_pending) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    if (!rst_n || send_state == SEND_IDLE) begin
+      frame_check <= '0;
+    end else begin
+      frame_check <= frame_check ^ read_fold;
     end
   end
 
@@ -483,21 +518,11 @@ module fss_framer (
     if (!rst_n) begin
       link             <= LINK_INIT;
       quiet            <= 1'b1;
-      next_seq         <= '0;
-      acked            <= '0;
-      send_ptr         <= '0;
-      peer_credit      <= '0;
-      first_init       <= '0;
-      adv_merged       <= '0;
-      replay_end       <= '0;
       replaying        <= 1'b0;
       nak_pending      <= 1'b0;
       init_ack_pending <= 1'b0;
       init_now         <= 1'b0;
       rx_seen          <= 1'b0;
-      retries          <= '0;
-      sent_ack         <= '0;
-      sent_credit      <= '0;
       lost_add_valid   <= 1'b0;
       lost_add         <= '0;
       ack_apply        <= 1'b0;
@@ -516,7 +541,6 @@ module fss_framer (
       ev_replay        <= 1'b0;
       ev_nak_sent      <= 1'b0;
     end else begin
-      next_seq       <= next_seq_pushed;
       ev_frame_sent  <= header_load;
       ev_nak_sent    <= header_load & nak_pending & ~frame_init;
       ev_replay      <= replay_start;
@@ -532,17 +556,11 @@ module fss_framer (
         if (!frame_init) begin
           nak_pending      <= 1'b0;
           init_ack_pending <= 1'b0;
-          sent_ack         <= rx_expected;
-          sent_credit      <= rx_credit_limit;
-          adv_merged       <= merged_field;
         end
         if (frame_init) begin
           quiet    <= 1'b0;
           init_now <= 1'b0;
         end
-      end
-      if (start_data) begin
-        send_ptr <= send_ptr + 16'(data_count);
       end
       if (replaying && send_ptr == replay_end) begin
         replaying <= 1'b0;
@@ -566,6 +584,104 @@ module fss_framer (
       choice_stale    <= start_data | ack_apply | replay_start | respond | come_up |
                          go_held | go_down | go_init | ~link_up;
 
+      if (ack_apply && link_up && nak_take && nak_behind) begin
+        init_ack_pending <= 1'b1;
+      end
+      if (send_nak && link_up) begin
+        nak_pending <= 1'b1;
+      end
+
+      // replay
+      if (replay_start) begin
+        replaying <= 1'b1;
+        if (replay_expired) begin
+          rx_seen <= 1'b0;
+        end
+      end
+
+      // records dropped while the link is not up still take a number
+      if (!link_up && push_valid) begin
+        lost_add_valid <= 1'b1;
+        lost_add       <= 9'd1;
+      end
+
+      // init received: this side answers and is up
+      if (respond) begin
+        link             <= LINK_UP;
+        nak_pending      <= 1'b0;
+        init_ack_pending <= 1'b1;
+        replaying        <= 1'b0;
+        lost_add_valid   <= 1'b1;
+        lost_add         <= 9'(next_seq_pushed - acked);
+      end
+
+      // init_ack received for an init of this period
+      if (come_up) begin
+        link             <= LINK_UP;
+        init_ack_pending <= 1'b1;
+      end
+
+      if (go_held | go_down | go_init) begin
+        link             <= go_held ? LINK_HELD : (go_down ? LINK_DOWN : LINK_INIT);
+        nak_pending      <= 1'b0;
+        init_ack_pending <= 1'b0;
+        replaying        <= 1'b0;
+        rx_seen          <= 1'b0;
+        init_now         <= go_init;
+        lost_add_valid   <= 1'b1;
+        lost_add         <= link_up ? 9'(next_seq_pushed - acked) : 9'(push_valid);
+      end
+    end
+  end
+
+  // SEQUENCE NUMBERS
+  // The next number moves only with a push or on leaving the link.
+  logic leave;
+  logic next_seq_clk;
+
+  assign leave = go_held | go_down | go_init;
+
+  fss_clock_gate u_next_seq_gate (
+    .clk         (clk),
+    .enable      (push_valid | leave | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (next_seq_clk)
+  );
+
+  always_ff @(posedge next_seq_clk) begin
+    if (!rst_n) begin
+      next_seq <= '0;
+    end else if (leave) begin
+      next_seq <= discard_seq;
+    end else begin
+      next_seq <= next_seq_pushed;
+    end
+  end
+
+  // The pointers, credit, retry count and replay end load on an acknowledge,
+  // a frame or replay start, an init answered or a link left, and in every
+  // cycle that the link is not up, which covers its coming up.
+  logic pointer_clk;
+
+  fss_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (ack_apply | start_data | replay_start | respond | leave | ~link_up | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n) begin
+      acked       <= '0;
+      send_ptr    <= '0;
+      peer_credit <= '0;
+      first_init  <= '0;
+      replay_end  <= '0;
+      retries     <= '0;
+    end else begin
+      if (start_data) begin
+        send_ptr <= send_ptr + 16'(data_count);
+      end
       if (ack_apply && link_up) begin
         acked <= acked_after;
         if (ack_take && send_behind) begin
@@ -574,75 +690,61 @@ module fss_framer (
         if (credit_take) begin
           peer_credit <= credit_value;
         end
-        if (nak_take && nak_behind) begin
-          init_ack_pending <= 1'b1;
-        end
       end
-      if (send_nak && link_up) begin
-        nak_pending <= 1'b1;
-      end
-
-      // replay
       if (replay_start) begin
         send_ptr   <= acked_after;
         replay_end <= next_seq_pushed;
-        replaying  <= 1'b1;
         if (replay_expired) begin
-          rx_seen <= 1'b0;
           retries <= rx_seen ? 8'd0 : retries + 8'd1;
         end
       end
-
-      // records dropped while the link is not up still take a number
       if (!link_up) begin
         acked    <= next_seq_pushed;
         send_ptr <= next_seq_pushed;
-        if (push_valid) begin
-          lost_add_valid <= 1'b1;
-          lost_add       <= 9'd1;
-        end
       end
-
-      // init received: this side answers and is up
       if (respond) begin
-        link             <= LINK_UP;
-        acked            <= next_seq_pushed;
-        send_ptr         <= next_seq_pushed;
-        peer_credit      <= next_seq_pushed;
-        nak_pending      <= 1'b0;
-        init_ack_pending <= 1'b1;
-        replaying        <= 1'b0;
-        retries          <= '0;
-        lost_add_valid   <= 1'b1;
-        lost_add         <= 9'(next_seq_pushed - acked);
+        acked       <= next_seq_pushed;
+        send_ptr    <= next_seq_pushed;
+        peer_credit <= next_seq_pushed;
+        retries     <= '0;
       end
-
-      // init_ack received for an init of this period
       if (come_up) begin
-        link             <= LINK_UP;
-        peer_credit      <= credit_ahead ? rx_credit : next_seq_pushed;
-        init_ack_pending <= 1'b1;
-        retries          <= '0;
-        sent_ack         <= rx_expected;
-        sent_credit      <= rx_credit_limit;
-        adv_merged       <= rx_retire_seq;
+        peer_credit <= credit_ahead ? rx_credit : next_seq_pushed;
+        retries     <= '0;
       end
+      if (leave) begin
+        acked      <= discard_seq;
+        send_ptr   <= discard_seq;
+        first_init <= discard_seq;
+        retries    <= '0;
+      end
+    end
+  end
 
-      if (go_held | go_down | go_init) begin
-        link             <= go_held ? LINK_HELD : (go_down ? LINK_DOWN : LINK_INIT);
-        acked            <= discard_seq;
-        send_ptr         <= discard_seq;
-        first_init       <= discard_seq;
-        next_seq         <= discard_seq;
-        nak_pending      <= 1'b0;
-        init_ack_pending <= 1'b0;
-        replaying        <= 1'b0;
-        retries          <= '0;
-        rx_seen          <= 1'b0;
-        init_now         <= go_init;
-        lost_add_valid   <= 1'b1;
-        lost_add         <= link_up ? 9'(next_seq_pushed - acked) : 9'(push_valid);
-      end
+  // The values that a frame advertises load when a header goes out and when
+  // the link comes up.
+  logic advertised_clk;
+
+  fss_clock_gate u_advertised_gate (
+    .clk         (clk),
+    .enable      ((header_load & ~frame_init) | come_up | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (advertised_clk)
+  );
+
+  always_ff @(posedge advertised_clk) begin
+    if (!rst_n) begin
+      sent_ack    <= '0;
+      sent_credit <= '0;
+      adv_merged  <= '0;
+    end else if (come_up) begin
+      sent_ack    <= rx_expected;
+      sent_credit <= rx_credit_limit;
+      adv_merged  <= rx_retire_seq;
+    end else begin
+      sent_ack    <= rx_expected;
+      sent_credit <= rx_credit_limit;
+      adv_merged  <= merged_field;
     end
   end
 
