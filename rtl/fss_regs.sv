@@ -228,14 +228,36 @@ module fss_regs (
     endcase
   end
 
-  // CONFIGURATION AND COMMANDS
+  // COMMANDS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cmd_link_down    <= 1'b0;
+      cmd_link_restart <= 1'b0;
+      counter_clear    <= 1'b0;
+      status_clear_oos <= 1'b0;
+    end else begin
+      cmd_link_down    <= write_strobe & (access_addr == ADDR_CONTROL) & access_wdata[1];
+      cmd_link_restart <= write_strobe & (access_addr == ADDR_CONTROL) & access_wdata[2];
+      counter_clear    <= write_strobe & (access_addr == ADDR_CONTROL) & access_wdata[8];
+      status_clear_oos <= write_strobe & (access_addr == ADDR_STATUS_CLEAR) & access_wdata[4];
+    end
+  end
+
+  // CONFIGURATION
+  // The gate opens only for a register write, so the write strobe is left
+  // out inside and each register takes its own address.
+  logic config_clk;
+
+  fss_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_strobe | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
       cfg_link_hold         <= 1'b0;
-      cmd_link_down         <= 1'b0;
-      cmd_link_restart      <= 1'b0;
-      counter_clear         <= 1'b0;
-      status_clear_oos      <= 1'b0;
       cfg_frame_timeout     <= 16'd64;
       cfg_ack_timeout       <= 16'd256;
       cfg_replay_timeout    <= 16'd2048;
@@ -247,51 +269,39 @@ module fss_regs (
       tbl_way               <= 2'd0;
       tbl_index             <= 10'd0;
     end else begin
-      cmd_link_down    <= 1'b0;
-      cmd_link_restart <= 1'b0;
-      counter_clear    <= 1'b0;
-      status_clear_oos <= 1'b0;
-      if (write_strobe) begin
-        case (access_addr)
-          ADDR_CONTROL: begin
-            cfg_link_hold    <= access_wdata[0];
-            cmd_link_down    <= access_wdata[1];
-            cmd_link_restart <= access_wdata[2];
-            counter_clear    <= access_wdata[8];
-          end
-          ADDR_STATUS_CLEAR: begin
-            status_clear_oos <= access_wdata[4];
-          end
-          ADDR_FRAME_TIMEOUT: begin
-            cfg_frame_timeout <= access_wdata[15:0];
-          end
-          ADDR_ACK_TIMEOUT: begin
-            cfg_ack_timeout <= access_wdata[15:0];
-          end
-          ADDR_REPLAY_TIMEOUT: begin
-            cfg_replay_timeout <= access_wdata[15:0];
-          end
-          ADDR_DOWN_RETRIES: begin
-            cfg_down_retries <= access_wdata[7:0];
-          end
-          ADDR_INIT_RETRY: begin
-            cfg_init_retry <= access_wdata[15:0];
-          end
-          ADDR_DOWN_PROBE: begin
-            cfg_down_probe <= access_wdata[15:0];
-          end
-          ADDR_MERGE_STALL_LIMIT: begin
-            cfg_merge_stall_limit <= access_wdata[15:0];
-          end
-          ADDR_TABLE_SELECT: begin
-            tbl_stash <= access_wdata_msb;
-            tbl_way   <= access_wdata[11:10];
-            tbl_index <= access_wdata[9:0];
-          end
-          default: begin
-          end
-        endcase
-      end
+      case (access_addr)
+        ADDR_CONTROL: begin
+          cfg_link_hold <= access_wdata[0];
+        end
+        ADDR_FRAME_TIMEOUT: begin
+          cfg_frame_timeout <= access_wdata[15:0];
+        end
+        ADDR_ACK_TIMEOUT: begin
+          cfg_ack_timeout <= access_wdata[15:0];
+        end
+        ADDR_REPLAY_TIMEOUT: begin
+          cfg_replay_timeout <= access_wdata[15:0];
+        end
+        ADDR_DOWN_RETRIES: begin
+          cfg_down_retries <= access_wdata[7:0];
+        end
+        ADDR_INIT_RETRY: begin
+          cfg_init_retry <= access_wdata[15:0];
+        end
+        ADDR_DOWN_PROBE: begin
+          cfg_down_probe <= access_wdata[15:0];
+        end
+        ADDR_MERGE_STALL_LIMIT: begin
+          cfg_merge_stall_limit <= access_wdata[15:0];
+        end
+        ADDR_TABLE_SELECT: begin
+          tbl_stash <= access_wdata_msb;
+          tbl_way   <= access_wdata[11:10];
+          tbl_index <= access_wdata[9:0];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
