@@ -301,7 +301,8 @@ spare-picture: $(PNR_DIR)/$(CHECKED).def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_spares.png '^spare_' '$(REVISION_CELL_REGEX)'
 
 # CONTINUOUS INTEGRATION
-ci: bench check-assertions check-assertions-case bench-release-cases formal formal-cases ci-flow equivalence early check-floorplan-cases
+ci: bench check-assertions check-assertions-case bench-release-cases formal formal-cases ci-flow equivalence early check-floorplan-cases \
+    enable-registers enable-registers-case
 
 # SIGN-OFF
 # The whole sign-off of the layout built here, after the project's own checks on it and on its
