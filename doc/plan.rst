@@ -395,11 +395,12 @@ drives ``scan_out`` directly. The scan ports stand in the RTL with ``scan_out``
 tied to 0, and the flow swaps and stitches the flops.
 
 Register banks that load under one enable sit behind ``fss_clock_gate`` (each
-stash entry, frame staging, queue staging and the counters). Every gate's enable
-includes the synchronized reset, so a gated bank takes its reset. Without that a
-stash entry behind a closed gate would keep its valid bit through a core reset.
-In ``shift`` the gates are forced on through their test enable. SRAM enables are
-held off in ``scan_mode``.
+stash entry, frame staging, queue staging and the counters, and from release 3.0
+every core bank that section Release 3.0 names). The enable of a gate in front
+of a bank with a reset includes the synchronized reset, so the bank takes its
+reset. Without that a stash entry behind a closed gate would keep its valid bit
+through a core reset. In ``shift`` the gates are forced on through their test
+enable. SRAM enables are held off in ``scan_mode``.
 
 Technology
 ----------
@@ -1446,3 +1447,196 @@ SRAMs' clock-pin energy, their other energy, the 2.5 mW that the sign-off adds
 for each SRAM, the clock network, the registers, the combinational logic and
 leakage, and gives the share of cycles in which each group of SRAMs has its chip
 enable asserted. It is the basis of the next power plan.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.3's function, clock, outline, pins, macro placement
+and power grid, and cuts the power of the workload. ``REVISION`` reads
+0x00000300.
+
+Gated enable registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.3, 2,485 ``clk_core`` flops in 159 banks load under an enable
+outside any clock gate. ``make enable-registers`` counts them from a netlist. A
+flop loads under an enable when its next state, taken over the cells of its
+fan-in cone, equals its own output for some values of the cone's other inputs,
+which is the hold path of a mux or an AO cell. A bank is a register name without
+its bit index. Each of these flops takes its clock-pin energy in every cycle,
+whether it loads or not.
+
+A gate pays where the clock-pin energy that its flops save in the cycles without
+a load exceeds the gate's own. The energies at TT are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Item
+     - Energy a cycle
+     - Source
+   * - Flop clock pin, ``SDFHx1`` holding its value
+     - 1.25 fJ
+     - Liberty at 20 ps clock slew. Release 2.3's sign-off gives an idle flop
+       1.63 uW at 770 ps, 1.26 fJ.
+   * - Gate clock pin, ``ICGx1`` with the enable low
+     - 0.39 fJ
+     - Liberty. The sign-off gives the register capture gate, open in 0.1% of
+       the cycles, 0.37 fJ.
+   * - Gate with the enable high
+     - 1.51 fJ
+     - Liberty, 0.89 fJ on the clock pin and 0.62 fJ on the gated clock at 8 fF
+   * - Gate's share of the free clock tree
+     - 2.9 fJ
+     - 2.27 fF of clock pin at 1.28 fJ per fF
+
+The tree's cost per fF comes from release 2.3's sign-off. The 231 buffers that no
+gate stops spend 4.08 mW on 2.45 pF of clock pins (3,659 flops, 67 gates and 20
+SRAMs), which is 1.28 fJ per fF and cycle with the wires included. A bank of N
+flops that loads in a share e of the cycles therefore saves
+1.25 N (1 - e) - 2.9 - 0.39 (1 - e) - 1.51 e fJ a cycle, and breaks even at
+N = (3.3 + 1.1 e) / (1.25 (1 - e)): 2.7 flops at e = 0, 3.8 at 25%, 6.2 at 50% and
+13 at 75%. We gate every ``clk_core`` bank of more than six flops that loads in
+at most half the cycles. The flops' own share of the tree, 0.63 fJ for each idle
+flop, is left out of the rule as margin.
+
+These banks wider than six flops stay on the free clock:
+
+* The port capture registers ``u_learn.skid_data[0]`` and ``[1]`` (128 flops
+  each, loaded in 14% and 17% of the cycles) and ``u_lookup.key`` (104, 68%).
+  Their clock stays at the port reference (section Ports). A gated branch
+  arrives about 35 ps after that reference at FF, which in release 2.3 cost 340
+  hold buffers in front of the merge unit's gated receive skid. Gates would have
+  saved about 0.39 mW here.
+* Banks that load in more than half the cycles: the framer's four timers and
+  ``u_merge.stall_count`` (97% to 100%), the four table address registers
+  (95%) and ``u_merge.read_pointer`` (60%). None of them would save 1 uW.
+
+Each gate below is an ``fss_clock_gate`` with ``scan_en`` as its test enable. A
+bank with a reset has ``~rst_n`` in its enable, and a bank without one (the
+stage registers, the hash registers, the source entries and the lookup
+signature) follows its load alone, as the learn queue does. Where the exact
+load condition comes late, the gate opens on an earlier superset and the
+register keeps its own conditions inside, so an extra edge loads the value that
+it holds. The share is that of the workload run of the RTL (22,134 cycles), and
+the saving is the one above at that share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 20 8 10
+
+   * - Gate
+     - Registers
+     - Enable
+     - Share
+     - Saving
+   * - ``u_update.g_source[*].g_entry[*]``
+     - ``source_data``, 4 x 128
+     - ``push`` to the entry
+     - 2.8%, 8.3%
+     - 772 uW
+   * - ``u_update.u_arbitrate_gate``
+     - stage A, stage B, ``b_index``, ``b_forward``, ``forward_flags`` (372)
+     - slot 2
+     - 24.9%
+     - 451 uW
+   * - ``u_update.u_stage_c_gate``
+     - stage C (120)
+     - slot 3
+     - 24.9%
+     - 142 uW
+   * - ``u_update.u_decide_gate``
+     - ``d_table_*``, ``d_stash_index`` (84)
+     - slot 0
+     - 25.2%
+     - 98 uW
+   * - ``u_update.u_hash``, ``u_lookup.u_hash``
+     - ``index``, ``signature`` (76 each)
+     - hash load
+     - 23.4%, 44.0%
+     - 155 uW
+   * - ``u_update.u_maintenance_gate``
+     - ``scrub_row``, ``stash_pointer``, ``maintenance_phase`` (17)
+     - slot 2, reset
+     - 25.2%
+     - 16 uW
+   * - ``u_update.u_init_gate``
+     - ``init_address`` (8)
+     - sweep, reset
+     - 1.5%
+     - 9 uW
+   * - ``u_table.g_block_data[*]``
+     - ``block_write_data``, 2 x 64
+     - block written, reset
+     - 21.5%, 1.4%
+     - 176 uW
+   * - ``u_table.u_signature_gate``
+     - ``signature_address`` (36)
+     - lookup read
+     - 44.0%
+     - 28 uW
+   * - ``u_merge.u_residual_gate``
+     - ``check_residual`` (32)
+     - header or record, reset
+     - 10.6%
+     - 42 uW
+   * - ``u_merge.u_sequence_gate``
+     - ``expected``, ``backlog``, ``write_base``, ``tomb_free_seq``, the
+       pairs (105)
+     - beat with last, retirement, pair ready, reset
+     - 15.8%
+     - 140 uW
+   * - ``u_framer.u_frame_gate``
+     - ``frame_seq``, ``frame_end_seq``, ``frame_count``, ``frame_init`` (38)
+     - frame start, reset
+     - 1.7%
+     - 57 uW
+   * - ``u_framer.u_check_gate``
+     - ``frame_check`` (32)
+     - read in SEND_SUM, nonzero in IDLE, reset
+     - 18.2%
+     - 38 uW
+   * - ``u_framer.u_next_seq_gate``
+     - ``next_seq`` (16)
+     - push, link left, reset
+     - 16.8%
+     - 17 uW
+   * - ``u_framer.u_pointer_gate``
+     - ``acked``, ``send_ptr``, ``peer_credit``, ``replay_end``,
+       ``first_init``, ``retries`` (88)
+     - see below
+     - 8.7%
+     - 127 uW
+   * - ``u_framer.u_advertised_gate``
+     - ``sent_ack``, ``sent_credit``, ``adv_merged`` (48)
+     - header sent, link up, reset
+     - 1.7%
+     - 73 uW
+   * - ``u_regs.u_config_gate``
+     - configuration and table select (118)
+     - register write, reset
+     - 0.3%
+     - 188 uW
+
+The pointer gate opens on an acknowledge, a frame or replay start, an init
+answered or a link left, and in every cycle that the link is not up. The merge
+unit's sequence state changes only on the last beat of a frame, a retirement or
+a ready pair, so its gate opens on those three from flops, and the commit and
+frame result stay in the data path. The maintenance gate opens in every slot 2,
+which keeps ``take_maintenance`` off its enable.
+
+Together the 22 gates take 1,906 flops off the free clock, which spent 3.25 mW
+in release 2.3's sign-off, and save an estimated 2.5 mW at TT net of the gates'
+own cost, with up to 1.3 mW more from the free tree's smaller load. Every
+register keeps its name, and the hold muxes go, so the synthesized netlist has
+1,993 fewer cells and 1.1% less area. Outside the gates 579 ``clk_core`` flops in
+74 banks still load under an enable.
+
+In the synthesized netlist at SS, with ideal clocks and no wires, the new
+enables arrive at most 449 ps after the clock, at the framer's next-number gate
+through the decision to leave the link. Section Clock gates allows about 550 ps
+(460 ps of logic after a flop's 90 ps), and the merge queue's SRAM gates take
+439 ps in the same netlist. ``make enable-registers`` fails on any ``clk_core``
+bank of more than six flops that loads under an enable outside a gate and is not
+one of the thirteen above.
