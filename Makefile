@@ -336,7 +336,7 @@ spare-picture: $(PNR_DIR)/$(CHECKED).def
 
 # CONTINUOUS INTEGRATION
 ci: bench check-assertions check-assertions-case bench-release-cases formal formal-cases equivalence-release-2.3 \
-    equivalence-release-2.3-case ci-flow equivalence early check-floorplan-cases
+    equivalence-release-2.3-case ci-flow equivalence early check-floorplan-cases enable-registers enable-registers-case
 
 # SIGN-OFF
 # The whole sign-off of the layout built here, after the project's own checks on it and on its
