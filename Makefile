@@ -124,7 +124,8 @@ check-floorplan-cases: $(PNR_DIR)/8_detail_place.odb $(PLACED_DEF) $(SCAN_CHAIN_
 # enabled, and each register that takes a macro's word takes it only in the cycle after that macro
 # was enabled for a read.
 ASSERTIONS = ready_copy_equal ram_clock_on_access table_read_bank_enabled table_read_bank_word \
-             replay_beat_after_read replay_check_after_read queue_record_after_read
+             replay_beat_after_read replay_check_after_read queue_record_after_read scrub_row_from_zero \
+             scrub_row_by_one
 ASSERTION_CHECK = SIM="$(SIM)" $(PYTHON_EXE) scripts/check_assertions.py --design design.json \
                     $(addprefix --assertion ,$(ASSERTIONS))
 
@@ -148,6 +149,10 @@ check-assertions-case:
 	  --case fss_framer.sv tests/cases/assertions_replay_after_push.sed,FIRED: .*replay_beat_after_read.*replay_check_after_read)
 	$(call must_fail,assertions_queue_after_store,$(ASSERTION_CHECK) --work build/assertions/queue_after_store \
 	  --case fss_merge.sv tests/cases/assertions_queue_after_store.sed,FIRED: .*queue_record_after_read)
+	$(call must_fail,assertions_scrub_row_reset,$(ASSERTION_CHECK) --work build/assertions/scrub_row_reset \
+	  --case fss_update.sv tests/cases/assertions_scrub_row_reset.sed,FIRED: .*scrub_row_from_zero)
+	$(call must_fail,assertions_scrub_row_step,$(ASSERTION_CHECK) --work build/assertions/scrub_row_step \
+	  --case fss_update.sv tests/cases/assertions_scrub_row_step.sed,FIRED: .*scrub_row_by_one)
 
 # RELEASE DEFINE
 # The bench reads the release that REVISION must give from EXPECTED_REVISION in the design
