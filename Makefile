@@ -284,6 +284,18 @@ timing-profile:
 	  { tail -20 $(CHECK_DIR)/timing_profile.log; exit 1; }
 	@grep -h "^Timing profile" $(CHECK_DIR)/timing_profile.log
 
+# HOLD BUFFERS
+# Hold buffers of a layout by the paths they delay, for the run records
+HOLD_BUFFERS_ODB ?= $(PNR_DIR)/$(CHECKED).odb
+HOLD_BUFFERS_REPORT ?= $(CHECK_DIR)/hold_buffers.txt
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(CHECK_DIR) $(dir $(HOLD_BUFFERS_REPORT))
+	HOLD_BUFFERS_ODB=$(HOLD_BUFFERS_ODB) HOLD_BUFFERS_REPORT=$(HOLD_BUFFERS_REPORT) $(PNR) scripts/hold_buffers.tcl \
+	  > $(CHECK_DIR)/hold_buffers.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_buffers.log; exit 1; }
+	@grep -h "^Hold buffers" $(CHECK_DIR)/hold_buffers.log
+
 # PICTURES
 PICTURE_DIR = build/pictures
 

@@ -26,6 +26,9 @@ export SRAM_PAIR_GAP         = 8
 export SRAM_CLUSTER_SIZE     = 2
 export SRAM_CLOCK_SLEW       = 40
 export CLOCK_PORT_REPEAT_DISTANCE = 40
+# Inputs from which no path has a hold check: the resets are false paths for hold, and the test
+# inputs hold one value in each mode.
+export UNTIMED_HOLD_INPUTS   = rst_core_n rst_reg_n scan_mode scan_en
 export SETUP_MARGIN          = 0
 export HOLD_MARGIN           = 10
 
