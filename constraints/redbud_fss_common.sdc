@@ -88,6 +88,8 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 # test inputs, timed in the layout flow alone so that they get buffer trees
 if {$test_inputs_free} {
   set_input_delay {*}$core_outside 0 [get_ports {scan_mode scan_en}]
+  # Each holds one value in every mode that the sign-off times, so no path from them has a hold check.
+  set_false_path -hold -from [get_ports {scan_mode scan_en}]
 }
 
 # RESETS

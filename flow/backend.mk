@@ -31,6 +31,9 @@ export CLOCK_PORT_REPEAT_DISTANCE = 40
 export UNTIMED_HOLD_INPUTS   = rst_core_n rst_reg_n scan_mode scan_en
 export SETUP_MARGIN          = 0
 export HOLD_MARGIN           = 10
+# Registers whose mean clock arrival lies this near the clock's mean may each be the sign-off's
+# reference for the port budgets (ps).
+export PORT_REFERENCE_BAND   = 0.5
 
 # ROUTING
 export GRT_LAYER_ADJUSTMENT = 0.25

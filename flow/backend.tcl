@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] util.tcl]
 
 # TWO-CORNER LOADING
 # The stages after placement time setup at SS and hold at FF in one session. The SRAM has a
-# typical view only, and it stands in both corners.
+# typical view only, and it stands in both corners. Once the tree stands, the port budgets count
+# from clock arrivals that need the wires. The constraints are then read first as before the tree,
+# which gives the router its clock nets, and the stage reads them again with read_port_budgets once
+# it has estimated or read its parasitics.
 proc load_corners {database} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -18,7 +21,10 @@ proc load_corners {database} {
   }
 
   read_db $database
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set ::clock_tree_built 0
   read_constraints
+  set ::clock_tree_built $built
   source $::env(RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -54,6 +60,86 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
+# PORT REFERENCE PINS
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival). The
+# sign-off picks that register in a session of its own for each corner, so a delay's -min side takes
+# its register here at the fast corner and its -max side at the slow one. About 1,900 registers lie
+# within 0.5 ps of the mean at FF, and their early arrivals spread over 3 ps, so which one the
+# sign-off takes is settled by its rounding. Among those no more than PORT_REFERENCE_BAND farther
+# from the mean than the nearest one, the flow takes the one that times the port worst, so that
+# repair never reads a port better than the sign-off may.
+proc reference_arrivals {clock corner} {
+  global reference_arrivals
+  if {![info exists reference_arrivals($clock,$corner)]} {
+    set rows {}
+    foreach pin [register_clock_pins $clock] {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        lappend rows [list $pin $early $late]
+      }
+    }
+    set reference_arrivals($clock,$corner) $rows
+  }
+  return $reference_arrivals($clock,$corner)
+}
+
+# An input launches at the reference's arrival, so its hold is worst at the earliest early arrival
+# and its setup at the latest late one. An output is captured there, the other way round.
+proc port_reference {clock side direction} {
+  set corner [expr {$side eq "min" ? "fast" : "slow"}]
+  set rows [reference_arrivals $clock $corner]
+  set mean [mean [lmap row $rows {expr {([lindex $row 1] + [lindex $row 2]) / 2.0}}]]
+  set offsets [lmap row $rows {expr {abs(([lindex $row 1] + [lindex $row 2]) / 2.0 - $mean)}}]
+  set reach [expr {[tcl::mathfunc::min {*}$offsets] + $::env(PORT_REFERENCE_BAND)}]
+  set index [expr {$side eq "min" ? 1 : 2}]
+  set latest [expr {($direction eq "output") == ($side eq "min")}]
+  set best ""
+  foreach row $rows offset $offsets {
+    if {$offset > $reach} {
+      continue
+    }
+    set time [lindex $row $index]
+    if {$best eq "" || ($latest ? $time > [lindex $best 1] : $time < [lindex $best 1])} {
+      set best [list [lindex $row 0] $time]
+    }
+  }
+  if {$best eq ""} {
+    flow_error "no register of $clock has a rising clock arrival at $corner"
+  }
+  return [lindex $best 0]
+}
+
+proc port_delay {command words} {
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    return [uplevel #0 [list flow_$command {*}$words]]
+  }
+  set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+  set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
+  set given [lmap side {min max} {expr {"-$side" in $words ? $side : [continue]}}]
+  foreach side [expr {[llength $given] > 0 ? $given : {max min}}] {
+    set call $words
+    lset call [expr {$at + 1}] [port_reference $clock $side $direction]
+    if {[llength $given] == 0} {
+      set call [linsert $call 0 -$side]
+    }
+    uplevel #0 [list flow_$command {*}$call]
+  }
+}
+
+proc read_port_budgets {} {
+  array unset ::reference_arrivals
+  foreach command {set_input_delay set_output_delay} {
+    rename $command flow_$command
+    proc $command {args} "port_delay $command \$args"
+  }
+  read_constraints
+  foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename flow_$command $command
+  }
+}
+
 proc worst_slack {corner side} {
   with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only}
   set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text]
@@ -85,7 +171,7 @@ proc route_markers {report} {
 # HAND-OFF VIEWS
 # The database, DEF and netlist of a finished layout, then its parasitics and delays. Extraction
 # comes last, because it drops the router's patches from the database.
-proc write_views {stem} {
+proc write_views {stem {read_budgets 0}} {
   save_stage $stem
   write_def [file join $::env(PNR_DIR) $stem.def]
   write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] [file join $::env(PNR_DIR) $stem.v]
@@ -95,6 +181,14 @@ proc write_views {stem} {
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
+  }
+  if {$read_budgets} {
+    read_port_budgets
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  }
+  foreach corner {slow fast} {
     write_sdf -corner $corner -divider . [file join $::env(PNR_DIR) ${stem}_$corner.sdf]
   }
   foreach corner {slow fast} {

@@ -281,9 +281,10 @@ foreach net $branch_nets {
 }
 
 # TIMING AFTER THE TREE
-# The port budgets count from the mean clock arrival, so the constraints are read again now.
+# The port budgets count from the mean clock arrival, so the constraints are read again now, on
+# the estimate of the tree's wires.
 set ::clock_tree_built 1
-read_constraints
+read_port_budgets
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # The repair times the layout as the sign-off extracted it, one file per corner.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_port_budgets
 foreach corner {slow fast} {
   puts "Timing at $corner before the ECO: worst setup slack [worst_slack $corner max] ps, worst hold slack [worst_slack $corner min] ps"
 }

@@ -11,4 +11,4 @@ check_placement -verbose
 check_supplies
 
 # HAND-OFF
-write_views final
+write_views final 1

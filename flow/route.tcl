@@ -114,6 +114,8 @@ global_route \
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_port_budgets
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

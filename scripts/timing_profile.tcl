@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 set ::clock_tree_built 1
 load_corners $::env(PROFILE_ODB)
 read_spef -corner slow $::env(PROFILE_SPEF)
+if {[info exists ::env(PROFILE_SPEF_FAST)] && $::env(PROFILE_SPEF_FAST) ne ""} {
+  read_spef -corner fast $::env(PROFILE_SPEF_FAST)
+}
+read_port_budgets
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -61,7 +65,6 @@ lassign [path_ends $text] start end slack
 puts [format "Timing profile: worst setup at SS %.2f ps from %s to %s" $slack $start $end]
 
 if {[info exists ::env(PROFILE_SPEF_FAST)] && $::env(PROFILE_SPEF_FAST) ne ""} {
-  read_spef -corner fast $::env(PROFILE_SPEF_FAST)
   unset_case_analysis [get_ports scan_mode]
   unset_case_analysis [get_ports scan_en]
   with_output_to_variable text {report_checks -path_delay min -scenes fast -sort_by_slack -digits 2}
