@@ -29,6 +29,11 @@ export CLOCK_PORT_REPEAT_DISTANCE = 40
 # Inputs from which no path has a hold check: the resets are false paths for hold, and the test
 # inputs hold one value in each mode.
 export UNTIMED_HOLD_INPUTS   = rst_core_n rst_reg_n scan_mode scan_en
+# Registers that capture the other inputs are clocked this much ahead of the clock's mean at SS
+# (ps), through one of these buffers.
+export PORT_CAPTURE_LEAD     = 20
+export PORT_CAPTURE_BUFFERS  = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                               BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SETUP_MARGIN          = 0
 export HOLD_MARGIN           = 10
 # Registers whose mean clock arrival lies this near the clock's mean may each be the sign-off's

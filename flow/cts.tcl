@@ -53,6 +53,160 @@ foreach inst [$block getInsts] {
 puts "Spare flops on the tree: $spare_flops, now dont_touch"
 estimate_parasitics -placement
 
+# PORT CAPTURE BRANCHES
+# An input's budget counts from a reference register at the mean clock arrival, and the sign-off
+# gives the clock path that the reference shares with the capturing register no reconvergence
+# credit. At FF a capture register at the mean therefore reads its clock about 30 ps after the
+# launch, which the hold repair would make up with buffers on every port bit. The tree builder puts
+# the registers that capture inputs with a hold check on leaves and gated branches of their own.
+# Each such branch is hung one level higher, through a buffer sized so that its registers are
+# clocked PORT_CAPTURE_LEAD ahead of the clock's mean at SS, inside the port register skew of 30 ps.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  set pin [$inst findITerm CLK]
+  expr {$pin ne "NULL" ? $pin : [$inst findITerm A]}
+}
+
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# Registers below a cell of the tree, remembered by cell
+proc tree_registers {inst} {
+  global tree_registers
+  set name [$inst getName]
+  if {![info exists tree_registers($name)]} {
+    set found {}
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        if {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate $cell]} {
+          lappend found [$cell getName]
+        } else {
+          lappend found {*}[tree_registers $cell]
+        }
+      }
+    }
+    set tree_registers($name) $found
+  }
+  return $tree_registers($name)
+}
+
+proc mean_register_arrival {names corner} {
+  mean [lmap name $names {clock_arrival [get_pins $name/CLK] $corner}]
+}
+
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set capture {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports ||
+      [tcl::mathop::| 0 {*}[lmap pattern $::env(UNTIMED_HOLD_INPUTS) {string match $pattern $name}]]} {
+    continue
+  }
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
+    if {![get_property $end is_port]} {
+      set inst [$block findInst [get_full_name [$end instance]]]
+      if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+        dict set capture [$inst getName] 1
+      }
+    }
+  }
+}
+
+# The highest cell of the tree under which nearly all registers capture inputs
+set roots {}
+foreach name [dict keys $capture] {
+  set cell [clock_driver [[[$block findInst $name] findITerm CLK] getNet]]
+  set root ""
+  while {$cell ne "" && [clock_input $cell] ne "NULL"} {
+    set below [tree_registers $cell]
+    set captured [llength [lmap register $below {expr {[dict exists $capture $register] ? 1 : [continue]}}]]
+    if {$captured < 0.8 * [llength $below]} {
+      break
+    }
+    set root $cell
+    set cell [clock_driver [[clock_input $cell] getNet]]
+  }
+  if {$root ne ""} {
+    dict set roots [$root getName] $root
+  }
+}
+
+set means [dict create]
+foreach clock [all_clocks] {
+  foreach corner {slow fast} {
+    dict set means [get_name $clock] $corner [mean_register_arrival \
+      [lmap pin [register_clock_pins [get_name $clock]] {get_full_name [$pin instance]}] $corner]
+  }
+}
+
+set lead_cells {}
+set index 0
+dict for {root_name root} $roots {
+  set input [clock_input $root]
+  set upper [clock_driver [$input getNet]]
+  if {$upper eq "" || [is_clock_gate $upper] || [[clock_input $upper] getNet] eq "NULL"} {
+    continue
+  }
+  set registers [tree_registers $root]
+  set clock [get_name [lindex [get_property [get_pins [lindex $registers 0]/CLK] clocks] 0]]
+  set mean [dict get $means $clock slow]
+  set before [expr {$mean - [mean_register_arrival $registers slow]}]
+
+  set leaf_net [$input getNet]
+  set net [odb::dbNet_create $block port_capture_clock_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(PORT_CAPTURE_BUFFERS) 0]] \
+                port_capture_lead_$index]
+  [$buffer findITerm A] connect [[clock_input $upper] getNet]
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+
+  set best ""
+  foreach master $::env(PORT_CAPTURE_BUFFERS) {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set lead [expr {$mean - [mean_register_arrival $registers slow]}]
+    if {$best eq "" || abs($lead - $::env(PORT_CAPTURE_LEAD)) < abs([lindex $best 1] - $::env(PORT_CAPTURE_LEAD))} {
+      set best [list $master $lead]
+    }
+  }
+  lassign $best master lead
+  if {$lead <= $before} {
+    $input disconnect
+    $input connect $leaf_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    continue
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  set fast_lead [expr {[dict get $means $clock fast] - [mean_register_arrival $registers fast]}]
+  lappend lead_cells $buffer
+  puts [format "Port capture branch %s (%d registers) on %s by %s: lead %.1f ps at SS, was %.1f; %.1f ps at FF" \
+          $root_name [llength $registers] [[$upper getMaster] getName] $master $lead $before $fast_lead]
+  incr index
+}
+puts "Port capture branches: [llength $lead_cells] of [dict size $roots] hung higher, [dict size $capture] registers capture inputs"
+
 # SRAM BRANCH
 # Facing SRAMs have their clock pins across one channel from each other, and each such pair gets
 # a branch of its own.
@@ -273,7 +427,7 @@ lassign [worst_lead $pairs fast] lead driver
 puts "Clock port buffers: SRAM branches lead by [format %.1f $lead] ps at FF"
 
 # Repair must neither size nor remove the branch, or the lead moves.
-foreach cell $::branch_cells {
+foreach cell [concat $::branch_cells $lead_cells] {
   set_dont_touch [get_cells [$cell getName]]
 }
 foreach net $branch_nets {
