@@ -294,7 +294,7 @@ hold-buffers:
 	@mkdir -p $(CHECK_DIR) $(dir $(HOLD_BUFFERS_REPORT))
 	HOLD_BUFFERS_ODB=$(HOLD_BUFFERS_ODB) HOLD_BUFFERS_REPORT=$(HOLD_BUFFERS_REPORT) $(PNR) scripts/hold_buffers.tcl \
 	  > $(CHECK_DIR)/hold_buffers.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_buffers.log; exit 1; }
-	@grep -h "^Hold buffers" $(CHECK_DIR)/hold_buffers.log
+	@grep -h "^Hold buffer" $(CHECK_DIR)/hold_buffers.log
 
 # PICTURES
 PICTURE_DIR = build/pictures

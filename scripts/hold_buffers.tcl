@@ -30,14 +30,18 @@ proc port_bank {name} {
 
 set block [ord::get_db_block]
 set groups [dict create]
+set areas [dict create]
 set total 0
 set scan 0
+set scan_area 0.0
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} {
     continue
   }
   incr total
   set name [$inst getName]
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set ends [get_fanout -from [get_pins $name/Y] -endpoints_only -flat]
   set starts [get_fanin -to [get_pins $name/A] -startpoints_only -flat]
 
@@ -57,6 +61,7 @@ foreach inst [$block getInsts] {
   }
   if {$all_scan && [llength $ends] > 0} {
     incr scan
+    set scan_area [expr {$scan_area + $area}]
     continue
   }
 
@@ -84,21 +89,27 @@ foreach inst [$block getInsts] {
     set key [list [expr {$from_sram ? "sram" : "internal"}] - [join [lrange $registers 0 0] ,][expr {[llength $registers] > 1 ? ",..." : ""}]]
   }
   dict incr groups $key
+  dict set areas $key [expr {([dict exists $areas $key] ? [dict get $areas $key] : 0.0) + $area}]
 }
 
 # REPORT
 set functional [expr {$total - $scan}]
 set by_kind [dict create input 0 output 0 sram 0 internal 0]
+set kind_area [dict create input 0.0 output 0.0 sram 0.0 internal 0.0]
 dict for {key count} $groups {
   dict incr by_kind [lindex $key 0] $count
+  dict set kind_area [lindex $key 0] [expr {[dict get $kind_area [lindex $key 0]] + [dict get $areas $key]}]
 }
 set report [open $::env(HOLD_BUFFERS_REPORT) w]
-puts $report [format "%-8s %6s  %-40s %s" kind count port registers]
+puts $report [format "%-8s %6s %8s  %-40s %s" kind count um2 port registers]
 foreach {key count} [lsort -stride 2 -integer -decreasing -index 1 $groups] {
   lassign $key kind port registers
-  puts $report [format "%-8s %6d  %-40s %s" $kind $count $port $registers]
+  puts $report [format "%-8s %6d %8.2f  %-40s %s" $kind $count [dict get $areas $key] $port $registers]
 }
 close $report
 puts "Hold buffers: $total, $scan on scan inputs only, $functional on functional paths\
   ([dict get $by_kind input] from input ports, [dict get $by_kind output] to output ports,\
   [dict get $by_kind sram] from SRAMs, [dict get $by_kind internal] between registers)"
+puts [format "Hold buffer area: %.2f um2 on scan inputs only, %.2f from input ports, %.2f to output ports,\
+  %.2f from SRAMs, %.2f between registers" $scan_area [dict get $kind_area input] [dict get $kind_area output]\
+  [dict get $kind_area sram] [dict get $kind_area internal]]
