@@ -45,6 +45,17 @@ export GRT_LAYER_ADJUSTMENT = 0.25
 # An obstruction counts as wide metal, so a notch pin needs 72 nm of open space on both sides.
 export NOTCH_PIN_CLEARANCE  = 0.072
 
+# RECOVERY
+# After routing, cells step back to LVT or a smaller drive wherever every endpoint keeps this much
+# setup slack at both corners (ps), in the flow's own extraction, which reads setup about 7 ps worse
+# than the sign-off's. Only cells with this much more slack at their output are tried, in rounds.
+export RECOVER_SETUP_MARGIN = 15
+export RECOVER_CELL_SLACK   = 20
+export RECOVER_ROUNDS       = 3
+# Slew limit while the stage runs (ps), 30 ps under the kit's 320 ps at SS: rerouting the nets of
+# smaller cells moved slews by up to 5 ps.
+export RECOVER_MAX_SLEW     = 290
+
 # FINISHING
 # Fillers come in each threshold flavour in use, since a row's implant follows its cells.
 FILL_MASTERS      = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
@@ -78,8 +89,11 @@ $(PNR_DIR)/cts.odb: $(DETAIL_PLACE_ODB) flow/cts.tcl $(BACKEND_TCL)
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb flow/route.tcl $(BACKEND_TCL)
 	$(call backend_stage,route)
 
+$(PNR_DIR)/recover.odb: $(PNR_DIR)/route.odb flow/recover.tcl $(BACKEND_TCL)
+	$(call backend_stage,recover)
+
 FINAL_FILES = $(addprefix $(PNR_DIR)/,final.odb final.def final.v final.spef final_slow.sdf final_fast.sdf)
-$(FINAL_FILES) &: $(PNR_DIR)/route.odb flow/finish.tcl $(BACKEND_TCL)
+$(FINAL_FILES) &: $(PNR_DIR)/recover.odb flow/finish.tcl $(BACKEND_TCL)
 	$(call backend_stage,finish)
 
 # The ECO starts from the sign-off's own extraction of the final layout, so sign-off runs first.
@@ -91,9 +105,10 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/stream.py $(LAYER_TECH)
 	$(PYTHON_EXE) flow/stream.py --def $< --tech $(LAYER_TECH) --out $@ $(CELL_GDS) > $(PNR_DIR)/$*_stream.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/$*_stream.log; exit 1; }
 
-.PHONY: cts route finish gds eco
+.PHONY: cts route recover finish gds eco
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+recover: $(PNR_DIR)/recover.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 eco: $(PNR_DIR)/eco.gds

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-load_corners [file join $::env(PNR_DIR) route.odb]
+load_corners [file join $::env(PNR_DIR) recover.odb]
 
 # FILL
 # Every row is filled, so that each n-well run reaches a tap.
