@@ -26,13 +26,35 @@ export SRAM_PAIR_GAP         = 8
 export SRAM_CLUSTER_SIZE     = 2
 export SRAM_CLOCK_SLEW       = 40
 export CLOCK_PORT_REPEAT_DISTANCE = 40
+# Inputs from which no path has a hold check: the resets are false paths for hold, and the test
+# inputs hold one value in each mode.
+export UNTIMED_HOLD_INPUTS   = rst_core_n rst_reg_n scan_mode scan_en
+# Registers that capture the other inputs are clocked this much ahead of the clock's mean at SS
+# (ps), through one of these buffers.
+export PORT_CAPTURE_LEAD     = 20
+export PORT_CAPTURE_BUFFERS  = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                               BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SETUP_MARGIN          = 0
 export HOLD_MARGIN           = 10
+# Registers whose mean clock arrival lies this near the clock's mean may each be the sign-off's
+# reference for the port budgets (ps).
+export PORT_REFERENCE_BAND   = 0.5
 
 # ROUTING
 export GRT_LAYER_ADJUSTMENT = 0.25
 # An obstruction counts as wide metal, so a notch pin needs 72 nm of open space on both sides.
 export NOTCH_PIN_CLEARANCE  = 0.072
+
+# RECOVERY
+# After routing, cells step back to LVT or a smaller drive wherever every endpoint keeps this much
+# setup slack at both corners (ps), in the flow's own extraction, which reads setup about 7 ps worse
+# than the sign-off's. Only cells with this much more slack at their output are tried, in rounds.
+export RECOVER_SETUP_MARGIN = 15
+export RECOVER_CELL_SLACK   = 20
+export RECOVER_ROUNDS       = 3
+# Slew limit while the stage runs (ps), 30 ps under the kit's 320 ps at SS: rerouting the nets of
+# smaller cells moved slews by up to 5 ps.
+export RECOVER_MAX_SLEW     = 290
 
 # FINISHING
 # Fillers come in each threshold flavour in use, since a row's implant follows its cells.
@@ -67,8 +89,11 @@ $(PNR_DIR)/cts.odb: $(DETAIL_PLACE_ODB) flow/cts.tcl $(BACKEND_TCL)
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb flow/route.tcl $(BACKEND_TCL)
 	$(call backend_stage,route)
 
+$(PNR_DIR)/recover.odb: $(PNR_DIR)/route.odb flow/recover.tcl $(BACKEND_TCL)
+	$(call backend_stage,recover)
+
 FINAL_FILES = $(addprefix $(PNR_DIR)/,final.odb final.def final.v final.spef final_slow.sdf final_fast.sdf)
-$(FINAL_FILES) &: $(PNR_DIR)/route.odb flow/finish.tcl $(BACKEND_TCL)
+$(FINAL_FILES) &: $(PNR_DIR)/recover.odb flow/finish.tcl $(BACKEND_TCL)
 	$(call backend_stage,finish)
 
 # The ECO starts from the sign-off's own extraction of the final layout, so sign-off runs first.
@@ -80,9 +105,10 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/stream.py $(LAYER_TECH)
 	$(PYTHON_EXE) flow/stream.py --def $< --tech $(LAYER_TECH) --out $@ $(CELL_GDS) > $(PNR_DIR)/$*_stream.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/$*_stream.log; exit 1; }
 
-.PHONY: cts route finish gds eco
+.PHONY: cts route recover finish gds eco
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+recover: $(PNR_DIR)/recover.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 eco: $(PNR_DIR)/eco.gds
