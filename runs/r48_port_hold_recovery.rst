@@ -1,16 +1,17 @@
-R44 to R47: port hold, the flow's port reference and recovery
+R48 to R51: port hold, the flow's port reference and recovery
 =============================================================
 
 These runs take release 3.0's main line (commit 6fffd1d, the SRAM clock gates in
 the wrapper) through ``make gds`` and judge each layout with
 ``signoff run signoff/redbud_fss.toml --only slack,electrical,clocks,power -j 4``
-(R45 without power, R46 without clocks). Hold buffers are counted by
+(R49 without power, R50 without clocks). Hold buffers are counted by
 ``make hold-buffers``, which groups every buffer of the hold repair by the paths
 it delays. Every run fails ``electrical`` on the same six SRAM clock gate outputs
-(390 to 410 ps of slew at SS, over 320 ps), which the main line brings and these
-runs leave alone.
+(390 to 410 ps of slew at SS, over 320 ps), which that commit's ``ICGx1`` gates
+bring (run R44) and these runs leave alone. The line went on to the sized gates
+of run R45 and the enable gates of run R47 meanwhile, and run R52 joins the two.
 
-R44: the main line
+R48: the main line
 ------------------
 
 Functional hold buffers were 4,146, of them 2,126 on input port paths, and hold
@@ -46,7 +47,7 @@ session for each corner. About 1,900 registers lie within 0.5 ps of the mean at
 FF, and their early arrivals spread over 3 ps, so the pick moves a port's hold by
 up to 3 ps either way.
 
-R45: port budgets on the stage's parasitics
+R49: port budgets on the stage's parasitics
 -------------------------------------------
 
 Commit b0a01b1 reads the constraints after the tree as before it, which gives the
@@ -60,13 +61,13 @@ every signed-off mode, lose their hold check in the flow.
 On the rebuilt layout the flow and the sign-off agree on the input port paths'
 hold at FF within 1 ps on average (``sync_rx_data`` -0.1, ``lookup_key`` -0.3,
 ``learn_data`` -0.8 ps, the flow lower), and hold at FF is +8.2 ps at the
-sign-off. R45's layout was built while the band still counted from the mean, which
+sign-off. R49's layout was built while the band still counted from the mean, which
 gives the same registers where one lies within 0.5 ps of it. The 24 hold buffers
 on ``sync_tx_data`` went, and those on input paths
 rose from 2,126 to 2,379, since the flow no longer read them better than the
 sign-off.
 
-R46: the port capture registers ahead of the reference
+R50: the port capture registers ahead of the reference
 ------------------------------------------------------
 
 The sign-off gives the clock path that the reference register shares with a
@@ -89,17 +90,17 @@ registers lead the clock's mean by ``PORT_CAPTURE_LEAD`` (20 ps) at SS:
    Port capture branches: 10 of 10 hung higher, 934 registers capture inputs
 
 The lead is bounded by the port register skew of 30 ps at SS, and the sign-off
-reads 23.5 ps at SS, 18.8 ps at TT and 16.5 ps at FF, against 9.5 ps in R44. Hold
+reads 23.5 ps at SS, 18.8 ps at TT and 16.5 ps at FF, against 9.5 ps in R48. Hold
 buffers on input paths fell from 2,379 to 2,160 and their area from 205.8 to
-176.3 um2. Setup at SS on ``learn_data`` fell from 90 ps (R44) to 44.5 ps, now the
+176.3 um2. Setup at SS on ``learn_data`` fell from 90 ps (R48) to 44.5 ps, now the
 worst setup path.
 
 The lead covers about half of the 30 ps, and the rest stays with the repair.
 After routing the port paths still keep 21 to 26 ps of hold at FF (median), over
 the repair's 10 ps: one buffer is 9.5 ps (``BUFx2``) to 14 ps (``BUFx4``), and the
-route stage pads endpoints that meet hold narrowly (tools/README.rst).
+route stage pads endpoints that meet hold narrowly (tools notes).
 
-R47: recovery after routing
+R51: recovery after routing
 ---------------------------
 
 Commit af20d8e adds a stage between routing and finishing. It times the routed
@@ -129,10 +130,10 @@ Figures
    :widths: 34 16 16 17 17
 
    * - Figure
-     - R44 (6fffd1d)
-     - R45 (b0a01b1)
-     - R46 (956d48f)
-     - R47 (af20d8e)
+     - R48 (6fffd1d)
+     - R49 (b0a01b1)
+     - R50 (956d48f)
+     - R51 (af20d8e)
    * - Setup at SS, TT, FF (ps)
      - +34.3, +128.8, +179.0
      - +39.2, +131.6, +180.9
@@ -196,7 +197,7 @@ What failed or went unchecked
   clocks, and the route stage's repair stopped at its buffer limit.
 * The tree builder's ``-latency_as_skew`` with latencies on the capture registers'
   pins, with and without ``-hold_missed_only``, and ``repair_timing
-  -recover_power`` were tried and dropped (tools/README.rst).
+  -recover_power`` were tried and dropped (tools notes).
 * Taking hold buffers out after routing where the port paths have hold to spare was
   tried in the recovery stage and dropped: the stage timed the changed nets on the
   old extraction and read hold met, and with the buffers gone the timer read
@@ -205,6 +206,6 @@ What failed or went unchecked
   for hold at FF and 27.8 ps worse for setup at SS than the sign-off, and the
   flow leaves that.
 * Only the slack, electrical, clocks and power checks ran. The own checks ran on
-  R47's layout for the floorplan (pass) and the clock report (fails on the SRAM
-  clock gates' slew, as on R44); scan shift, unknowns after reset, the views and
+  R51's layout for the floorplan (pass) and the clock report (fails on the SRAM
+  clock gates' slew, as on R48); scan shift, unknowns after reset, the views and
   the abstract were not run.
