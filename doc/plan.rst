@@ -1860,23 +1860,43 @@ record.
 * Port paths into gated branches. Functional hold buffers rose from 4,018 in
   release 2.2 to 5,022 in release 2.3, with 340 more in front of the merge
   unit's receive skid ``g_skid[1].entry``, 110 on framer inputs and 40 on
-  ``sync_tx_data``. Their registers sit on gated branches that arrive about
-  35 ps after the port's reference pin at FF, and the same buffers set release
-  2.3's worst setup path (``sync_rx_data[4]``, +61.9 ps). We bring these
-  branches to the reference, by the tree's latency targets, the gate's place in
-  the tree or the register's clock, and take the buffers out.
-* The port reference. The flow's timer and the sign-off disagree by up to 4.2 ps
-  of hold on port paths with a reference pin (``scan_in[5]``: 3.1 ps in the
-  flow, 7.3 ps in the sign-off). The flow's view of the port reference is made
-  to match the sign-off's, so that repair works on the paths that the sign-off
-  sees.
+  ``sync_tx_data``, and the same buffers set release 2.3's worst setup path
+  (``sync_rx_data[4]``, +61.9 ps). The branches were not late. The skid's
+  registers stood 4 to 6 ps ahead of the mean clock arrival already. An input's
+  budget counts from a reference register at the mean arrival, and the sign-off
+  gives the clock path that the reference shares with the capture register no
+  credit: it takes the reference's early arrival and the capture register's late
+  one, 5% each way on about 300 ps of insertion delay at FF, so a capture
+  register at the mean sees its clock about 30 ps after the launch. After the
+  tree the flow hangs each branch of registers that capture inputs (934 of them)
+  one level higher, through a buffer sized so that they lead the mean by
+  ``PORT_CAPTURE_LEAD``. The port register skew of 30 ps at SS bounds that lead.
+  20 ps leaves 10 ps for the spread of the other port registers, and gives back
+  about half of the 30 ps. Hold repair covers the rest.
+* The port reference. The flow's timer and the sign-off disagreed by up to
+  4.2 ps of hold on port paths (``scan_in[5]``: 3.1 ps in the flow, 7.3 ps in
+  the sign-off), and on release 3.0's first layout the other way (7.9 ps in the
+  flow, 4.9 ps in the sign-off). The flow chose the reference register before
+  any wire parasitics and over both corners at once, where the sign-off chooses
+  it on its extraction in a session for each corner. About 1,900 registers lie
+  within 0.5 ps of the mean at FF, and their early arrivals spread over 3 ps, so
+  the choice moves a port's hold by up to 3 ps either way. The flow now reads the
+  port budgets again once a stage has its parasitics, takes the reference of a
+  ``-min`` delay at FF and of a ``-max`` delay at SS, and takes the worst of the
+  registers within ``PORT_REFERENCE_BAND`` (0.5 ps) of the nearest, so that
+  repair never reads a port better than the sign-off may.
 * Registers that load under an enable and are not behind a gate. They are
   counted from the netlist, and each bank above the width that section Gated
   enable registers derives is gated.
-* Recovery. A scripted stage takes back the cells that repair upsized or moved
-  to SLVT where the new layout no longer needs them, cell by cell by slack,
-  while setup at SS and hold at FF keep their margins. The run record gives the
-  cells, area and power that it recovered.
+* Recovery. A stage between routing and finishing takes back the cells that
+  repair upsized or moved to SLVT where the routed layout no longer needs them.
+  On the routed extraction at both corners it steps each logic cell with 20 ps
+  to spare at its output one master down, the LVT twin of an SLVT cell or else
+  the next smaller drive, in three rounds. It takes a step back on every path
+  left under 15 ps of setup or under the hold margin, and at every pin over a
+  slew or capacitance limit, with slews held to 290 ps while it runs. A flavour
+  swap keeps its wires, and the nets of smaller cells are routed again. The run
+  record gives the cells, area and power that it recovered.
 
 Gated enable registers
 ~~~~~~~~~~~~~~~~~~~~~~
