@@ -83,6 +83,35 @@ foreach bterm [$block getBTerms] {
 puts "Spare placement input: [llength $cells] standard cells, [llength $registers] registers,\
   [llength $pins] pins, [llength $control_pins] of them control ports"
 
+# Rows between a block's two macro rows hold only the gates of the north-edge macros at this
+# stage, but repair later puts buffers on their free sites, four of them 25.1 to 26.2 um from the
+# nearest spare in run R52. Their sites are covered as if they held cells.
+set macro_rows [lmap blockage [$block getBlockages] {rect_box [$blockage getBBox]}]
+set gap_limit [dbu $::env(MACRO_ROW_GAP_LIMIT)]
+set gap_sites {}
+foreach row [$block getRows] {
+  lassign [rect_box [$row getBBox]] rx1 ry1 rx2 ry2
+  set below 0
+  set above 0
+  foreach macro_row $macro_rows {
+    lassign $macro_row mx1 my1 mx2 my2
+    if {$mx1 < $rx2 && $mx2 > $rx1} {
+      if {$my2 <= $ry1 && $ry1 - $my2 < $gap_limit} {
+        set below 1
+      }
+      if {$my1 >= $ry2 && $my1 - $ry2 < $gap_limit} {
+        set above 1
+      }
+    }
+  }
+  if {$below && $above} {
+    for {set x [expr {$rx1 + [dbu 1]}]} {$x < $rx2} {incr x [dbu 2]} {
+      lappend gap_sites [list $x [expr {($ry1 + $ry2) / 2}]]
+    }
+  }
+}
+puts "Spare cover: [llength $gap_sites] free sites between macro rows covered as well"
+
 # CLUSTER CENTRES
 # A greedy cover of the placed cells: the candidate that brings the most uncovered cells within
 # SPARE_COVER_RADIUS becomes the next centre. Cells are counted in 2 um bins, and each candidate is
@@ -92,7 +121,7 @@ set bin [dbu 2]
 set grid [dbu $::env(SPARE_CANDIDATE_GRID)]
 set radius [dbu $::env(SPARE_COVER_RADIUS)]
 set weights [dict create]
-foreach point [concat $cells $pins] {
+foreach point [concat $cells $pins $gap_sites] {
   lassign $point x y
   dict incr weights "[expr {$x / $bin}] [expr {$y / $bin}]"
 }

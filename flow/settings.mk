@@ -90,6 +90,8 @@ export SPARE_TIE_FANOUT     = 24
 export SPARE_REACHABLE      = 2
 export SPARE_CLUSTER_LIMIT  = 40
 export SPARE_DATAPATH_SHARE = 0.2
+# Rows between two macro rows closer than this are reached only down the pin channels
+export MACRO_ROW_GAP_LIMIT  = 14
 export SPARE_CONTROL_UNITS  = u_framer u_merge u_update u_regs u_reg_bridge u_stash u_learn u_core_reset u_reg_reset
 export SPARE_DATAPATH_UNITS = u_lookup u_table
 export SPARE_CONTROL_PORTS  = reg_* *_valid *_ready *_last
