@@ -30,12 +30,17 @@ export CLOCK_PORT_REPEAT_DISTANCE = 40
 # inputs hold one value in each mode.
 export UNTIMED_HOLD_INPUTS   = rst_core_n rst_reg_n scan_mode scan_en
 # Registers that capture the other inputs are clocked this much ahead of the clock's mean at SS
-# (ps), through one of these buffers.
+# (ps), through one of these buffers. None of them leads the mean by more than the skew limit, the
+# plan's port register skew of 30 ps less 5 ps for what routing adds.
 export PORT_CAPTURE_LEAD     = 20
+export PORT_CAPTURE_SKEW_LIMIT = 25
 export PORT_CAPTURE_BUFFERS  = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                                BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SETUP_MARGIN          = 0
 export HOLD_MARGIN           = 10
+# The detailed route took up to 5.1 ps of hold at FF off the global routes' estimate (run R55), so
+# repair on the global routes keeps that much more.
+export ROUTE_HOLD_MARGIN     = 15
 # Registers whose mean clock arrival lies this near the clock's mean may each be the sign-off's
 # reference for the port budgets (ps).
 export PORT_REFERENCE_BAND   = 0.5

@@ -110,6 +110,11 @@ proc mean_register_arrival {names corner} {
   mean [lmap name $names {clock_arrival [get_pins $name/CLK] $corner}]
 }
 
+# The most that any of the registers leads the clock's mean
+proc largest_lead {names mean corner} {
+  tcl::mathfunc::max {*}[lmap name $names {expr {$mean - [clock_arrival [get_pins $name/CLK] $corner]}}]
+}
+
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set capture {}
 foreach port [all_inputs] {
@@ -167,6 +172,10 @@ dict for {root_name root} $roots {
   set clock [get_name [lindex [get_property [get_pins [lindex $registers 0]/CLK] clocks] 0]]
   set mean [dict get $means $clock slow]
   set before [expr {$mean - [mean_register_arrival $registers slow]}]
+  # A branch that leads already stays where it is.
+  if {$before >= $::env(PORT_CAPTURE_LEAD)} {
+    continue
+  }
 
   set leaf_net [$input getNet]
   set net [odb::dbNet_create $block port_capture_clock_$index]
@@ -179,16 +188,22 @@ dict for {root_name root} $roots {
   $buffer setLocation {*}[$root getLocation]
   $buffer setPlacementStatus PLACED
 
+  # No register of the branch may lead the mean by more than PORT_CAPTURE_SKEW_LIMIT. Unbounded,
+  # one branch of 153 registers came out 43.9 ps ahead, and the sign-off's port register skew
+  # failed at 44.6 ps (run R54).
   set best ""
   foreach master $::env(PORT_CAPTURE_BUFFERS) {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set lead [expr {$mean - [mean_register_arrival $registers slow]}]
+    if {[largest_lead $registers $mean slow] > $::env(PORT_CAPTURE_SKEW_LIMIT)} {
+      continue
+    }
     if {$best eq "" || abs($lead - $::env(PORT_CAPTURE_LEAD)) < abs([lindex $best 1] - $::env(PORT_CAPTURE_LEAD))} {
       set best [list $master $lead]
     }
   }
-  lassign $best master lead
+  lassign [expr {$best eq "" ? [list "" $before] : $best}] master lead
   if {$lead <= $before} {
     $input disconnect
     $input connect $leaf_net
@@ -201,8 +216,9 @@ dict for {root_name root} $roots {
   estimate_parasitics -placement
   set fast_lead [expr {[dict get $means $clock fast] - [mean_register_arrival $registers fast]}]
   lappend lead_cells $buffer
-  puts [format "Port capture branch %s (%d registers) on %s by %s: lead %.1f ps at SS, was %.1f; %.1f ps at FF" \
-          $root_name [llength $registers] [[$upper getMaster] getName] $master $lead $before $fast_lead]
+  puts [format "Port capture branch %s (%d registers) on %s by %s: lead %.1f ps at SS, was %.1f, the earliest register %.1f; %.1f ps at FF" \
+          $root_name [llength $registers] [[$upper getMaster] getName] $master $lead $before \
+          [largest_lead $registers $mean slow] $fast_lead]
   incr index
 }
 puts "Port capture branches: [llength $lead_cells] of [dict size $roots] hung higher, [dict size $capture] registers capture inputs"

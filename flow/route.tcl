@@ -117,7 +117,7 @@ estimate_parasitics -global_routing
 read_port_budgets
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
