@@ -364,8 +364,8 @@ module fss_framer (
   end
 
   // REPLAY READ CHECKS
-  replay_check_after_read: assert property (@(posedge clk) rst_n && send_state == SEND_SUM && read_pending |-> $past(sram_enable && !sram_write && !scan_mode));
-  replay_beat_after_read: assert property (@(posedge clk) rst_n && capture_half != 2'b00 |-> $past(sram_enable && !sram_write && !scan_mode));
+  replay_check_after_read: assert property (@(posedge clk) (rst_n && send_state == SEND_SUM && read_pending) !== 1'b1 || ($past(sram_enable && !sram_write && !scan_mode)));
+  replay_beat_after_read: assert property (@(posedge clk) (rst_n && capture_half != 2'b00) !== 1'b1 || ($past(sram_enable && !sram_write && !scan_mode)));
 
   // FRAME REGISTERS
   // Every start of a frame leaves IDLE, so the frame's number, end and count

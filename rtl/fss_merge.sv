@@ -440,7 +440,7 @@ module fss_merge (
     end
   end
 
-  queue_record_after_read: assert property (@(posedge clk) rst_n && read_pending |-> $past(sram_enable && !store_now && !scan_mode));
+  queue_record_after_read: assert property (@(posedge clk) (rst_n && read_pending) !== 1'b1 || ($past(sram_enable && !store_now && !scan_mode)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

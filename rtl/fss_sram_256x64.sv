@@ -27,7 +27,7 @@ module fss_sram_256x64 (
 
   // The gate passes an edge only when the enable was high before it. Edges before reset, with
   // the enable still unknown, are not checked.
-  ram_clock_on_access: assert property (@(posedge ram_clock) !$isunknown(chip_enable) |-> scan_mode | chip_enable);
+  ram_clock_on_access: assert property (@(posedge ram_clock) (scan_mode | chip_enable) !== 1'b0);
 
   fakeram_256x64 u_ram (
     .clk     (ram_clock),

@@ -151,8 +151,8 @@ module fss_table
     // was read in the cycle before and take that bank's new word. The sign-off's simulator shares
     // $past of a generate scope's own names among its iterations, so they are named by scope.
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_check
-      table_read_bank_enabled: assert property (@(posedge clk) rst_n && bank_read == bank && $past(g_way[way].bank_enable != '0 && !g_way[way].write_enable && !scan_mode) |-> $past(g_way[way].bank_enable[bank]));
-      table_read_bank_word: assert property (@(posedge clk) rst_n && $past(g_way[way].bank_enable[bank] && !g_way[way].write_enable && !scan_mode, 2) |-> read_data[way] === $past(g_way[way].bank_data[bank]));
+      table_read_bank_enabled: assert property (@(posedge clk) (rst_n && bank_read == bank && $past(g_way[way].bank_enable != '0 && !g_way[way].write_enable && !scan_mode)) !== 1'b1 || ($past(g_way[way].bank_enable[bank])));
+      table_read_bank_word: assert property (@(posedge clk) (rst_n && $past(g_way[way].bank_enable[bank] && !g_way[way].write_enable && !scan_mode, 2)) !== 1'b1 || (read_data[way] === $past(g_way[way].bank_data[bank])));
     end
 
     // Signature compare

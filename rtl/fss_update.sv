@@ -333,8 +333,8 @@ module fss_update
   end
 
   // The scrub walks the rows in order from row 0, which no port shows.
-  scrub_row_from_zero: assert property (@(posedge clk) rst_n && !$past(rst_n) |-> scrub_row == '0);
-  scrub_row_by_one: assert property (@(posedge clk) rst_n && $past(rst_n) |-> scrub_row == $past(scrub_row) || scrub_row == $past(scrub_row) + 1'b1);
+  scrub_row_from_zero: assert property (@(posedge clk) (rst_n && !$past(rst_n)) !== 1'b1 || (scrub_row == '0));
+  scrub_row_by_one: assert property (@(posedge clk) (rst_n && $past(rst_n)) !== 1'b1 || (scrub_row == $past(scrub_row) || scrub_row == $past(scrub_row) + 1'b1));
 
   // STAGE A: ISSUED OPERATION
   logic                        a_valid;
