@@ -407,6 +407,96 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 38,511 logic cells
+   * - R44
+     - 6fffd1d
+     - routed, SRAM gates as ICGx1; sign-off slack, electrical, power: slack passes, electrical fails on six gated SRAM clock nets (387 ps)
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 39,580 synthesized cells
+   * - R45
+     - 7d84a9e
+     - routed, SRAM gates sized to ICGx8DC; slack and electrical pass, 86.9 mW; floorplan check fails ``spare_reach``
+     - +53.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um
+   * - R46
+     - 775f78f
+     - routed, control registers held in detailed placement; slack, electrical and power pass, 86.8 mW; floorplan check passes
+     - +42.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 228.15 x 207.36 um
+   * - R47
+     - 6ec0f3a
+     - routed with the 22 enable gates; slack, electrical and power pass, 83.3 mW
+     - +55.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,587 synthesized cells
+   * - R48 to R51
+     - 6fffd1d to af20d8e
+     - port reference, port capture branches and recovery on the line before the enable gates (own record)
+     - +34.3 to +44.5
+     - 0
+     - +4.9 to +8.2
+     - 0
+     - 0
+     - 228.15 x 207.36 um
+   * - R52
+     - 8e14ab1
+     - routed, both lines joined; slack, electrical and power pass, 83.2 mW
+     - +20.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 228.15 x 207.36 um
+   * - R53
+     - 8e14ab1
+     - whole sign-off of R52's layout: SIGNOFF PASS; own floorplan check on the routed database fails the spare cover (26.2 um)
+     - +20.1
+     - 0
+     - +4.9 (SS)
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,518 logic cells
+   * - R54
+     - 917def4
+     - whole sign-off with ``--record``, spare cover fixed: SIGNOFF FAIL on port register skew (44.6 ps)
+     - +25.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 228.15 x 207.36 um
+   * - R55
+     - ebc0636
+     - sign-off slack, port capture branches bounded: hold at FF +5.9 ps
+     - +21.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 228.15 x 207.36 um
+   * - R56
+     - 96fa3cd
+     - whole sign-off with ``--record``, hold margin 15 ps on global routes: SIGNOFF PASS, 82.6 mW
+     - +15.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,518 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
@@ -415,10 +505,11 @@ passing one), R07 with R08 (the notch markers and the clock slew limit), R09
 to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), R18 to R22
 (the ``STASH_PEAK`` ECO and release 1.2), R23 to R27 (the 769 ps grade and
 release 2.0), R28 to R33 (spare cells, ``REVISION`` and release 2.1), R34 to R37
-(the metal ECO and release 2.2) and R38 on (release 2.3). Runs up to R22 are at
+(the metal ECO and release 2.2), R38 to R43 (release 2.3), R44 on (release
+3.0) and R48 to R51 (the port hold buffers and recovery of release 3.0). Runs up to R22 are at
 943 ps. R28, R29, R34 and R38 give the flow's own timer after extraction, the
-others the sign-off's. ``runs/signoff.csv`` holds R41's main figures for the
-record check. ``runs/redbud_fss_routed.png`` is the routed layout of R41
-(``make pictures``) and ``runs/redbud_fss_spares.png`` its spare clusters
-(``make spare-picture``). ``runs/redbud_fss_eco.png`` is the fix of R34, drawn at
+others the sign-off's. ``runs/signoff.csv`` holds R56's main figures for the
+record check. ``runs/redbud_fss_routed.png`` is the routed layout of R56
+(``make pictures``), and ``runs/redbud_fss_spares.png`` the spare clusters of
+R41 (``make spare-picture``). ``runs/redbud_fss_eco.png`` is the fix of R34, drawn at
 commit eb41ad6.

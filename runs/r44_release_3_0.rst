@@ -305,8 +305,8 @@ Release 3.0 against release 2.3
      - 27 of 30, 16 of 20
      - 27 of 30, 15 of 20
    * - Clock gates
-     - 68 on register banks
-     - 90 on register banks, 20 on SRAMs
+     - 67 on register banks
+     - 89 on register banks, 20 on SRAMs
 
 The recovery stage stepped 5,384 cells down on the final layout (459 to LVT,
 4,985 to a smaller drive, 158.7 um2) and left setup at 15.3 ps in the layout
