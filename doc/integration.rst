@@ -7,18 +7,72 @@ with the metal stack cut at M7, twenty ``fakeram_256x64`` macros inside,
 is the speed grade of release 2.0, and releases up to 1.2 ran ``clk_core`` at
 943 ps. Release 2.1 adds spare cells and a revision register for fixes in metal
 alone, and release 2.2 is the first such fix. Release 2.3 carries that fix in its
-RTL and is laid out anew on release 2.2's outline, pins and power grid. The chip
-places the inter-switch MAC in the block's notch, connects the pins on the
-block's edges and feeds the block's M7 straps. What the ports do is specified in
-the Redbud-FSS interface specification, and how the block is built in the
-Redbud-FSS specification.
+RTL and is laid out anew on release 2.2's outline, pins and power grid. Release
+3.0 gates each SRAM's clock by its chip enable and cuts the standard cells' power,
+on release 2.3's outline, pins and power grid. The chip places the inter-switch
+MAC in the block's notch, connects the pins on the block's edges and feeds the
+block's M7 straps. What the ports do is specified in the Redbud-FSS interface
+specification, and how the block is built in the Redbud-FSS specification.
 
-The figures come from run R41, the whole sign-off with ``--record`` of release
-2.3's layout, and from the project's own checks and the hand-off views of that
-layout. R41 ended in ``SIGNOFF PASS`` with 61.9 ps of setup slack at SS and
-6.9 ps of hold slack at FF. Figures that rest on the typical-only SRAM timing
+The figures come from run R56, the whole sign-off with ``--record`` of release
+3.0's final layout, and from the project's own checks and the hand-off views of
+that layout. R56 ended in ``SIGNOFF PASS`` with 15.0 ps of setup slack at SS and
+9.3 ps of hold slack at FF. Figures that rest on the typical-only SRAM timing
 view are marked as estimates. A sentence that names an earlier run gives that
 run's figure for a part of the block that the later releases do not change.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.3's function at 769 ps with less power (Redbud-FSS
+specification, section Release 3.0 power). Each SRAM's clock passes a clock gate
+of its own (``ICGx8DC``), placed on the free site nearest the macro's clock pin.
+The gate opens only in a cycle in which the macro's chip enable is high, and
+``scan_mode`` holds it open. 22 new clock gates take 1,906 flops that load under
+an enable off the free clock. The branches of the registers that capture inputs
+hang one level higher in the tree, so that they lead the mean arrival, and in run
+R56 no port register lies more than 20.1 ps from the mean at SS. The block is
+placed and routed anew on release 2.3's outline, pins, pin order, macro
+placement and power grid. For the chip:
+
+* ``REVISION`` reads 0x00000300, and nothing else that software sees changes
+  (interface specification, section Register map). Release 2.3 is rebuilt from
+  commit 38c2237.
+* The abstract is byte for byte that of releases 1.1 to 2.3, so the chip's
+  floorplan and its routing to the block stay as they are.
+* The six timing models under ``views/`` are new, written from the layout that
+  run R56 signed off, and the chip must take them with the new netlist and SPEF.
+  Among the functional ports the input checks of ``lookup_key``, ``learn_data``
+  and ``sync_rx_data`` move most, by up to 81, 60 and 111 ps at SS with a 20 ps
+  slew, because their capture branches now hang higher in the tree. The clock
+  tree paths of ``clk_core`` at SS move by less than 5 ps (section Balancing
+  against the chip).
+* The mean ``clk_core`` arrival at the registers falls from 404.5 ps to 401.4 ps
+  at SS in run R56 (299.5 ps at TT and 242.6 ps at FF, both 2.9 ps earlier than
+  in release 2.3). The chip should balance its tree to the new figure. Left at
+  release 2.3's, its registers see the edge about 3 ps after the block's
+  reference register, which takes 3 ps from the chip's side of every input
+  budget and from its hold on the block's outputs. ``clk_reg`` moves by 1 ps or
+  less.
+* The scan stitch still orders the flops by clock branch, and ``clk_core`` now
+  has 89 branches behind clock gates (67 in release 2.3). Chains 0 to 11 hold
+  gated flops alone, chain 12 starts gated and ends free, chains 13 and 14 hold
+  free flops alone, and chain 15 keeps the 77 ``clk_reg`` flops. The lengths and
+  the inverted chains (1, 5, 9, 13 and 15) are those of release 2.3, but every
+  chain holds other flops or another order, so the chip's scan patterns must be
+  made anew (section Scan).
+* The block draws 82.6 mW at TT with the workload in run R56 (142.8 mW in
+  release 2.3, run R41), an estimate. The SRAMs take 68.0 mW of it, of which
+  15.1 mW is their clock-pin energy (69.9 mW in release 2.3). The clock network
+  takes 3.29 mW, the registers 5.48 mW and the combinational logic 5.77 mW
+  (section Power grid).
+* The spare stage ran again on the new placement. The netlists and the SPEF hold
+  759 spare gates and flops and 146 tie cells (905 cells) in 46 clusters, named
+  and tied as in release 2.1. Every placed cell of run R56's layout lies within
+  25 um of a spare (the farthest at 20.9 um), the free sites between a block's
+  two macro rows included. Every control register and control port finds spares
+  for a fix the size of release 1.2's ``STASH_PEAK`` change within 50 um. The 63
+  spare flops are on no scan chain, and no spare is in use.
 
 Release 2.3
 -----------
@@ -188,18 +242,18 @@ each of M1 to M7 they are two rectangles, (0, 0) to (228.150, 124.470) and
 (0, 124.470) to (148.284, 207.360), and the notch is left open. ``SIZE`` is that of
 the bounding box, so a tool that reads only ``SIZE`` sees a rectangle. The chip
 must therefore place the inter-switch MAC in the notch by the block's coordinates
-above, and treat the notch as free of the block's metal. The GDS of run R41 has no
+above, and treat the notch as free of the block's metal. The GDS of run R56 has no
 shape of the block in the notch on any layer.
 
-Nothing of the block lies above M7 (the GDS of run R41 holds no layer above it),
+Nothing of the block lies above M7 (the GDS of run R56 holds no layer above it),
 and the technology has no layer above M7 either, so the chip routes nothing over
 the block. Every signal reaches the block at a pin on its edges, and the supplies
 at its M7 straps.
 
 Every shape of the block lies inside the L, on every layer: the own check
 ``make check-outline`` holds the GDS to the outline polygon, and passes on the
-GDS of run R41 (35 layers), as on those of runs R13 and R14. The core stands one
-row (0.270 um) inside the south edge, the north edge of the west arm and the
+GDS of run R56 (35 layers), as on those of runs R13, R14 and R41. The core stands
+one row (0.270 um) inside the south edge, the north edge of the west arm and the
 notch's south edge, so the outermost rails end 0.261 um inside those edges and
 the cells' layout at least 0.248 um inside. The M7 straps and the macros reach
 the outline flush. The west and east edges and the notch's west edge carry cells
@@ -215,7 +269,7 @@ The signal pins lie on four edges, as the floorplan places them (Redbud-FSS
 specification, section Pins). Every pin is a rectangle 0.024 um wide, flush with
 its edge and 0.096 um deep, on M4 along the vertical edges and on M5 along the
 horizontal ones. The span is the range of pin centres along the edge, taken from
-the abstract of run R25, which is byte for byte that of releases 1.1 to 2.3.
+the abstract of run R25, which is byte for byte that of releases 1.1 to 3.0.
 Bit 0 of every bus lies at the low end of its span (south or west).
 
 .. list-table::
@@ -318,67 +372,82 @@ points as ideal sources.
 
    * - Net
      - Limit
-     - Static IR drop, run R41
+     - Static IR drop, run R56
    * - ``VDD``
      - 21 mV (3% of 0.7 V)
-     - 8.83 mV (1.26%)
+     - 5.28 mV (0.75%)
    * - ``VSS``
      - 21 mV
-     - 9.59 mV (1.37%)
+     - 5.37 mV (0.77%)
 
-Both nets drop most at the table macro in the north-west corner (way 0, bank 0),
-at about (8.4, 185.3) on ``VDD`` and (8.4, 184.9) on ``VSS``, with the same
-figures as in releases 2.1 and 2.2 (runs R30 and R35). In release 2.0 (run R25)
-``VSS`` dropped most, 9.70 mV, at the head buffers of the SRAM clock branches
-beside the root of the ``clk_core`` tree.
+``VDD`` drops most at the low macro of the replay buffer
+(``u_framer.u_replay_low``), at about (139.9, 83.8), and ``VSS`` at the table
+macro in the north-west corner (way 0, bank 0), at about (8.4, 184.9). Release
+2.3 (run R41) dropped 8.83 mV and 9.59 mV, both at the north-west table macro.
+The drop fell with the SRAMs' power.
 
 The analysis is static, at the typical corner in ``func``, with the activity of
 the testbench's workload run simulated without cell delays and with ``clk_core``
-at 770 ps in the simulation. In it the block draws 142.8 mW, split by group as
-below (run R41, ``make power-groups``).
+at 770 ps in the simulation. In it the block draws 82.6 mW, split by group as
+below (``make power-groups``), against release 2.3's 142.8 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Group
-     - mW
-     - Share
+     - Run R41, mW
+     - Run R56, mW
+     - Share, R56
    * - SRAMs, clock-pin energy of their view (20 macros)
      - 69.87
-     - 48.9%
+     - 15.08
+     - 18.2%
    * - SRAMs, other pins' energy of their view
      - 0.14
-     - 0.1%
+     - 0.14
+     - 0.2%
    * - SRAMs, switching of their output nets
      - 0.48
+     - 0.23
      - 0.3%
    * - SRAMs, 2.5 mW a macro that the sign-off adds
      - 50.00
-     - 35.0%
+     - 50.00
+     - 60.5%
    * - Clock network
      - 4.45
-     - 3.1%
+     - 3.29
+     - 4.0%
    * - Registers
      - 7.98
-     - 5.6%
+     - 5.48
+     - 6.6%
    * - Combinational logic
      - 7.20
-     - 5.0%
+     - 5.77
+     - 7.0%
    * - Leakage, SRAMs
      - 2.58
-     - 1.8%
+     - 2.58
+     - 3.1%
    * - Leakage, standard cells
      - 0.09
+     - 0.07
      - 0.1%
    * - Total
      - 142.78
+     - 82.64
      - 100%
 
-The SRAMs draw 123.1 mW, 73.1 mW of it from their typical-only Liberty view, so
-the power and the drop are estimates. The view charges every edge of an SRAM's
-clock whether or not the macro is enabled, so 119.9 mW of the total do not
-follow the traffic in this model.
+The SRAMs draw 68.0 mW, 18.0 mW of it from their typical-only Liberty view, so
+the power and the drop are estimates. The view charges every edge at a macro's
+clock pin, and behind its gate a macro sees an edge only in a cycle in which it
+is enabled. In the workload run that is 19.4% of the cycles for the table banks,
+49.7% for the replay buffer and 11.0% for the merge queue, the same shares as in
+release 2.3. The sign-off's 2.5 mW a macro and the SRAMs' leakage, 52.6 mW in
+all, do not follow the traffic in this model. The standard cells take 14.6 mW
+against 19.7 mW in release 2.3.
 
 The drop is counted from the feed points inward. The chip's own drop from its
 supply to the feed points adds to it, and the sum must stay within the chip's
@@ -391,10 +460,13 @@ Clocks
 Both clocks enter on the south edge and are asynchronous to each other. Each has
 its own tree inside the block, balanced over the block's registers. The SRAM clock
 pins of ``clk_core`` hang on a branch of their own that runs ahead of the
-registers on purpose (Redbud-FSS specification, section SRAM clock lead).
+registers on purpose (Redbud-FSS specification, section SRAM clock lead), and
+from release 3.0 each SRAM's clock pin sits behind its own clock gate at the end
+of that branch. The registers that capture inputs hang one level higher than the
+rest, so that they lead the mean arrival (section Balancing against the chip).
 
 The table gives the insertion from the clock pin to the register clock pins of
-the layout of run R41, from the own clock report of each corner. Each arrival
+the layout of run R56, from the own clock report of each corner. Each arrival
 is taken midway between the early and the late arrival, under the constraints'
 derates of 5%, with the routed parasitics. The figures are the same in ``func``
 and ``shift``.
@@ -408,57 +480,64 @@ and ``shift``.
      - Registers, min to max
      - Mean
      - Skew
-     - SRAM clock pins (20)
+     - SRAM clock pins, behind their gates (20)
    * - ``clk_core``
      - SS
-     - 391.4 to 416.3 ps
-     - 405.2 ps
-     - 24.9 ps
-     - 193.2 to 244.3 ps
+     - 380.4 to 420.2 ps
+     - 403.9 ps
+     - 39.8 ps
+     - 199.5 to 242.5 ps
    * -
      - TT
-     - 292.3 to 311.3 ps
-     - 302.4 ps
-     - 19.0 ps
-     - 145.3 to 186.8 ps
+     - 284.9 to 314.0 ps
+     - 300.9 ps
+     - 29.1 ps
+     - 149.2 to 182.8 ps
    * -
      - FF
-     - 236.7 to 253.1 ps
-     - 245.2 ps
-     - 16.4 ps
-     - 118.4 to 154.7 ps
+     - 231.4 to 254.6 ps
+     - 243.3 ps
+     - 23.2 ps
+     - 121.1 to 149.4 ps
    * - ``clk_reg``
      - SS
-     - 79.2 to 80.5 ps
-     - 80.0 ps
-     - 1.3 ps
+     - 71.3 to 82.5 ps
+     - 79.1 ps
+     - 11.2 ps
      - none
    * -
      - TT
-     - 59.5 to 60.4 ps
-     - 60.0 ps
-     - 0.9 ps
+     - 52.9 to 62.1 ps
+     - 59.3 ps
+     - 9.2 ps
      - none
    * -
      - FF
-     - 48.2 to 49.1 ps
-     - 48.8 ps
-     - 0.9 ps
+     - 42.6 to 50.7 ps
+     - 48.2 ps
+     - 8.1 ps
      - none
 
-``clk_core`` reaches 11,220 registers, the 64 spare flops among them, and
-``clk_reg`` 77. The SRAM clock pins lead the mean register arrival by 160.9 to
-212.0 ps at SS and by 90.5 to 126.8 ps at FF. Against the registers that drive
-each pair of macros, the layout tool's clock tree report of the same layout
-gives branch leads of 151.0 to 211.6 ps at SS and 82.0 to 127.6 ps at FF. These
-arrivals are estimates, because the load of the SRAM clock pins comes from the
-typical-only view.
+``clk_core`` reaches 11,219 registers, the 63 spare flops among them, and
+``clk_reg`` 77. The skew at SS was 24.9 ps on ``clk_core`` and 1.3 ps on
+``clk_reg`` in release 2.3 (run R41). In the sign-off of run R56 the registers
+of ``clk_core`` span 37.0 ps at SS, and its port registers lie within 20.1 ps of
+the mean (section Balancing against the chip).
+
+The arrivals at the SRAM clock pins include the gate's delay. These pins lead the
+mean register arrival by 161.4 to 204.4 ps at SS and by 93.9 to 122.2 ps at FF.
+Against the registers that drive each pair of macros, the layout tool's clock
+tree report of the same layout gives branch leads of 146.5 to 198.6 ps at SS and
+82.6 to 116.3 ps at FF. These arrivals are estimates, because the load of the
+SRAM clock pins comes from the typical-only view.
 
 Every pin of both clock networks is held to 80 ps of transition at every corner
 and in both modes (Redbud-FSS specification, section Clock slew). No pin exceeds
-it in run R41. The worst, 67.1 ps at SS at the input of the first buffer of SRAM
-clock branch 7, lies 12.9 ps under the limit. Releases 2.1 and 2.2 had 12.1 ps
-(runs R29 and R35) and release 2.0 had 2.5 ps (run R25).
+it on run R56's layout. The worst, 71.1 ps at SS at the input of the trunk
+buffer ``clkbuf_5_1__f_clk_core``, whose net also drives two port capture
+branches, lies 8.9 ps under the limit. Release 2.3 had 12.9 ps (run R41), at the
+input of an SRAM branch's first buffer. The SRAM gates drive their clock pins at
+57.3 ps or less, an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -470,28 +549,28 @@ clock branch 7, lies 12.9 ps under the limit. Releases 2.1 and 2.2 had 12.1 ps
      - Worst slew in the clock network
    * - ``clk_core``
      - SS
-     - 51.0 ps, an SRAM clock pin
-     - 67.1 ps, the input of an SRAM branch's first buffer
+     - 57.3 ps, an SRAM clock pin
+     - 71.1 ps, the input of a trunk buffer
    * -
      - TT
-     - 43.8 ps
-     - 61.4 ps
+     - 47.0 ps, an SRAM clock pin
+     - 56.5 ps, the input of a leaf buffer behind a clock gate
    * -
      - FF
-     - 40.4 ps
-     - 58.9 ps
+     - 42.2 ps, an SRAM clock pin
+     - 52.8 ps, the input of a leaf buffer behind a clock gate
    * - ``clk_reg``
      - SS
-     - 16.8 ps
+     - 16.2 ps
      - 18.8 ps
    * -
      - TT
-     - 12.1 ps
-     - 14.4 ps
+     - 11.5 ps
+     - 14.5 ps
    * -
      - FF
-     - 9.9 ps
-     - 12.5 ps
+     - 9.4 ps
+     - 12.7 ps
 
 Balancing against the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,51 +589,61 @@ block's port registers.
 
    * - Clock
      - Corner
-     - Mean arrival, run R41
+     - Mean arrival, run R56
      - Port registers
      - Farthest from the mean
    * - ``clk_core``
      - SS
-     - 404.5 ps
+     - 401.4 ps
      - 1,170
-     - 5.6 ps
+     - 20.1 ps
    * -
      - TT
-     - 302.4 ps
+     - 299.5 ps
      -
-     - 5.1 ps
+     - 14.9 ps
    * -
      - FF
-     - 245.5 ps
+     - 242.6 ps
      -
-     - 5.0 ps
+     - 11.8 ps
    * - ``clk_reg``
      - SS
-     - 79.7 ps
-     - 69
-     - 0.7 ps
+     - 78.7 ps
+     - 68
+     - 7.7 ps
    * -
      - TT
-     - 59.8 ps
+     - 59.1 ps
      -
-     - 0.4 ps
+     - 6.3 ps
    * -
      - FF
-     - 48.7 ps
+     - 48.1 ps
      -
-     - 0.5 ps
+     - 5.6 ps
 
 The figures are the sign-off's, in ``func``. In ``shift`` the sign-off counts
-1,196 port registers on ``clk_core``, and the farthest is 6.2 ps from the mean at
+1,196 port registers on ``clk_core``, and the farthest is 20.1 ps from the mean at
 SS.
 
-Within its budgets the block's side has 61.9 ps of input setup slack and 130.4 ps
-of output setup slack at SS, and 6.9 ps of input hold slack and 47.2 ps of output
-hold slack at FF, in ``func`` over all ports (run R41). Both worst paths are
-port paths. Setup is worst from ``sync_rx_data[4]`` into the merge unit's
-receive skid. The skid sits behind a clock gate whose branch arrives about 35 ps
-after the port's reference at FF, so its inputs carry hold buffers, and these set
-the setup slack. Hold is worst from ``reg_wdata[3]`` into the register bridge.
+The registers that capture inputs with a hold check lead the mean on purpose
+(Redbud-FSS specification, section Release 3.0 power). The sign-off gives the
+clock path that a capture register shares with the port's reference register no
+credit, which at FF costs a port path about 30 ps of hold, and the lead gives
+back about half of it. The clock tree stage leaves a branch that leads already,
+and hangs no branch so high that one of its registers leads the mean by more than
+25 ps at SS. The farthest port register in run R56, ``u_lookup.key[61]``, leads
+by 20.1 ps at SS, within the 30 ps above and the sign-off's limit of 38.5 ps.
+
+Within its budgets the block's side has 15.0 ps of input setup slack and 106.6 ps
+of output setup slack at SS, and 9.3 ps of input hold slack and 45.4 ps of output
+hold slack at FF, in ``func`` over all ports (run R56), against 61.9, 130.4, 6.9
+and 47.2 ps in release 2.3 (run R41). Setup is worst from ``learn_valid`` into
+``u_learn.learn_ready``, and hold from ``scan_in[7]`` into the head of chain 7.
+These are also the block's worst paths at SS and FF. The merge unit's receive
+skid, which set release 2.3's setup slack through the hold buffers in front of
+it, no longer sets either.
 
 The Liberty models hold the block's own insertion. Their clock-to-output arcs and
 their setup and hold checks at the pins count from the clock pin, so the chip
@@ -562,19 +651,20 @@ times its paths to and from the block with the models and its own clock arrival
 at the block's clock pin.
 
 * The chip should balance its ``clk_core`` tree to the block's ``clk_core`` pin as
-  to a sink whose own insertion is the mean arrival above (404.5 ps at SS). Its
-  registers on the far side of each interface then see the same edge as the
-  block's port registers, and the budgets of the interface specification are
-  what the chip's side may take.
-* The models' clock tree paths on ``clk_core`` span 192.0 to 426.0 ps at SS with
-  a 20 ps input slew. The low end lies with the SRAM branch, far below every
-  register, so this span is not a skew and is no target for balancing.
-* ``clk_reg`` has 79.7 ps of insertion at SS against budgets of 5 ns and 3 ns, so
+  to a sink whose own insertion is the mean arrival above (401.4 ps at SS, 3.1 ps
+  less than in release 2.3). Its registers on the far side of each interface
+  then see the same edge as the block's reference register, and the budgets of
+  the interface specification are what the chip's side may take.
+* The models' clock tree paths on ``clk_core`` span 195.8 to 427.5 ps at SS with
+  a 20 ps input slew (192.0 to 426.0 ps in release 2.3). The low end lies with
+  the SRAM clock pins behind their gates, far below every register, so this span
+  is not a skew and is no target for balancing.
+* ``clk_reg`` has 78.7 ps of insertion at SS against budgets of 5 ns and 3 ns, so
   its balance hardly matters.
 * The block's figures were made with each clock pin driven by a
   ``BUFx4_ASAP7_75t_L``. A slower edge at the pin adds to the insertion and to the
   slews inside, and the models give the insertion as a function of the input slew.
-  With 12.9 ps left to the 80 ps limit at SS, a driver much slower than that
+  With 8.9 ps left to the 80 ps limit at SS, a driver much slower than that
   should be checked against the limit.
 
 Resets
@@ -631,9 +721,10 @@ specification, section Clocks and modes).
      - both at 10 ns (100 MHz)
 
 In ``shift`` every clock gate is forced on, the SRAM enables are held off and the
-reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
-3 ns against the clock of their chain. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``.
+reset synchronizers are bypassed. The SRAMs' own clock gates are held open by
+``scan_mode``, so each macro is clocked on every shift edge with its enable low.
+``scan_in`` and ``scan_out`` have a budget of 3 ns against the clock of their
+chain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +734,7 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - Clock branch
      - Flops
      - ``scan_out`` inverted
-   * - 0, 2, 3, 4, 6, 7, 8
+   * - 0, 2, 3, 4, 6, 7, 8, 10, 11
      - ``clk_core``, gated
      - 744 each
      - no
@@ -651,38 +742,40 @@ reset synchronizers are bypassed. ``scan_in`` and ``scan_out`` have a budget of
      - ``clk_core``, gated
      - 743 each
      - yes
-   * - 10
+   * - 12
      - ``clk_core``, gated, then free
      - 744
-     - no
-   * - 11, 12, 14
-     - ``clk_core``, free
-     - 744 each
      - no
    * - 13
      - ``clk_core``, free
      - 743
      - yes
+   * - 14
+     - ``clk_core``, free
+     - 744
+     - no
    * - 15
      - ``clk_reg``
      - 77
      - yes
 
-The chains hold all 11,233 flops of release 2.3, which are release 2.2's
-registers, the two flops of its fix included, and none of the 64 spare flops. The
-stitch takes the flops by clock branch, those behind clock gates first and those
-on the free leaves of ``clk_core`` last, so no hop runs from a free flop into a
-gated one. An inverted chain shows at ``scan_out`` the complement of each bit
-shifted in at ``scan_in``. The lengths and the inversion are those of run R41's
-netlist, as the scan shift check traced them. That check then shifted a random
-pattern through every chain at 100 MHz with the netlist's fast-corner delays,
-without timing checks, and passed. The order of the flops on each chain, from
-``scan_in`` to ``scan_out``, is in ``build/pnr/scan_chains.txt``, one line a flop
-with its chain and clock. It is not among the hand-off views.
+The chains hold all 11,233 flops of release 3.0, which are release 2.3's
+registers, and none of the 63 spare flops. The stitch takes the flops by clock
+branch, those behind clock gates first and those on the free leaves of
+``clk_core`` last, so no hop runs from a free flop into a gated one. The 22 gates
+of release 3.0 put 1,906 more flops behind gates, so 9,544 core flops are gated
+and 1,612 free. An inverted chain shows at ``scan_out`` the complement of each
+bit shifted in at ``scan_in``. The lengths and the inversion are those of run
+R56's netlist, as the scan shift check traced them. That check then shifted a
+random pattern through every chain at 100 MHz with the netlist's fast-corner
+delays, without timing checks, and passed. The order of the flops on each chain,
+from ``scan_in`` to ``scan_out``, is in ``build/pnr/scan_chains.txt``, one line a
+flop with its chain and clock. It is not among the hand-off views.
 
-Release 2.2's chains ordered the flops by location alone and inverted chains 1,
-3, 8, 11 and 15 (run R34). Release 2.3 puts other flops on every core chain and
-the 77 flops of chain 15 in another order, so no pattern of release 2.2 fits it.
+Release 2.3's chains had the same lengths and inverted the same chains, but
+gated flops alone filled chains 0 to 9 and chain 10 was the mixed one (run R41).
+Release 3.0 puts other flops on every core chain and the 77 flops of chain 15 in
+another order, so no pattern of release 2.3 fits it.
 
 A later fix in metal that uses a spare flop puts it on one of chains 10 to 14
 between two free flops, and that chain is then one flop longer (Redbud-FSS
@@ -691,11 +784,11 @@ specification, section Using a spare in a metal fix).
 Hand-off views
 --------------
 
-``make views`` builds the views of release 2.3's layout into ``build/views``, and
-the committed abstract and models of release 2.3 are under ``views/``. Those of
-releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2 are under ``views/`` in commits ea0077a,
-e182ed5, a53e6a7, 3d358b6, a74bc3d and eb41ad6, and ``make signoff`` in a checkout
-of such a commit rebuilds and signs off that release.
+``make views`` builds the views of release 3.0's layout into ``build/views``, and
+the committed abstract and models of release 3.0 are under ``views/``. Those of
+releases 1.0, 1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 are under ``views/`` in commits
+ea0077a, e182ed5, a53e6a7, 3d358b6, a74bc3d, eb41ad6 and 38c2237, and ``make
+signoff`` in a checkout of such a commit rebuilds and signs off that release.
 
 .. list-table::
    :header-rows: 1
@@ -727,18 +820,18 @@ of such a commit rebuilds and signs off that release.
      - ``views/``
 
 ``make copy-views`` copies the abstract and the six models to ``views/``, and the
-sign-off checks that they match a fresh build (in run R41 all seven comparisons
+sign-off checks that they match a fresh build (in run R56 all seven comparisons
 did). The other views are rebuilt from the layout and not committed. ``make
-check-abstract`` compares the abstract with the routed DEF. On run R41's layout
+check-abstract`` compares the abstract with the routed DEF. On run R56's layout
 it found all 902 signal pins and 36 straps as routed, the obstructions over the
-L and nothing in the notch, as on run R14's, and the abstract is byte for byte
-that of releases 1.2 to 2.2. The kit's RC rules hold one model, so the three
-SPEF files are one extraction under three names.
+L and nothing in the notch, as on those of runs R14 and R41, and the abstract is
+byte for byte that of releases 1.1 to 2.3. The kit's RC rules hold one model,
+so the three SPEF files are one extraction under three names.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models of release 2.3 come from the layout of run R41. There is
+The models of release 3.0 come from the layout of run R56. There is
 one model per mode and corner, written in a session with that corner alone
 loaded, from the routed netlist and its parasitics, under the hand-off SDC of the
 mode without its ``set_driving_cell``, because the model writer would count the
@@ -786,30 +879,30 @@ paths of the core scan ports.
 Read with ``redbud_fss.v`` and the SPEF of the corner, the hand-off SDC must give
 the slack of the mode's own constraints and of the sign-off within 0.1 ps, in both
 modes and at every corner. ``make check-handoff-sdc`` checks this. The figures
-that the sign-off of run R41 reports:
+that the sign-off of run R56 reports:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Slack, run R41
+   * - Slack, run R56
      - SS setup
      - TT setup
      - FF setup
      - SS hold
      - FF hold
    * - ``func``
-     - 61.865 ps
-     - 152.556 ps
-     - 196.379 ps
-     - 11.933 ps
-     - 6.947 ps
+     - 15.029 ps
+     - 117.956 ps
+     - 174.357 ps
+     - 14.192 ps
+     - 9.324 ps
    * - ``shift``
-     - 582.634 ps
-     - 642.507 ps
-     - 676.494 ps
-     - 11.933 ps
-     - 6.947 ps
+     - 572.348 ps
+     - 633.859 ps
+     - 666.617 ps
+     - 19.113 ps
+     - 9.324 ps
 
 Paths that touch the SRAMs are estimates. The netlist was timed with copies of the
 kit's sequential libraries from which the clock gates' condition on ``ENA`` and
@@ -860,9 +953,10 @@ Known limits
   in the models, and the block's power and IR drop, are estimates.
 * The abstract states the L only by obstructions, as described under Outline.
 * ``ID`` reads the same in every release. ``REVISION`` tells the releases from
-  2.1 on (0x00000201, 0x00000202 and 0x00000203), and reads 0 in releases up to
-  2.0, which the registers alone do not tell apart (``STASH_PEAK`` reads 0 in
-  release 1.1, and no register tells release 1.2 from release 2.0).
+  2.1 on (0x00000201, 0x00000202, 0x00000203 and 0x00000300), and reads 0 in
+  releases up to 2.0, which the registers alone do not tell apart
+  (``STASH_PEAK`` reads 0 in release 1.1, and no register tells release 1.2
+  from release 2.0).
 * A metal fix is bounded by the spares within 50 um of the logic that it
   changes, and by their types. They are sized for a fix as large as release
   1.2's ``STASH_PEAK`` change. A larger fix, or one that needs a type that no
