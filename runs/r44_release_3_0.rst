@@ -133,7 +133,9 @@ corner and mode, scan shift through all 16 chains, unknowns after reset, the
 abstract and the hand-off SDC. The equivalence checker proved the final RTL,
 with ``REVISION`` set back to 0x0203, equal to release 2.3's RTL (``make
 equivalence-release-2.3``, EQUIVALENT, 2 minutes), and its failing case ended
-NOT-EQUIVALENT.
+NOT-EQUIVALENT. ``make bench-mutant-cases`` caught 17 of its 18 edits and
+failed on the listed miss of design review row VR-10, as in release 2.3, and
+``make formal-cases`` ended each edit in a counterexample.
 
 Power by group
 ~~~~~~~~~~~~~~
