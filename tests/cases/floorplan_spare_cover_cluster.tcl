@@ -1,29 +1,29 @@
 # expect: spare_cover
 # input: odb
-# A cluster deleted with its tie cells and nets: the one nearest the south-west corner, where no
-# other cluster reaches the cells it served.
+# Every cluster that has a cell within 50 um of the south-west corner deleted with its tie cells and
+# nets, so that no other cluster reaches the cells there.
 set block [ord::get_db_block]
-set nearest ""
+set clusters {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_[cd][0-9]+)_} [$inst getName] -> cluster]} {
     set box [$inst getBBox]
-    set distance [expr {hypot([$box xMin], [$box yMin])}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $cluster]
+    if {hypot([$box xMin], [$box yMin]) < [dbu 50] && $cluster ni $clusters} {
+      lappend clusters $cluster
     }
   }
 }
-set cluster [lindex $nearest 1]
 set insts {}
 set nets {}
-foreach inst [$block getInsts] {
-  if {[string match ${cluster}_* [$inst getName]]} {
-    lappend insts $inst
+foreach cluster $clusters {
+  foreach inst [$block getInsts] {
+    if {[string match ${cluster}_* [$inst getName]]} {
+      lappend insts $inst
+    }
   }
-}
-foreach net [$block getNets] {
-  if {[string match ${cluster}_low_* [$net getName]]} {
-    lappend nets $net
+  foreach net [$block getNets] {
+    if {[string match ${cluster}_low_* [$net getName]]} {
+      lappend nets $net
+    }
   }
 }
 foreach object [concat $insts $nets] {

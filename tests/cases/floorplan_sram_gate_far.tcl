@@ -7,7 +7,9 @@ foreach inst [macro_instances] {
     if {[$iterm isOutputSignal]} {
       set cell [$iterm getInst]
       lassign [$cell getLocation] x y
+      $cell setPlacementStatus PLACED
       $cell setLocation [expr {$x + [dbu 60]}] $y
+      $cell setPlacementStatus FIRM
       break
     }
   }
