@@ -949,4 +949,5 @@ before the layout was closed.
      - The stronger gate (row PW-01) keeps its delay in the lead small. The
        sign-off judges hold at every corner.
      - Run R46: three root delay buffers (four in release 2.3), hold at SS
-       +15.2 ps on ``read_data[1]``.
+       +15.2 ps on ``read_data[1]``. Run R56, the signed-off layout: three
+       buffers, hold at SS +14.2 ps on ``read_data[33]``.
