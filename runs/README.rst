@@ -497,6 +497,24 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 37,518 logic cells
+   * - R57
+     - 5defa00
+     - ``make signoff`` from a clean checkout with an empty HOME: SIGNOFF PASS, lock and record included
+     - +15.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,518 logic cells
+   * - R58
+     - 5defa00
+     - ``signoff run signoff/redbud_fss.toml --release`` after R57: SIGNOFF PASS, release 3.0
+     - +15.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 37,518 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04

@@ -333,3 +333,48 @@ What failed or went unchecked
 * The SRAM figures, the power and the IR drop rest on the typical-only SRAM
   view. The power counts no glitches, since the activity comes from a
   simulation without cell delays.
+
+R57 and R58: release
+--------------------
+
+R57 cloned commit 5defa00 into an empty folder, with the specification's lock
+beside it, and ran ``make signoff`` with an empty HOME, in 47 minutes: the RTL
+assertions, the formal proofs, the layout to GDS, the own checks (floorplan on
+the routed database included), the hand-off views and their checks, the whole
+sign-off and the hand-off SDC against it. Its ``final.def`` is byte for byte that
+of R56:
+
+.. code-block:: text
+
+   ASSERTIONS PASS: ready_copy_equal, ram_clock_on_access, table_read_bank_enabled, ... held in 12 bench runs
+   FORMAL PASS: regs_sticky framer_link_lost framer_lost_with_down merge_vr10 framer_vr10 framer_vr10_seen proven in 15 s
+   SCAN SHIFT PASS: 16 chains, 11233 flops, 1496 shift cycles, 63 spare flops on no chain
+   XCHECK PASS: 7 control outputs and 8 registers known in each of 400 core cycles after reset
+   FLOORPLAN CHECK PASS
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels, faults
+   HANDOFF SDC PASS: 6 mode and corner sessions within 0.1 ps of the modes' own SDC and the sign-off
+
+R58 then ran ``signoff run signoff/redbud_fss.toml --release`` in the same
+folder:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 613 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS redbud_fss: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The first CI run, of commit 5defa00, failed in ``make check-floorplan-cases``:
+the spare cover case deleted the cluster nearest the south-west corner, and with
+46 clusters a neighbour still covered its cells, so the check failed on
+``spare_reach`` instead of ``spare_cover``. The case now deletes every cluster
+within 50 um of that corner. The case of a gate far from its SRAM had never
+failed as it should: OpenROAD cannot move a fixed instance, so the case stopped
+with an error before the check. It now frees the gate first. Both fail as
+expected, and CI passed from a clean clone of 794ba34 with an empty HOME in
+1,767 s, over the 20 minutes aimed at: the proof against release 2.3 and the
+longer list of assertion cases added about six minutes.
