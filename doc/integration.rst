@@ -681,10 +681,11 @@ three edges after the port rises. In ``scan_mode`` the synchronizers are bypasse
   port, alone or with the other, and both clocks must run during it.
 * After ``rst_core_n`` rises the core initializes its table for 256 cycles, and
   ``learn_ready``, ``lookup_ready`` and ``sync_rx_ready`` rise on the 259th
-  ``clk_core`` edge. ``RESET_STATUS`` reads 1 until then.
+  ``clk_core`` edge. ``RESET_STATUS`` falls two to three ``clk_reg`` edges later.
 * ``rst_reg_n`` alone resets only the register bridge, and ``rst_core_n`` alone
-  leaves the bridge answering ``ID`` and ``RESET_STATUS``. The register master must
-  drop ``reg_req`` while it holds ``rst_reg_n`` low.
+  leaves the bridge answering ``ID`` and ``RESET_STATUS``. ``reg_req`` must be 0
+  while ``rst_reg_n`` is low. A ``reg_req`` raised after ``rst_reg_n`` rises is
+  served once the bridge leaves reset.
 
 What each reset clears and keeps, and how the ports behave on the first edges, is
 in the interface specification, section Resets.

@@ -314,8 +314,8 @@ signature, not the key.
      - ``state``
      - bit 0 live, bit 1 tombstone, bit 2 peer, bit 3 always 0
 
-An empty entry has ``state`` 4'b0000. ``peer`` is 1 when the last record applied
-to the entry came from the peer.
+An empty entry is all zero, and reads so in ``TABLE_FLAGS`` and ``TABLE_DATA``.
+``peer`` is 1 when the last record applied to the entry came from the peer.
 
 Result
 ~~~~~~
@@ -387,8 +387,8 @@ keeps a release point ``a``, 0 after a core reset:
   while the link is up, once every peer record received up to the end of that
   frame has been retired. A frame is taken in sequence when its records are kept,
   or when it has no records and its ``seq`` equals the next expected record.
-* A ``merged`` value that does not lie between ``a`` and ``n`` is ignored, where
-  ``n`` is the sequence number of the next record to be pushed.
+* A ``merged`` value m is ignored unless (m - a) mod 2^16 <= (n - a) mod 2^16,
+  where ``n`` is the sequence number of the next record to be pushed.
 * At most two values wait for retirement, the oldest and the newest. A newer
   value replaces the newest, so the release can lag a steady stream of frames
   but does not stop.
@@ -478,10 +478,11 @@ Stash and migration
 
 The stash holds ``STASH_DEPTH`` entries (40 in this build) of full records with
 live, tombstone, peer and moving flags. ``STATUS.STASH_USED`` counts the entries
-in use. In an update slot with no other work the block may move a stash entry
-to an empty way of its key. The entry is flagged as moving, the table copy is
-written, and the stash entry is freed only after every lookup that read the
-table before that write has searched the stash. A migration therefore never
+in use. Update slots with no other work go in turn to migration and to the
+tombstone scrub, and visit every stash entry once in 2 x ``STASH_DEPTH`` such
+slots. A migration moves a stash entry to an empty way of its key. The entry is
+flagged as moving, the table copy is written, and the stash entry is freed only
+after every lookup that read the table before that write has searched the stash. A migration therefore never
 makes a key miss. Which entry moves first is not specified.
 
 Learn port
@@ -616,7 +617,8 @@ whatever its sequence number:
   the oldest unacknowledged record, the peer is asking for records that are gone,
   and the block also sends an ``init_ack`` at once.
 * ``init_ack`` sets the next expected record to the frame's ``seq`` when that
-  is not behind it. It is ignored otherwise.
+  is not behind it. It is ignored otherwise. A data frame that carries it then
+  keeps its records when they fit the merge queue.
 * ``merged`` moves the tombstone release point when the frame is taken in
   sequence (section Tombstones).
 
@@ -624,8 +626,9 @@ The sequence number decides whether the records are kept. A data frame whose
 ``seq`` equals the next expected record and whose records fit the merge queue is
 accepted: its records are queued and counted in ``FRAMES_ACCEPTED``. Any other
 data frame is dropped, counted in ``FRAMES_REJECTED`` and answered with one
-``nak``. A well-formed zero-record frame is never answered with a ``nak`` and is
-always counted as accepted. Peer records are merged in sequence order, so two
+``nak``. Frames dropped before a pending ``nak`` has gone out share that ``nak``.
+While the link is up, a well-formed zero-record frame is never answered with a
+``nak`` and is counted as accepted. Peer records are merged in sequence order, so two
 records of one key in one frame are applied one after the other. Outside the up
 state, frames are handled as section Link states describes.
 
@@ -650,8 +653,10 @@ and enters the 256-record replay buffer, where it stays until acknowledged.
   with or without records, once a frame in progress has ended.
 * On a received ``nak``, or when records have been outstanding for
   ``REPLAY_TIMEOUT`` cycles without the acknowledge moving, the framer resends
-  from the oldest unacknowledged record and counts one ``REPLAYS``. A replay may
-  pack records into frames differently from the first sending.
+  from the oldest unacknowledged record and counts one ``REPLAYS``. A record is
+  outstanding from its entry into the replay buffer, sent or not, until it is
+  acknowledged. A replay may pack records into frames differently from the first
+  sending.
 * Every frame sent is counted in ``FRAMES_SENT`` and every ``nak`` in
   ``NAKS_SENT``.
 
@@ -689,7 +694,7 @@ period never brings the link up.
      - Leaves on
    * - INIT (1)
      - Sends a zero-record ``init`` at once, or after a core reset at the end
-       of the quiet period, and then every ``INIT_RETRY`` cycles. Other
+       of the quiet period, and then every ``INIT_RETRY`` + 3 edges. Other
        received frames are dropped and counted, without a ``nak``.
      - ``init``, or ``init_ack`` of the present period, received: UP.
        ``LINK_DOWN``: DOWN. ``LINK_RESTART``: INIT, in a new period.
@@ -698,7 +703,7 @@ period never brings the link up.
      - ``DOWN_RETRIES`` replay timeouts in a row with no beat received: DOWN,
        and ``LINK_LOST`` is set. ``LINK_DOWN``: DOWN. ``LINK_RESTART``: INIT.
    * - DOWN (0)
-     - Sends a zero-record ``init`` every ``DOWN_PROBE`` cycles. A received
+     - Sends a zero-record ``init`` every ``DOWN_PROBE`` + 3 edges. A received
        frame, well-formed or not, that is neither an ``init`` nor an
        ``init_ack`` of the present period is dropped, counted and answered at
        once with an ``init``.
@@ -709,7 +714,8 @@ period never brings the link up.
        dropped, counted in ``FRAMES_REJECTED`` per frame, with no answer.
      - ``LINK_HOLD`` cleared: DOWN.
 
-``LINK_HOLD`` moves every state to HELD. ``LINK_DOWN`` and ``LINK_RESTART`` have
+``LINK_HOLD`` moves every state to HELD, also when written together with
+``LINK_DOWN`` or ``LINK_RESTART``. ``LINK_DOWN`` and ``LINK_RESTART`` have
 no effect in HELD, and ``LINK_DOWN`` none in DOWN.
 
 A received ``init`` is taken in every state but HELD. The block discards its
@@ -722,7 +728,9 @@ both go up. An ``init`` lost in a truncated frame is recovered by the next retry
 An ``init_ack`` of the present period, received in INIT or DOWN, sets the next
 expected record to the frame's ``seq``, takes the frame's credit and brings the
 link up. The block answers it at once with an ``init_ack`` of its own. A data
-frame that carries such an ``init_ack`` keeps its records.
+frame that carries such an ``init_ack`` keeps its records. A frame that brings the
+link up counts in ``FRAMES_ACCEPTED`` when it has no records or its records are
+kept.
 
 After a core reset the link is in INIT, with the next record to send and the
 next expected record both 0. For a quiet period of one ``INIT_RETRY`` after the
@@ -758,9 +766,10 @@ The register port is a four-phase handshake synchronous to ``clk_reg``.
 Addresses are byte addresses of 32-bit words, decoded on all 16 bits, so an
 address with ``reg_addr[1:0]`` not 0 is unmapped.
 ``ID``, ``RESET_STATUS`` and ``REVISION`` are answered in the ``clk_reg`` domain. Every other
-address, mapped or not, is passed to the core. A core access completes within
-16 ``clk_reg`` cycles of ``reg_req`` rising while the core is running and not
-initializing. While the core is in reset or initializing, a core access waits
+address, mapped or not, is passed to the core. While the core is running and
+not initializing, ``reg_ack`` of a core access is 1 no later than the 16th
+``clk_reg`` edge after the first edge that samples ``reg_req`` at 1. While the
+core is in reset or initializing, a core access waits
 and completes once after the init. Unmapped addresses read 0 and ignore writes,
 and writes to read-only registers are ignored.
 
@@ -768,7 +777,7 @@ Register map
 ~~~~~~~~~~~~
 
 RW is read and write, RO read only, W1 write 1 to act (reads 0), W1C write 1 to
-clear. Bits not named read 0.
+clear (reads 0). Bits not named read 0.
 
 .. list-table::
    :header-rows: 1
@@ -882,10 +891,14 @@ clear. Bits not named read 0.
        Stash: ``DATA3:DATA0`` is the record
 
 ``RESET_STATUS`` reads 1 from reset until the init has ended, and is
-synchronized into ``clk_reg``, so it falls a few ``clk_reg`` cycles after the
-core's ready ports rise. ``INIT_DONE`` always reads 1, because a core access
-waits for the init. ``OUT_OF_SYNC`` is sticky and is set only by a peer record
-dropped at ``MERGE_STALL_LIMIT``. A timer register written with 0 acts as 1.
+synchronized into ``clk_reg``, so it falls two to three ``clk_reg`` edges after the
+core's ready ports rise. A read returns its value at the edge that takes the
+access. ``INIT_DONE`` always reads 1, because a core access waits for the init.
+``OUT_OF_SYNC`` is sticky and is set only by a peer record dropped at
+``MERGE_STALL_LIMIT``. A timer register written with 0 acts as 1. A zero-record
+frame on a timer is offered three edges after the timer's count is reached. A
+data frame or a replay on a timer starts at that edge and goes out once its
+records have been read.
 
 ``STASH_FULL``, ``LINK_LOST`` and ``OUT_OF_SYNC`` are sticky: once set, each
 reads 1 until software writes 1 to its bit of ``STATUS_CLEAR`` or a core reset
@@ -993,7 +1006,7 @@ effect may be counted or lost.
        link was not up
    * - 0x054
      - ``FRAMES_SENT``
-     - frames sent, of every kind, counted at their last beat
+     - frames sent, of every kind, counted when their header beat is offered
    * - 0x058
      - ``FRAMES_ACCEPTED``
      - well-formed frames accepted, zero-record frames included
@@ -1002,7 +1015,7 @@ effect may be counted or lost.
      - received frames dropped for their shape, sequence or link state
    * - 0x060
      - ``NAKS_SENT``
-     - ``nak`` frames sent
+     - ``nak`` frames sent, counted when their header beat is offered
    * - 0x064
      - ``REPLAYS``
      - replays started
@@ -1072,10 +1085,8 @@ so the first transfer on these ports can be taken at edge 260. Until then they
 stay 0, and so do ``sync_tx_valid`` and ``result_valid``. The first ``init``
 frame follows the quiet period of section Link states.
 
-A ``reg_req`` raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises
-is served once the bridge leaves reset. A ``reg_req`` held through the release
-is served as a new access. The master must drop ``reg_req`` while it holds
-``rst_reg_n`` low.
+``reg_req`` must be 0 while ``rst_reg_n`` is low. A ``reg_req`` raised after
+``rst_reg_n`` rises is served once the bridge leaves reset.
 
 Where requests meet
 -------------------
