@@ -56,7 +56,7 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "defines": {
-      "EXPECTED_REVISION": "16'h0300"
+      "EXPECTED_REVISION": "16'h0301"
     },
     "plusargs": [
       "+test=workload",

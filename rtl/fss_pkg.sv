@@ -23,7 +23,7 @@ package fss_pkg;
   localparam logic [BACKEND_BITS-1:0] DELETE_BACKEND = 14'h3fff;
 
   // Major release in [15:8], minor in [7:0], as the base layers give it
-  localparam logic [15:0] REVISION = 16'h0300;
+  localparam logic [15:0] REVISION = 16'h0301;
 
   // TABLE ENTRY STATE BITS
   localparam int STATE_LIVE = 0;
