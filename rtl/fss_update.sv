@@ -442,13 +442,14 @@ module fss_update
   logic                        b_stash_wins;
   logic [BACKEND_BITS-1:0]     b_stash_backend;
   logic [VERSION_BITS-1:0]     b_stash_version;
+  logic                        entry_rewritten;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid   <= 1'b0;
       b_current <= 1'b0;
     end else if (arbitrate) begin
-      b_valid   <= a_valid;
+      b_valid   <= a_valid & ~(a_kind == OP_STASH_STEP & entry_rewritten);
       b_current <= a_current & ~source_cancel[a_source];
     end else if (source_cancel[b_source]) begin
       b_current <= 1'b0;
@@ -461,7 +462,8 @@ module fss_update
     b_stash           <= a_stash;
     b_in_range        <= a_in_range;
     b_way             <= a_way;
-    b_record          <= a_record;
+    b_record          <= {(a_kind == OP_TABLE_READ && entry_rewritten) ? record_key(b_record) : record_key(a_record),
+                          a_record[23:0]};
     b_stash_found     <= stash_found;
     b_stash_entry     <= stash_entry;
     b_stash_live      <= stash_live;
@@ -514,6 +516,15 @@ module fss_update
 
   always_ff @(posedge clk) begin
     same_key <= record_key(a_record) == record_key(b_record);
+  end
+
+  // A stash step or stash read takes its key from the read port at
+  // arbitration, but the entry's fields from the select after the previous
+  // decision. Where that decision wrote another key into the entry, the step
+  // is dropped and the read shows the key written, which is still in stage B.
+  // The check is registered in slot 1 for the arbitration slot.
+  always_ff @(posedge clk) begin
+    entry_rewritten <= d_stash_write & (d_stash_index == a_entry) & ~same_key;
   end
 
   assign stash_key            = record_key(a_record);
