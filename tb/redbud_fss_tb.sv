@@ -209,6 +209,10 @@ module redbud_fss_tb;
   expected_result_t expected_results[$];
   bit lookup_waiting = 0;
 
+  // A run that judges results itself takes them here, in order
+  bit          results_to_run = 0;
+  logic [25:0] results_seen[$];
+
   function automatic void allowed_results(logic [103:0] key, ref logic [25:0] values[$]);
     values.push_back(model.lookup(key));
     if (model.old_results.exists(key))
@@ -375,7 +379,9 @@ module redbud_fss_tb;
           if (latency > max_latency_any) max_latency_any = latency;
           found = 0;
           foreach (e.allowed[i]) if (e.allowed[i] == result_data) found = 1;
-          if (!found)
+          if (results_to_run)
+            results_seen.push_back(result_data);
+          else if (!found)
             fail($sformatf("lookup result %07h, allowed%s, for key %h taken at cycle %0d",
                            result_data, show_allowed(e.allowed), e.key, e.edge_taken));
           if (result_data[25]) lookup_hits_seen++;
@@ -430,6 +436,12 @@ module redbud_fss_tb;
   longint      block_init_cycle = 0;
   bit          link_held = 0;          // LINK_HOLD written, so received beats are ignored
 
+  // Last header other than an init, for runs that follow the credit
+  longint      header_cycle = 0;
+  logic [15:0] header_ack = '0;
+  logic [15:0] header_credit = '0;
+  longint      headers_seen = 0;
+
   // Zero-record frames sent for a step of 64 records, counted while ack_step_check is on
   bit          ack_step_check = 0;
   longint      ack_step_frames = 0;
@@ -449,6 +461,10 @@ module redbud_fss_tb;
       block_init_cycle = cycle;
       return;
     end
+    header_cycle = cycle;
+    header_ack = ack;
+    header_credit = credit;
+    headers_seen++;
     if (count > 0) begin
       if (tx_records_valid && seq_older(seq, tx_records_end)) begin
         replay_frames_seen++;
@@ -664,6 +680,50 @@ module redbud_fss_tb;
         steps::peer_send(steps::next_peer_record(delete_percent));
     end
   end
+
+  // PORT SAMPLES
+  // Every output at every clk_core edge from a core reset on, for runs that
+  // compare two runs of one stimulus. Data that has no meaning is left out:
+  // result and transmit data while their valid is low, and reg_rdata but for
+  // a read's acknowledge. scan_out carries no function.
+  typedef struct packed {
+    logic         learn_ready;
+    logic         lookup_ready;
+    logic         result_valid;
+    logic [25:0]  result_data;
+    logic         sync_tx_valid;
+    logic         sync_tx_last;
+    logic [255:0] sync_tx_data;
+    logic         sync_rx_ready;
+    logic         reg_ack;
+    logic [31:0]  reg_rdata;
+  } port_sample_t;
+
+  bit           sampling = 0;
+  port_sample_t samples[$];
+
+  always @(posedge clk_core) begin
+    if (sampling) begin
+      port_sample_t s;
+      s.learn_ready   = learn_ready;
+      s.lookup_ready  = lookup_ready;
+      s.result_valid  = result_valid;
+      s.result_data   = result_valid ? result_data : '0;
+      s.sync_tx_valid = sync_tx_valid;
+      s.sync_tx_last  = sync_tx_valid ? sync_tx_last : 1'b0;
+      s.sync_tx_data  = sync_tx_valid ? sync_tx_data : '0;
+      s.sync_rx_ready = sync_rx_ready;
+      s.reg_ack       = reg_ack;
+      s.reg_rdata     = (reg_ack && !reg_write) ? reg_rdata : '0;
+      samples.push_back(s);
+    end
+  end
+
+  // Time of the last clk_core fall, from which a run finds the phase of the
+  // two clocks at a clk_reg fall
+  realtime core_fall_time = 0;
+
+  always @(negedge clk_core) core_fall_time = $realtime;
 
   // BENCH STEPS
   // Steps are static methods of a class, which the simulator compiles once
@@ -3317,6 +3377,604 @@ module redbud_fss_tb;
       for (int i = 0; i < 6 && i < local_keys.size(); i++) check_key_buckets(local_keys[i], "random key");
     endtask
 
+    // KEYS OF ONE BUCKET SET
+    // The bucket index of every way is linear in the key over GF(2), so a key
+    // XORed with any sum of these vectors keeps all four of its buckets.
+    static logic [103:0] bucket_kernel[$];
+
+    static function automatic logic [39:0] bucket_word(logic [103:0] key);
+      return {bucket_index(key, 3), bucket_index(key, 2), bucket_index(key, 1), bucket_index(key, 0)};
+    endfunction
+
+    static function automatic void find_bucket_kernel();
+      logic [39:0]  rows[$];
+      logic [103:0] sources[$];
+      logic [39:0]  offset;
+      offset = bucket_word('0);
+      for (int position = 0; position < 104; position++) begin
+        logic [39:0]  image;
+        logic [103:0] source;
+        source = 104'd1 << position;
+        image = bucket_word(source) ^ offset;
+        foreach (rows[i]) begin
+          if ((image & rows[i] & (~rows[i] + 40'd1)) != '0) begin
+            image ^= rows[i];
+            source ^= sources[i];
+          end
+        end
+        if (image == '0) begin
+          bucket_kernel.push_back(source);
+        end else begin
+          rows.push_back(image);
+          sources.push_back(source);
+        end
+      end
+    endfunction
+
+    // New keys that all share the four empty buckets of one random key
+    static function automatic void bucket_set(int count, ref logic [103:0] keys[$]);
+      logic [103:0] base;
+      logic [39:0]  buckets;
+      bit           taken;
+      int           way, index;
+      if (bucket_kernel.size() == 0) find_bucket_kernel();
+      keys.delete();
+      do begin
+        base = random_key();
+        taken = model.locate(base, way, index) != 0;
+        for (int w = 0; w < WAYS; w++) begin
+          slot_t s;
+          s = model.table_slot[w][bucket_index(base, w)];
+          if (s.live || s.tomb) taken = 1;
+        end
+      end while (taken);
+      buckets = bucket_word(base);
+      keys.push_back(base);
+      while (keys.size() < count) begin
+        logic [103:0] key;
+        bit clash;
+        key = base;
+        foreach (bucket_kernel[i]) if ($urandom_range(1) == 1) key ^= bucket_kernel[i];
+        clash = bucket_word(key) != buckets || model.locate(key, way, index) != 0;
+        foreach (keys[i]) if (signature(keys[i]) == signature(key)) clash = 1;
+        if (!clash) keys.push_back(key);
+      end
+    endfunction
+
+    // Looks each key up and compares the results with the model
+    static task automatic probe_keys(logic [103:0] keys[$], string what);
+      results_seen.delete();
+      results_to_run = 1;
+      foreach (keys[i]) lookup(keys[i]);
+      wait_lookups_done();
+      results_to_run = 0;
+      foreach (keys[i]) begin
+        logic [25:0] expected, seen;
+        int way, index, where;
+        expected = model.lookup(keys[i]);
+        where = model.locate(keys[i], way, index);
+        seen = (i < results_seen.size()) ? results_seen[i] : 26'h3ffffff;
+        if (seen == expected) continue;
+        if (expected[25] && !seen[25])
+          fail($sformatf("key lost, %s: key %h of %s %0d misses, expected a hit with backend %0h version %0d",
+                         what, keys[i], where == 2 ? "stash entry" : "table way", where == 2 ? index : way,
+                         expected[23:10], expected[9:0]));
+        else if (!expected[25])
+          fail($sformatf("deleted key returned, %s: key %h hits with backend %0h version %0d, expected a miss",
+                         what, keys[i], seen[23:10], seen[9:0]));
+        else
+          fail($sformatf("key changed, %s: key %h reads %07h, expected %07h", what, keys[i], seen, expected));
+      end
+    endtask
+
+    // Both resets and the init, with the peer silent so that the link stays down
+    static task automatic start_alone();
+      peer.go_silent();
+      rst_core_n = 0;
+      rst_reg_n = 0;
+      #(RESET_MIN_NS);
+      @(negedge clk_reg);
+      rst_reg_n = 1;
+      release_core_reset();
+      wait_core_ready();
+    endtask
+
+    // STASH REWRITE
+    // A stash step or register read of a stash entry must see one state of that
+    // entry, also when the decision just before it writes the entry.
+    static task automatic run_stash_rewrite();
+      watchdog_cycles = 100000;
+      start_alone();
+
+      // Idle waits 21 maintenance slots apart move the stash pointer by about
+      // ten entries against the inserts, so that some pass meets the insert
+      // into the entry that the pointer is on.
+      for (int pass = 0; pass < 4; pass++) begin
+        if (pass > 0) begin
+          core_reset();
+          wait_core_ready();
+        end
+        rewrite_pass(84 * pass, $sformatf("pass %0d with an idle wait of %0d cycles", pass, 84 * pass));
+      end
+
+      core_reset();
+      wait_core_ready();
+      read_sweep();
+    endtask
+
+    // One set fills its four ways and the whole stash and is deleted at full
+    // rate. Another set then takes the ways and every stash entry, one learn
+    // every two update slots, so that each insert is followed by a slot with no
+    // record.
+    static task automatic rewrite_pass(int idle_wait, string what);
+      logic [103:0] deleted[$], inserted[$], keys[$];
+      int link, used, replay_used;
+      bit out_of_sync;
+      bucket_set(WAYS + STASH_DEPTH, deleted);
+      foreach (deleted[i]) learn(make_record(deleted[i], 14'(100 + i), 10'd1));
+      wait_learns_taken();
+      cycles(40);
+      check_set_placed(deleted, what);
+      bucket_set(WAYS + STASH_DEPTH, inserted);
+
+      foreach (deleted[i]) learn(make_record(deleted[i], DELETE_BACKEND, 10'd2));
+      wait_learns_taken();
+      cycles(idle_wait);
+      foreach (inserted[i]) begin
+        learn(make_record(inserted[i], 14'(200 + i), 10'd3));
+        cycles(8);
+      end
+      wait_learns_taken();
+      cycles(40);
+      check_set_placed(inserted, what);
+
+      keys = inserted;
+      foreach (deleted[i]) keys.push_back(deleted[i]);
+      probe_keys(keys, what);
+      read_status(link, out_of_sync, used, replay_used);
+      if (used != model.stash_used())
+        fail($sformatf("STASH_USED after the inserts, %s: reads %0d, expected %0d", what, used, model.stash_used()));
+    endtask
+
+    // The model placed the first keys of a set in ways 0 to 3 and the rest in the stash
+    static function automatic void check_set_placed(logic [103:0] keys[$], string what);
+      foreach (keys[i]) begin
+        int way, index, where;
+        where = model.locate(keys[i], way, index);
+        if (i < WAYS ? (where != 1 || way != i) : (where != 2 || index != i - WAYS))
+          fail($sformatf("stash rewrite plan, %s: key %0d of the set placed at %0d way %0d index %0d", what, i, where, way, index));
+      end
+    endfunction
+
+    // TABLE_SELECT reads of stash entry 0 while a new key is inserted there.
+    // Each try deletes the key of the try before, which leaves its freeable
+    // tombstone in the entry, and learns the next key of a set whose buckets
+    // are full, at a lead that the sweep moves one cycle at a time. The read
+    // must show the entry before the insert or after it.
+    localparam int READ_LEAD_FIRST = 20;
+    localparam int READ_LEAD_LAST = 44;
+
+    static task automatic read_sweep();
+      logic [103:0] set[$];
+      int before_reads, after_reads;
+      before_reads = 0;
+      after_reads = 0;
+      bucket_set(WAYS + READ_LEAD_LAST - READ_LEAD_FIRST + 1, set);
+      for (int i = 0; i < WAYS; i++) learn(make_record(set[i], 14'(300 + i), 10'd1));
+      wait_learns_taken();
+      cycles(40);
+      for (int lead = READ_LEAD_FIRST; lead <= READ_LEAD_LAST; lead++) begin
+        logic [103:0] key;
+        slot_t entry_before, entry_after;
+        logic [3:0] flags;
+        logic [31:0] word;
+        record_t r;
+        longint request_cycle, learn_cycle;
+        int way, index;
+        key = set[WAYS + lead - READ_LEAD_FIRST];
+        if (lead > READ_LEAD_FIRST) begin
+          learn(make_record(set[WAYS + lead - READ_LEAD_FIRST - 1], DELETE_BACKEND, 10'd6));
+          wait_learns_taken();
+          cycles(24);
+        end
+        entry_before = model.stash[0];
+        @(negedge clk_reg);
+        request_cycle = cycle;
+        fork
+          reg_write_word(REG_TABLE_SELECT, {1'b1, 25'd0, 6'd0});
+          begin
+            cycles(lead);
+            learn(make_record(key, 14'(400 + lead), 10'd5));
+            wait_learns_taken();
+            learn_cycle = cycle;
+          end
+        join
+        entry_after = model.stash[0];
+        if (model.locate(key, way, index) != 2 || index != 0)
+          fail($sformatf("stash read plan: key %0d not in stash entry 0", lead));
+        reg_read(REG_TABLE_FLAGS, word);
+        flags = word[3:0];
+        for (int i = 0; i < 4; i++) begin
+          reg_read(REG_TABLE_DATA0 + 16'(4 * i), word);
+          r[32*i +: 32] = word;
+        end
+        if (stash_read_equals(flags, r, entry_after)) begin
+          after_reads++;
+        end else if (stash_read_equals(flags, r, entry_before) || (model.freeable(entry_before) && flags == 4'd0 && r == '0)) begin
+          before_reads++;
+        end else begin
+          fail($sformatf("TABLE_SELECT read of stash entry 0 with an insert learned %0d cycles after the write began: flags %h key %h backend %0h version %0d, expected flags %h key %h backend %0h version %0d or the entry before the insert",
+                         learn_cycle - request_cycle, flags, r.key, r.backend, r.version,
+                         {1'b0, entry_after.peer, entry_after.tomb, entry_after.live}, entry_after.key, entry_after.backend, entry_after.version));
+        end
+      end
+      $display("stash read sweep: %0d reads before the insert, %0d after", before_reads, after_reads);
+      if (before_reads == 0 || after_reads == 0)
+        fail($sformatf("stash read sweep plan: %0d reads before the insert and %0d after, the sweep missed the insert",
+                       before_reads, after_reads));
+    endtask
+
+    static function automatic bit stash_read_equals(logic [3:0] flags, record_t r, slot_t s);
+      if (!s.live && !s.tomb) return flags == 4'd0 && r == '0;
+      return flags == {1'b0, s.peer, s.tomb, s.live} && r == make_record(s.key, s.backend, s.version);
+    endfunction
+
+    // PEER RATE
+    // The peer learns at full rate, a frame of 16 records every 64 cycles, each
+    // a newer version of one of 300 keys. With nothing else to do the block
+    // merges one record every four cycles while records wait, so the merge
+    // queue and the sender's backlog stay within a frame or two. Local learns
+    // alone, and learns beside such a peer, fill every update slot as well.
+    localparam int RATE_KEYS = 300;
+    localparam int RATE_FRAME_CYCLES = 64;
+    localparam int RATE_WARM_FRAMES = 8;
+    localparam int RATE_WINDOW_FRAMES = 120;
+    localparam int RATE_SLACK_RECORDS = 32;
+
+    static logic [103:0] rate_keys[$];
+    static logic [9:0]   rate_versions[$];
+    static int           rate_next = 0;
+
+    static task automatic send_rate_frame();
+      for (int i = 0; i < 16; i++) begin
+        rate_versions[rate_next] = rate_versions[rate_next] + 10'd1;
+        peer_send(make_record(rate_keys[rate_next], 14'($urandom_range(16382)), rate_versions[rate_next]));
+        rate_next = (rate_next + 1) % RATE_KEYS;
+      end
+    endtask
+
+    // Records merged over a window, from the credit of the block's headers,
+    // which runs 256 records ahead of the merge queue's read pointer
+    static task automatic merge_window(input int frames, output longint span,
+                                       output longint merged, output longint learned, output int backlog,
+                                       output int min_free);
+      longint seen, first_cycle, learns_first;
+      logic [15:0] first_credit, last_credit;
+      longint last_cycle, finish;
+      backlog = 0;
+      min_free = MERGE_QUEUE_RECORDS;
+      seen = headers_seen;
+      while (headers_seen == seen) @(posedge clk_core);
+      seen = headers_seen;
+      first_cycle = header_cycle;
+      first_credit = header_credit;
+      last_cycle = header_cycle;
+      last_credit = header_credit;
+      learns_first = learns_taken;
+      finish = cycle + frames * RATE_FRAME_CYCLES;
+      while (cycle < finish) begin
+        @(posedge clk_core);
+        if (peer.send_queue.size() > backlog) backlog = peer.send_queue.size();
+        if (headers_seen != seen) begin
+          seen = headers_seen;
+          last_cycle = header_cycle;
+          last_credit = header_credit;
+          if (int'(16'(header_credit - header_ack)) < min_free) min_free = int'(16'(header_credit - header_ack));
+        end
+      end
+      span = last_cycle - first_cycle;
+      merged = longint'(16'(last_credit - first_credit));
+      learned = learns_taken - learns_first;
+    endtask
+
+    // Waits until the block's headers give the whole merge queue as free
+    static task automatic wait_merge_queue_empty();
+      longint start;
+      start = cycle;
+      while (int'(16'(header_credit - header_ack)) != MERGE_QUEUE_RECORDS && cycle - start < 20000) @(posedge clk_core);
+      if (cycle - start >= 20000) fail("merge queue not empty after 20000 cycles");
+      cycles(32);
+    endtask
+
+    static task automatic run_peer_rate();
+      longint span, merged, learned;
+      int backlog, min_free;
+      bit feeding;
+      watchdog_cycles = 100000;
+      power_up();
+      fast_timers();
+      peer.frame_records = 16;
+      for (int i = 0; i < RATE_KEYS; i++) begin
+        rate_keys.push_back(random_key());
+        rate_versions.push_back(10'($urandom_range(1023)));
+      end
+
+      // Peer frames alone
+      feeding = 1;
+      fork
+        while (feeding) begin
+          send_rate_frame();
+          cycles(RATE_FRAME_CYCLES);
+        end
+        begin
+          cycles(RATE_WARM_FRAMES * RATE_FRAME_CYCLES);
+          merge_window(RATE_WINDOW_FRAMES, span, merged, learned, backlog, min_free);
+          feeding = 0;
+        end
+      join
+      $display("peer rate: %0d peer records merged in %0d cycles (%0.3f a cycle), sender backlog up to %0d records, free merge queue space down to %0d",
+               merged, span, real'(merged) / real'(span), backlog, min_free);
+      if (4 * merged < span - 4 * RATE_SLACK_RECORDS)
+        fail($sformatf("peer records merged at %0.3f a cycle: %0d in %0d cycles of frames of 16 every 64 cycles, expected at least %0d",
+                       real'(merged) / real'(span), merged, span, span / 4 - RATE_SLACK_RECORDS));
+      if (backlog > 2 * 16)
+        fail($sformatf("peer sender %0d records behind, held back by credit, expected at most %0d", backlog, 2 * 16));
+      wait_link_quiet(20000);
+      wait_merge_queue_empty();
+
+      // Local learns alone, with the link up
+      learn_feed_gap = 0;
+      delete_percent = 10;
+      learn_feed = 1;
+      cycles(200);
+      merge_window(32, span, merged, learned, backlog, min_free);
+      learn_feed = 0;
+      $display("learn rate: %0d learns taken in %0d cycles", learned, span);
+      if (4 * learned < span - 4 * 4)
+        fail($sformatf("local learns alone taken at %0.3f a cycle: %0d in %0d cycles, expected at least %0d",
+                       real'(learned) / real'(span), learned, span, span / 4 - 4));
+      wait_link_quiet(20000);
+      wait_merge_queue_empty();
+
+      // Peer frames and learns at full rate, which share the slots in turn
+      feeding = 1;
+      learn_feed = 1;
+      fork
+        while (feeding) begin
+          send_rate_frame();
+          cycles(RATE_FRAME_CYCLES);
+        end
+        begin
+          cycles(RATE_WARM_FRAMES * RATE_FRAME_CYCLES);
+          merge_window(32, span, merged, learned, backlog, min_free);
+          feeding = 0;
+          learn_feed = 0;
+        end
+      join
+      $display("shared rate: %0d peer records merged and %0d learns taken in %0d cycles", merged, learned, span);
+      if (4 * (merged + learned) < span - 4 * RATE_SLACK_RECORDS)
+        fail($sformatf("peer records and learns together decided at %0.3f a cycle: %0d and %0d in %0d cycles, expected at least %0d",
+                       real'(merged + learned) / real'(span), merged, learned, span, span / 4 - RATE_SLACK_RECORDS));
+      if (8 * merged < span - 8 * RATE_SLACK_RECORDS)
+        fail($sformatf("peer records merged beside learns at %0.3f a cycle: %0d in %0d cycles, expected at least %0d, every other slot",
+                       real'(merged) / real'(span), merged, span, span / 8 - RATE_SLACK_RECORDS));
+      if (8 * learned < span - 8 * RATE_SLACK_RECORDS)
+        fail($sformatf("learns taken beside peer records at %0.3f a cycle: %0d in %0d cycles, expected at least %0d, every other slot",
+                       real'(learned) / real'(span), learned, span, span / 8 - RATE_SLACK_RECORDS));
+      wait_link_quiet(40000);
+      stop_traffic();
+      check_counters("peer rate");
+    endtask
+
+    // TIMERS WRITTEN WITH 0
+    // Each timer is run with 1 and then with 0 on the same stimulus, from both
+    // resets released in the same phase of the two clocks, and every output
+    // must be the same at every clk_core edge.
+    localparam int TIMER_REPLAY = 0;
+    localparam int TIMER_FRAME = 1;
+    localparam int TIMER_ACK = 2;
+    localparam int TIMER_INIT = 3;
+    localparam int TIMER_PROBE = 4;
+    localparam int TIMER_STALL = 5;
+
+    static function automatic string timer_name(int timer);
+      case (timer)
+        TIMER_REPLAY: return "REPLAY_TIMEOUT";
+        TIMER_FRAME:  return "FRAME_TIMEOUT";
+        TIMER_ACK:    return "ACK_TIMEOUT";
+        TIMER_INIT:   return "INIT_RETRY";
+        TIMER_PROBE:  return "DOWN_PROBE";
+        default:      return "MERGE_STALL_LIMIT";
+      endcase
+    endfunction
+
+    static realtime start_offset = 0;
+    static bit      start_offset_known = 0;
+
+    // Holds both resets and releases rst_reg_n at a clk_reg fall that lies as
+    // far after a clk_core fall as at the first start, and the core at the
+    // next clk_core fall, as power_up does. The peer restarts with the block.
+    static task automatic start_in_phase(bit peer_silent);
+      realtime offset;
+      int guard;
+      sampling = 0;
+      rst_core_n = 0;
+      rst_reg_n = 0;
+      #(RESET_MIN_NS);
+      guard = 0;
+      forever begin
+        @(negedge clk_reg);
+        offset = $realtime - core_fall_time;
+        guard++;
+        if (!start_offset_known && offset > 0.05 && offset < core_period_ns - 0.05) begin
+          start_offset = offset;
+          start_offset_known = 1;
+          break;
+        end
+        if (start_offset_known && (offset > start_offset ? offset - start_offset : start_offset - offset) < 0.0005) break;
+        if (guard > 2000) begin
+          fail("timer plan: no clk_reg fall in the phase of the first start");
+          break;
+        end
+      end
+      rst_reg_n = 1;
+      peer.restart();
+      if (peer_silent) peer.go_silent();
+      samples.delete();
+      release_core_reset();
+      sampling = 1;
+    endtask
+
+    static task automatic at_edge(int edge_count);
+      while (core_high_edges < edge_count) @(posedge clk_core);
+    endtask
+
+    // The model follows the link from the edge at which both sides are up
+    static task automatic note_link_up(int edge_count);
+      at_edge(edge_count);
+      if (peer.state != PEER_UP) fail($sformatf("timer plan: peer not up at edge %0d", edge_count));
+      model.next_seq = peer.rx_expected;
+      model.replay_acked = peer.rx_expected;
+      model.set_link_up(1);
+      link_model.came_up();
+    endtask
+
+    // Records of a timer's stimulus, the same for both of its runs
+    static function automatic void timer_records(int timer, ref record_t learns[$], ref record_t peer_records[$]);
+      logic [103:0] set[$];
+      learns.delete();
+      peer_records.delete();
+      case (timer)
+        TIMER_REPLAY, TIMER_ACK: for (int i = 0; i < 3; i++) learns.push_back(make_record(random_key(), 14'(700 + i), 10'd1));
+        TIMER_FRAME:             for (int i = 0; i < 6; i++) learns.push_back(make_record(random_key(), 14'(700 + i), 10'd1));
+        TIMER_STALL: begin
+          bucket_set(WAYS + STASH_DEPTH + 12, set);
+          foreach (set[i]) begin
+            if (i < WAYS + STASH_DEPTH) learns.push_back(make_record(set[i], 14'(500 + i), 10'd1));
+            else peer_records.push_back(make_record(set[i], 14'(600 + i), 10'd1));
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // One run of a timer's stimulus, sampled up to its last edge
+    static task automatic timer_stimulus(input int timer, input logic [15:0] value, input record_t learns[$],
+                                         input record_t peer_records[$], output int frames, output int records);
+      int frames_before, records_before, last_edge;
+      start_in_phase(timer == TIMER_INIT || timer == TIMER_PROBE);
+      frames_before = peer.data_frames_seen;
+      records_before = peer.records_seen;
+      reg_write_word(REG_INIT_RETRY, timer == TIMER_INIT ? 32'(value) : 32'd200);
+      case (timer)
+        TIMER_REPLAY: begin
+          reg_write_word(REG_DOWN_RETRIES, 0);
+          reg_write_word(REG_FRAME_TIMEOUT, 8);
+          reg_write_word(REG_REPLAY_TIMEOUT, value);
+          note_link_up(500);
+          at_edge(600);
+          foreach (learns[i]) learn(learns[i]);
+          last_edge = 1400;
+        end
+        TIMER_FRAME: begin
+          reg_write_word(REG_FRAME_TIMEOUT, value);
+          note_link_up(500);
+          foreach (learns[i]) begin
+            at_edge(600 + 41 * i);
+            learn(learns[i]);
+          end
+          last_edge = 1100;
+        end
+        TIMER_ACK: begin
+          reg_write_word(REG_ACK_TIMEOUT, value);
+          note_link_up(500);
+          at_edge(600);
+          foreach (learns[i]) learn(learns[i]);
+          last_edge = 900;
+        end
+        TIMER_INIT: begin
+          last_edge = 700;
+        end
+        TIMER_PROBE: begin
+          reg_write_word(REG_DOWN_PROBE, value);
+          reg_write_word(REG_CONTROL, 32'h2);
+          last_edge = 900;
+        end
+        default: begin
+          // A full stash blocks each peer record of the set's buckets, which
+          // the limit then drops, one every 12 cycles. Zero-record frames every
+          // 5 cycles then show the credit of each cycle around a drop.
+          reg_write_word(REG_MERGE_STALL_LIMIT, value);
+          reg_write_word(REG_ACK_TIMEOUT, 2);
+          model.merge_stall_limit = 1;
+          note_link_up(500);
+          at_edge(600);
+          foreach (learns[i]) learn(learns[i]);
+          at_edge(1000);
+          foreach (peer_records[i]) peer_send(peer_records[i]);
+          last_edge = 1500;
+        end
+      endcase
+      at_edge(last_edge);
+      sampling = 0;
+      frames = peer.data_frames_seen - frames_before;
+      records = peer.records_seen - records_before;
+    endtask
+
+    static function automatic string sample_difference(port_sample_t one, port_sample_t zero);
+      string s;
+      s = "";
+      if (one.learn_ready != zero.learn_ready)
+        s = {s, $sformatf(" learn_ready %0b (with 1: %0b)", zero.learn_ready, one.learn_ready)};
+      if (one.lookup_ready != zero.lookup_ready)
+        s = {s, $sformatf(" lookup_ready %0b (with 1: %0b)", zero.lookup_ready, one.lookup_ready)};
+      if (one.result_valid != zero.result_valid || one.result_data != zero.result_data)
+        s = {s, $sformatf(" result_valid %0b data %07h (with 1: %0b %07h)", zero.result_valid, zero.result_data,
+                          one.result_valid, one.result_data)};
+      if (one.sync_tx_valid != zero.sync_tx_valid || one.sync_tx_last != zero.sync_tx_last)
+        s = {s, $sformatf(" sync_tx_valid %0b last %0b (with 1: %0b %0b)", zero.sync_tx_valid, zero.sync_tx_last,
+                          one.sync_tx_valid, one.sync_tx_last)};
+      else if (one.sync_tx_data != zero.sync_tx_data)
+        s = {s, $sformatf(" sync_tx_data[127:0] %h (with 1: %h)", zero.sync_tx_data[127:0], one.sync_tx_data[127:0])};
+      if (one.sync_rx_ready != zero.sync_rx_ready)
+        s = {s, $sformatf(" sync_rx_ready %0b (with 1: %0b)", zero.sync_rx_ready, one.sync_rx_ready)};
+      if (one.reg_ack != zero.reg_ack || one.reg_rdata != zero.reg_rdata)
+        s = {s, $sformatf(" reg_ack %0b rdata %h (with 1: %0b %h)", zero.reg_ack, zero.reg_rdata, one.reg_ack, one.reg_rdata)};
+      return s;
+    endfunction
+
+    static task automatic run_timer_zero();
+      watchdog_cycles = 200000;
+      for (int timer = TIMER_REPLAY; timer <= TIMER_STALL; timer++) begin
+        port_sample_t with_one[$];
+        record_t learns[$], peer_records[$];
+        int frames_one, records_one, frames_zero, records_zero, differing, first;
+        timer_records(timer, learns, peer_records);
+        timer_stimulus(timer, 16'd1, learns, peer_records, frames_one, records_one);
+        with_one = samples;
+        timer_stimulus(timer, 16'd0, learns, peer_records, frames_zero, records_zero);
+        differing = 0;
+        first = -1;
+        for (int i = 0; i < with_one.size() && i < samples.size(); i++) begin
+          if (with_one[i] != samples[i]) begin
+            differing++;
+            if (first < 0) first = i;
+          end
+        end
+        $display("%s: with 1 the peer received %0d records in %0d data frames, with 0 %0d in %0d; %0d of %0d edges differ",
+                 timer_name(timer), records_one, frames_one, records_zero, frames_zero, differing, with_one.size());
+        if (with_one.size() != samples.size())
+          fail($sformatf("timer plan: %s sampled %0d edges with 1 and %0d with 0", timer_name(timer), with_one.size(), samples.size()));
+        if (records_zero != records_one || frames_zero != frames_one)
+          fail($sformatf("%s written 0: the peer received %0d records in %0d data frames, with 1 it received %0d in %0d",
+                         timer_name(timer), records_zero, frames_zero, records_one, frames_one));
+        if (differing > 0)
+          fail($sformatf("%s written 0 acts unlike 1 at edge %0d after the reset:%s; %0d of %0d edges differ",
+                         timer_name(timer), first + 1, sample_difference(with_one[first], samples[first]), differing,
+                         with_one.size()));
+      end
+    endtask
+
   endclass
 
 
@@ -3325,19 +3983,22 @@ module redbud_fss_tb;
   initial begin
     $display("run %s seed %0d clk_core %0.3f ns", test_name, seed, core_period_ns);
     case (test_name)
-      "workload":   steps::run_workload();
-      "table":      steps::run_table();
-      "stash":      steps::run_stash();
-      "link":       steps::run_link();
-      "linkdown":   steps::run_linkdown();
-      "full":       steps::run_full();
-      "crossing":   steps::run_crossing();
-      "reset_core": steps::run_reset_core();
-      "reset_reg":  steps::run_reset_reg();
-      "reset_both": steps::run_reset_both();
-      "regs":       steps::run_regs();
-      "random":     steps::run_random();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":      steps::run_workload();
+      "table":         steps::run_table();
+      "stash":         steps::run_stash();
+      "link":          steps::run_link();
+      "linkdown":      steps::run_linkdown();
+      "full":          steps::run_full();
+      "crossing":      steps::run_crossing();
+      "reset_core":    steps::run_reset_core();
+      "reset_reg":     steps::run_reset_reg();
+      "reset_both":    steps::run_reset_both();
+      "regs":          steps::run_regs();
+      "random":        steps::run_random();
+      "stash_rewrite": steps::run_stash_rewrite();
+      "peer_rate":     steps::run_peer_rate();
+      "timer_zero":    steps::run_timer_zero();
+      default:         fail($sformatf("unknown run %s", test_name));
     endcase
     errors += peer.errors;
     $display("FIGURE lookup_latency_cycles %0d", max_latency > 0 ? max_latency : max_latency_any);
