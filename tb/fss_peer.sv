@@ -128,6 +128,30 @@ module fss_peer
   endfunction
 
   // BENCH CONTROLS
+  // Settings as at power-up, with no fault pending
+  function automatic void defaults();
+    ready_percent = 100;
+    gap_percent = 0;
+    ready_low_cycles = 0;
+    ack_delay = 24;
+    ack_every = 64;
+    credit_window = 256;
+    frame_wait = 16;
+    frame_records = 16;
+    replay_timeout = 600;
+    init_retry = 300;
+    lose_tx = 0;
+    duplicate_tx = 0;
+    truncate_tx = 0;
+    overlong_tx = 0;
+    wrong_seq_tx = 0;
+    lose_rx = 0;
+    lose_control = 0;
+    capture_init_ack = 0;
+    captured.delete();
+    merged_frozen = 0;
+  endfunction
+
   function automatic void send(record_t r);
     if (send_queue.size() == 0) oldest_wait_since = cycle;
     send_queue.push_back(r);

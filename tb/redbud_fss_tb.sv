@@ -3467,6 +3467,33 @@ module redbud_fss_tb;
       end
     endtask
 
+    // A run that follows another in one simulation starts with both resets
+    // held and the bench, the peer and the models as at power-up. The peer
+    // restarts once the receive port is in reset, or its init would be taken.
+    static task automatic fresh_start();
+      rst_core_n = 0;
+      rst_reg_n = 0;
+      #(RESET_MIN_NS);
+      peer.defaults();
+      peer.restart();
+      learn_feed = 0;
+      peer_feed = 0;
+      lookup_auto = 0;
+      learn_gap_percent = 0;
+      lookup_gap_percent = 0;
+      learn_feed_gap = 0;
+      peer_feed_gap = 16;
+      delete_percent = 10;
+      pushes_free_order = 0;
+      merged_held = 0;
+      link_held = 0;
+      ack_step_check = 0;
+      learn_queue.delete();
+      lookup_queue.delete();
+      model = new();
+      link_model = new();
+    endtask
+
     // Both resets and the init, with the peer silent so that the link stays down
     static task automatic start_alone();
       peer.go_silent();
@@ -3483,7 +3510,8 @@ module redbud_fss_tb;
     // A stash step or register read of a stash entry must see one state of that
     // entry, also when the decision just before it writes the entry.
     static task automatic run_stash_rewrite();
-      watchdog_cycles = 100000;
+      watchdog_cycles = cycle + 100000;
+      fresh_start();
       start_alone();
 
       // Idle waits 21 maintenance slots apart move the stash pointer by about
@@ -3690,7 +3718,8 @@ module redbud_fss_tb;
       longint span, merged, learned;
       int backlog, min_free;
       bit feeding;
-      watchdog_cycles = 100000;
+      watchdog_cycles = cycle + 100000;
+      fresh_start();
       power_up();
       fast_timers();
       peer.frame_records = 16;
@@ -3944,7 +3973,8 @@ module redbud_fss_tb;
     endfunction
 
     static task automatic run_timer_zero();
-      watchdog_cycles = 200000;
+      watchdog_cycles = cycle + 100000;
+      fresh_start();
       for (int timer = TIMER_REPLAY; timer <= TIMER_STALL; timer++) begin
         port_sample_t with_one[$];
         record_t learns[$], peer_records[$];
@@ -3975,31 +4005,41 @@ module redbud_fss_tb;
       end
     endtask
 
+    static task automatic run_named(string name);
+      case (name)
+        "workload":      run_workload();
+        "table":         run_table();
+        "stash":         run_stash();
+        "link":          run_link();
+        "linkdown":      run_linkdown();
+        "full":          run_full();
+        "crossing":      run_crossing();
+        "reset_core":    run_reset_core();
+        "reset_reg":     run_reset_reg();
+        "reset_both":    run_reset_both();
+        "regs":          run_regs();
+        "random":        run_random();
+        "stash_rewrite": run_stash_rewrite();
+        "peer_rate":     run_peer_rate();
+        "timer_zero":    run_timer_zero();
+        default:         fail($sformatf("unknown run %s", name));
+      endcase
+    endtask
+
   endclass
 
 
 
   // MAIN
+  // +then=NAME runs a second run after the first, in the same simulation.
   initial begin
+    string next_test;
     $display("run %s seed %0d clk_core %0.3f ns", test_name, seed, core_period_ns);
-    case (test_name)
-      "workload":      steps::run_workload();
-      "table":         steps::run_table();
-      "stash":         steps::run_stash();
-      "link":          steps::run_link();
-      "linkdown":      steps::run_linkdown();
-      "full":          steps::run_full();
-      "crossing":      steps::run_crossing();
-      "reset_core":    steps::run_reset_core();
-      "reset_reg":     steps::run_reset_reg();
-      "reset_both":    steps::run_reset_both();
-      "regs":          steps::run_regs();
-      "random":        steps::run_random();
-      "stash_rewrite": steps::run_stash_rewrite();
-      "peer_rate":     steps::run_peer_rate();
-      "timer_zero":    steps::run_timer_zero();
-      default:         fail($sformatf("unknown run %s", test_name));
-    endcase
+    steps::run_named(test_name);
+    if ($value$plusargs("then=%s", next_test)) begin
+      $display("then run %s", next_test);
+      steps::run_named(next_test);
+    end
     errors += peer.errors;
     $display("FIGURE lookup_latency_cycles %0d", max_latency > 0 ? max_latency : max_latency_any);
     $display("FIGURE cycles %0d", cycle);
