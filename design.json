@@ -61,15 +61,15 @@
     "plusargs": [
       "+test=workload",
       "+test=table",
-      "+test=stash",
-      "+test=link",
+      "+test=stash +then=stash_rewrite",
+      "+test=link +then=peer_rate",
       "+test=linkdown",
       "+test=full",
       "+test=crossing",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=regs",
+      "+test=regs +then=timer_zero",
       "+test=random +seed=1"
     ]
   },
