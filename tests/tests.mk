@@ -101,3 +101,40 @@ endef
 
 bench-mutant-cases:
 	$(call bench_mutant_cases,$(BENCH_MUTANT_CASES),design.json,$(BENCH_CASE_DIR))
+
+# RELEASE 3.0 CASES
+# The runs of release 3.0's three defects must each fail on that release's RTL, commit 5defa00,
+# with the message of its own expectation in its log: a stash key lost to a stale stash step and a
+# TABLE_SELECT read of the stash that mixes two keys, peer records merged below one every four
+# cycles, and REPLAY_TIMEOUT 0 acting unlike 1. Each run goes alone, not behind the run that
+# design.json puts before it.
+.PHONY: bench-release-3.0-cases
+
+RELEASE_3_0_COMMIT = 5defa00
+RELEASE_3_0_DIR = build/bench_release_3_0
+
+# A copy of a design description with the RTL of a file list and one run
+RELEASE_3_0_DESIGN = $(PYTHON_EXE) -c 'import json, sys; \
+  design = json.load(open(sys.argv[1])); \
+  design["files"] = [line.strip() for line in open(sys.argv[3]) if line.strip()]; \
+  design["bench"]["plusargs"] = ["+test=" + sys.argv[4]]; \
+  json.dump(design, open(sys.argv[2], "w"), indent=2)'
+
+# $(call release_3_0_case,RUN,MESSAGE[,SECOND MESSAGE])
+define release_3_0_case
+	@$(RELEASE_3_0_DESIGN) design.json $(RELEASE_3_0_DIR)/$(1).json $(RELEASE_3_0_DIR)/files.f $(1)
+	$(call must_fail,release_3_0_$(1),$(BENCH_CASE_CHECK) --design $(RELEASE_3_0_DIR)/$(1).json \
+	  --work $(RELEASE_3_0_DIR)/$(1),ASSERTIONS FAIL)
+	@for message in "$(2)" $(if $(3),"$(3)"); do \
+	  grep -q "^ERROR bench cycle [0-9]*: $$message" $(RELEASE_3_0_DIR)/$(1)/run_0.log || \
+	    { echo "$(1): failed, but not on: $$message"; exit 1; }; \
+	  grep -h "^ERROR bench cycle [0-9]*: $$message" $(RELEASE_3_0_DIR)/$(1)/run_0.log | head -2; \
+	done
+endef
+
+bench-release-3.0-cases: CHECK_DIR = $(RELEASE_3_0_DIR)
+bench-release-3.0-cases:
+	$(call RTL_FROM_HISTORY,$(RELEASE_3_0_COMMIT),$(RELEASE_3_0_DIR))
+	$(call release_3_0_case,stash_rewrite,key lost,TABLE_SELECT read of stash entry)
+	$(call release_3_0_case,peer_rate,peer records merged at)
+	$(call release_3_0_case,timer_zero,REPLAY_TIMEOUT written 0)
