@@ -702,28 +702,9 @@ module redbud_fss_tb;
   bit           sampling = 0;
   port_sample_t samples[$];
 
-  always @(posedge clk_core) begin
-    if (sampling) begin
-      port_sample_t s;
-      s.learn_ready   = learn_ready;
-      s.lookup_ready  = lookup_ready;
-      s.result_valid  = result_valid;
-      s.result_data   = result_valid ? result_data : '0;
-      s.sync_tx_valid = sync_tx_valid;
-      s.sync_tx_last  = sync_tx_valid ? sync_tx_last : 1'b0;
-      s.sync_tx_data  = sync_tx_valid ? sync_tx_data : '0;
-      s.sync_rx_ready = sync_rx_ready;
-      s.reg_ack       = reg_ack;
-      s.reg_rdata     = (reg_ack && !reg_write) ? reg_rdata : '0;
-      samples.push_back(s);
-    end
-  end
-
   // Time of the last clk_core fall, from which a run finds the phase of the
   // two clocks at a clk_reg fall
   realtime core_fall_time = 0;
-
-  always @(negedge clk_core) core_fall_time = $realtime;
 
   // BENCH STEPS
   // Steps are static methods of a class, which the simulator compiles once
@@ -4052,5 +4033,28 @@ module redbud_fss_tb;
     end
     $finish;
   end
+
+  // SAMPLING
+  // These processes come last: a process declared earlier would change the
+  // seeds that the simulator gives the processes after it, and with them the
+  // random runs.
+  always @(posedge clk_core) begin
+    if (sampling) begin
+      port_sample_t s;
+      s.learn_ready   = learn_ready;
+      s.lookup_ready  = lookup_ready;
+      s.result_valid  = result_valid;
+      s.result_data   = result_valid ? result_data : '0;
+      s.sync_tx_valid = sync_tx_valid;
+      s.sync_tx_last  = sync_tx_valid ? sync_tx_last : 1'b0;
+      s.sync_tx_data  = sync_tx_valid ? sync_tx_data : '0;
+      s.sync_rx_ready = sync_rx_ready;
+      s.reg_ack       = reg_ack;
+      s.reg_rdata     = (reg_ack && !reg_write) ? reg_rdata : '0;
+      samples.push_back(s);
+    end
+  end
+
+  always @(negedge clk_core) core_fall_time = $realtime;
 
 endmodule
