@@ -3629,23 +3629,22 @@ module redbud_fss_tb;
     endfunction
 
     // PEER RATE
-    // The peer learns at full rate, a frame of 16 records every 64 cycles, each
-    // a newer version of one of 300 keys. With nothing else to do the block
-    // merges one record every four cycles while records wait, so the merge
-    // queue and the sender's backlog stay within a frame or two. Local learns
-    // alone, and learns beside such a peer, fill every update slot as well.
+    // The peer learns at full rate, 16 records every 64 cycles in one frame,
+    // each a newer version of one of 300 keys. With nothing else to do the
+    // block merges one record every four cycles while records wait, so the
+    // merge queue and the sender's backlog stay within a frame or two. The
+    // same holds for frames of 4 every 16 cycles, and local learns alone and
+    // learns beside such a peer fill every update slot as well.
     localparam int RATE_KEYS = 300;
-    localparam int RATE_FRAME_CYCLES = 64;
-    localparam int RATE_WARM_FRAMES = 8;
-    localparam int RATE_WINDOW_FRAMES = 120;
+    localparam int RATE_WARM_CYCLES = 512;
     localparam int RATE_SLACK_RECORDS = 32;
 
     static logic [103:0] rate_keys[$];
     static logic [9:0]   rate_versions[$];
     static int           rate_next = 0;
 
-    static task automatic send_rate_frame();
-      for (int i = 0; i < 16; i++) begin
+    static task automatic send_rate_frame(int records);
+      for (int i = 0; i < records; i++) begin
         rate_versions[rate_next] = rate_versions[rate_next] + 10'd1;
         peer_send(make_record(rate_keys[rate_next], 14'($urandom_range(16382)), rate_versions[rate_next]));
         rate_next = (rate_next + 1) % RATE_KEYS;
@@ -3654,7 +3653,7 @@ module redbud_fss_tb;
 
     // Records merged over a window, from the credit of the block's headers,
     // which runs 256 records ahead of the merge queue's read pointer
-    static task automatic merge_window(input int frames, output longint span,
+    static task automatic merge_window(input longint window, output longint span,
                                        output longint merged, output longint learned, output int backlog,
                                        output int min_free);
       longint seen, first_cycle, learns_first;
@@ -3670,7 +3669,7 @@ module redbud_fss_tb;
       last_cycle = header_cycle;
       last_credit = header_credit;
       learns_first = learns_taken;
-      finish = cycle + frames * RATE_FRAME_CYCLES;
+      finish = cycle + window;
       while (cycle < finish) begin
         @(posedge clk_core);
         if (peer.send_queue.size() > backlog) backlog = peer.send_queue.size();
@@ -3695,6 +3694,37 @@ module redbud_fss_tb;
       cycles(32);
     endtask
 
+    // Frames of a number of records at a fixed period, with nothing else running
+    static task automatic peer_frames_alone(int records, int period, int window);
+      longint span, merged, learned;
+      int backlog, min_free;
+      bit feeding;
+      peer.frame_records = records;
+      feeding = 1;
+      fork
+        while (feeding) begin
+          send_rate_frame(records);
+          cycles(period);
+        end
+        begin
+          cycles(RATE_WARM_CYCLES);
+          merge_window(window, span, merged, learned, backlog, min_free);
+          feeding = 0;
+        end
+      join
+      $display("peer rate, frames of %0d every %0d cycles: %0d peer records merged in %0d cycles (%0.3f a cycle), sender backlog up to %0d records, free merge queue space down to %0d",
+               records, period, merged, span, real'(merged) / real'(span), backlog, min_free);
+      if (4 * merged < span - 4 * RATE_SLACK_RECORDS)
+        fail($sformatf("peer records merged at %0.3f a cycle: %0d in %0d cycles of frames of %0d every %0d cycles, expected at least %0d",
+                       real'(merged) / real'(span), merged, span, records, period, span / 4 - RATE_SLACK_RECORDS));
+      if (backlog > 32)
+        fail($sformatf("peer sender %0d records behind with frames of %0d every %0d cycles, held back by credit, expected at most 32",
+                       backlog, records, period));
+      wait_link_quiet(20000);
+      wait_merge_queue_empty();
+      peer.frame_records = 16;
+    endtask
+
     static task automatic run_peer_rate();
       longint span, merged, learned;
       int backlog, min_free;
@@ -3703,41 +3733,19 @@ module redbud_fss_tb;
       fresh_start();
       power_up();
       fast_timers();
-      peer.frame_records = 16;
       for (int i = 0; i < RATE_KEYS; i++) begin
         rate_keys.push_back(random_key());
         rate_versions.push_back(10'($urandom_range(1023)));
       end
-
-      // Peer frames alone
-      feeding = 1;
-      fork
-        while (feeding) begin
-          send_rate_frame();
-          cycles(RATE_FRAME_CYCLES);
-        end
-        begin
-          cycles(RATE_WARM_FRAMES * RATE_FRAME_CYCLES);
-          merge_window(RATE_WINDOW_FRAMES, span, merged, learned, backlog, min_free);
-          feeding = 0;
-        end
-      join
-      $display("peer rate: %0d peer records merged in %0d cycles (%0.3f a cycle), sender backlog up to %0d records, free merge queue space down to %0d",
-               merged, span, real'(merged) / real'(span), backlog, min_free);
-      if (4 * merged < span - 4 * RATE_SLACK_RECORDS)
-        fail($sformatf("peer records merged at %0.3f a cycle: %0d in %0d cycles of frames of 16 every 64 cycles, expected at least %0d",
-                       real'(merged) / real'(span), merged, span, span / 4 - RATE_SLACK_RECORDS));
-      if (backlog > 2 * 16)
-        fail($sformatf("peer sender %0d records behind, held back by credit, expected at most %0d", backlog, 2 * 16));
-      wait_link_quiet(20000);
-      wait_merge_queue_empty();
+      peer_frames_alone(16, 64, 120 * 64);
+      peer_frames_alone(4, 16, 2048);
 
       // Local learns alone, with the link up
       learn_feed_gap = 0;
       delete_percent = 10;
       learn_feed = 1;
       cycles(200);
-      merge_window(32, span, merged, learned, backlog, min_free);
+      merge_window(2048, span, merged, learned, backlog, min_free);
       learn_feed = 0;
       $display("learn rate: %0d learns taken in %0d cycles", learned, span);
       if (4 * learned < span - 4 * 4)
@@ -3751,12 +3759,12 @@ module redbud_fss_tb;
       learn_feed = 1;
       fork
         while (feeding) begin
-          send_rate_frame();
-          cycles(RATE_FRAME_CYCLES);
+          send_rate_frame(16);
+          cycles(64);
         end
         begin
-          cycles(RATE_WARM_FRAMES * RATE_FRAME_CYCLES);
-          merge_window(32, span, merged, learned, backlog, min_free);
+          cycles(RATE_WARM_CYCLES);
+          merge_window(2048, span, merged, learned, backlog, min_free);
           feeding = 0;
           learn_feed = 0;
         end
