@@ -3448,12 +3448,31 @@ module redbud_fss_tb;
       end
     endtask
 
+    // Each reset falls a quarter cycle after a fall of its own clock. A reset
+    // that falls at a rising edge races the flops that sample it, and the
+    // netlist can enter reset an edge after the bench counts.
+    static task automatic hold_core_reset();
+      @(negedge clk_core);
+      #(core_period_ns / 4.0);
+      rst_core_n = 0;
+    endtask
+
+    static task automatic hold_resets();
+      fork
+        hold_core_reset();
+        begin
+          @(negedge clk_reg);
+          #(REG_PERIOD_NS / 4.0);
+          rst_reg_n = 0;
+        end
+      join
+    endtask
+
     // A run that follows another in one simulation starts with both resets
     // held and the bench, the peer and the models as at power-up. The peer
     // restarts once the receive port is in reset, or its init would be taken.
     static task automatic fresh_start();
-      rst_core_n = 0;
-      rst_reg_n = 0;
+      hold_resets();
       #(RESET_MIN_NS);
       peer.defaults();
       peer.restart();
@@ -3500,13 +3519,17 @@ module redbud_fss_tb;
       // into the entry that the pointer is on.
       for (int pass = 0; pass < 4; pass++) begin
         if (pass > 0) begin
-          core_reset();
+          hold_core_reset();
+          #(RESET_MIN_NS);
+          release_core_reset();
           wait_core_ready();
         end
         rewrite_pass(84 * pass, $sformatf("pass %0d with an idle wait of %0d cycles", pass, 84 * pass));
       end
 
-      core_reset();
+      hold_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
       wait_core_ready();
       read_sweep();
     endtask
@@ -3816,8 +3839,7 @@ module redbud_fss_tb;
       realtime offset;
       int guard;
       sampling = 0;
-      rst_core_n = 0;
-      rst_reg_n = 0;
+      hold_resets();
       #(RESET_MIN_NS);
       guard = 0;
       forever begin
