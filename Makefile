@@ -231,6 +231,8 @@ equivalence-release-rtl-case:
 
 # Release 3.0's RTL against release 2.3's, the RTL of commit 38c2237. The two must differ in
 # REVISION and the macros' clock gates alone, so the copy that is synthesized is set back to 0x0203.
+# Release 3.1 changes the function, so this proof runs at release 3.0's commits (5defa00 to 794ba34)
+# and is left out of CI.
 # The proof starts from a reset of both clock domains, as the sticky bits and key_open are defined
 # only after one, and reads each macro's clock gate as an enable of its clock pin.
 RELEASE_2_3_COMMIT   = 38c2237
@@ -352,8 +354,8 @@ spare-picture: $(PNR_DIR)/$(CHECKED).def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_spares.png '^spare_' '$(REVISION_CELL_REGEX)'
 
 # CONTINUOUS INTEGRATION
-ci: bench check-assertions check-assertions-case bench-release-cases formal formal-cases equivalence-release-2.3 \
-    equivalence-release-2.3-case ci-flow equivalence early check-floorplan-cases enable-registers enable-registers-case
+ci: bench check-assertions check-assertions-case bench-release-cases bench-release-3.0-cases formal formal-cases \
+    ci-flow equivalence early check-floorplan-cases enable-registers enable-registers-case
 
 # SIGN-OFF
 # The whole sign-off of the layout built here, after the project's own checks on it and on its
