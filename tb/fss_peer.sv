@@ -38,6 +38,7 @@ module fss_peer
   int          credit_window = 256;
   int          frame_wait = 16;
   int          frame_records = 16;
+  bit          whole_frames = 0;         // new records wait for credit for a whole frame
   int          replay_timeout = 600;
   int          init_retry = 300;
 
@@ -138,6 +139,7 @@ module fss_peer
     credit_window = 256;
     frame_wait = 16;
     frame_records = 16;
+    whole_frames = 0;
     replay_timeout = 600;
     init_retry = 300;
     lose_tx = 0;
@@ -389,6 +391,7 @@ module fss_peer
     if (send_queue.size() > 0 &&
         (send_queue.size() >= frame_records || cycle - oldest_wait_since >= frame_wait)) begin
       room = credit_room(next_seq);
+      if (whole_frames && room < frame_records && room < send_queue.size()) room = 0;
       while (send_queue.size() > 0 && records.size() < frame_records && records.size() < room) begin
         numbered_t n;
         n.seq = next_seq;

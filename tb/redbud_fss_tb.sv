@@ -442,6 +442,26 @@ module redbud_fss_tb;
   logic [15:0] header_credit = '0;
   longint      headers_seen = 0;
 
+  // Peer rate watch: headers and receive beats while rate_watch is on, in
+  // edges counted from its start
+  bit          rate_watch = 0;
+  int          rate_frame_records = 16;
+  logic [15:0] rate_first_seq = '0;
+  longint      rate_edges = 0;
+  longint      rate_start = -1;           // last beat of the first frame with records
+  longint      rate_received = 0;         // records of the frames taken at the port
+  longint      rate_merged = 0;           // from the last header
+  longint      rate_busy_edges = 0;       // last header while a frame's worth waited
+  longint      rate_busy_merged = 0;
+  longint      rate_shortfall = 0;        // worst header, with its figures
+  longint      rate_short_cycle = 0;
+  longint      rate_short_edges = 0;
+  longint      rate_short_merged = 0;
+  longint      rate_short_received = 0;
+  longint      rate_lag_needed = 0;
+  int          rate_ready_low = 0;        // edges in a row with sync_rx_ready low
+  int          rate_ready_low_worst = 0;
+
   // Zero-record frames sent for a step of 64 records, counted while ack_step_check is on
   bit          ack_step_check = 0;
   longint      ack_step_frames = 0;
@@ -3652,15 +3672,36 @@ module redbud_fss_tb;
     endfunction
 
     // PEER RATE
-    // The peer learns at full rate, 16 records every 64 cycles in one frame,
-    // each a newer version of one of 300 keys. With nothing else to do the
-    // block merges one record every four cycles while records wait, so the
-    // merge queue and the sender's backlog stay within a frame or two. The
-    // same holds for frames of 4 every 16 cycles, and local learns alone and
-    // learns beside such a peer fill every update slot as well.
+    // The peer learns at full rate, each record a newer version of one of 300
+    // keys. It sends frames of 16, 4, 2 and 1 records at one record every four
+    // cycles, and then backlogs in frames of 16, 4, 2 and 1 records back to
+    // back, as fast as credit and sync_rx_ready allow. With nothing else to do
+    // the block must merge one record every four cycles while records wait,
+    // so that at the offered rate the sender's backlog stays within a frame or
+    // two, and sync_rx_ready must not stay low for more than a few cycles.
+    // Local learns alone, and learns beside such a peer, must fill every
+    // update slot as well.
+    //
+    // Every header that the block sends is held against the peer records taken
+    // at the port since the last beat of the first frame (edge t0). With N the
+    // frame size and L the latency of a record, from the last beat of its frame
+    // to the first header that reports it retired, a header at edge t that
+    // reports M records retired of R received needs
+    //   M >= min(floor((t - t0 - L) / 4), R - N - ceil(L / 4)).
+    // The first term is a record for every update slot after the first record's
+    // latency, which binds while records wait. The second is every record
+    // received but those of the frame in flight and of the last L cycles, which
+    // is all that a block keeping up with the offered load holds. L is 23
+    // cycles, the longest seen on the merge fix's RTL with a header every other
+    // cycle. A block that merges 0.243 a cycle against an offered 0.25 falls
+    // 0.007 W behind in W cycles: 28 records in the 4,096 cycles of frames of
+    // 16 and 14 in the 2,048 of smaller frames, past N + 6 in each case, and in
+    // a backlog the first term alone holds it to within a record.
     localparam int RATE_KEYS = 300;
+    localparam int RATE_LATENCY = 23;
     localparam int RATE_WARM_CYCLES = 512;
     localparam int RATE_SLACK_RECORDS = 32;
+    localparam int RATE_READY_LOW_MAX = 8;
 
     static logic [103:0] rate_keys[$];
     static logic [9:0]   rate_versions[$];
@@ -3674,38 +3715,61 @@ module redbud_fss_tb;
       end
     endtask
 
-    // Records merged over a window, from the credit of the block's headers,
-    // which runs 256 records ahead of the merge queue's read pointer
-    static task automatic merge_window(input longint window, output longint span,
-                                       output longint merged, output longint learned, output int backlog,
-                                       output int min_free);
-      longint seen, first_cycle, learns_first;
-      logic [15:0] first_credit, last_credit;
-      longint last_cycle, finish;
-      backlog = 0;
-      min_free = MERGE_QUEUE_RECORDS;
-      seen = headers_seen;
-      while (headers_seen == seen) @(posedge clk_core);
-      seen = headers_seen;
-      first_cycle = header_cycle;
-      first_credit = header_credit;
-      last_cycle = header_cycle;
-      last_credit = header_credit;
-      learns_first = learns_taken;
-      finish = cycle + window;
-      while (cycle < finish) begin
-        @(posedge clk_core);
-        if (peer.send_queue.size() > backlog) backlog = peer.send_queue.size();
-        if (headers_seen != seen) begin
-          seen = headers_seen;
-          last_cycle = header_cycle;
-          last_credit = header_credit;
-          if (int'(16'(header_credit - header_ack)) < min_free) min_free = int'(16'(header_credit - header_ack));
-        end
+    // One header of the block against the bound above
+    static function automatic void rate_header(logic [15:0] merged_seq);
+      longint since, merged, expected;
+      since = rate_edges - rate_start;
+      merged = longint'(16'(merged_seq - rate_first_seq));
+      rate_merged = merged;
+      expected = (since >= RATE_LATENCY) ? (since - RATE_LATENCY) / 4 : 0;
+      if (rate_received - rate_frame_records - (RATE_LATENCY + 3) / 4 < expected)
+        expected = rate_received - rate_frame_records - (RATE_LATENCY + 3) / 4;
+      if (expected - merged > rate_shortfall) begin
+        rate_shortfall = expected - merged;
+        rate_short_cycle = cycle;
+        rate_short_edges = since;
+        rate_short_merged = merged;
+        rate_short_received = rate_received;
       end
-      span = last_cycle - first_cycle;
-      merged = longint'(16'(last_credit - first_credit));
-      learned = learns_taken - learns_first;
+      if (rate_received - merged > rate_frame_records) begin
+        rate_busy_edges = since;
+        rate_busy_merged = merged;
+        if (since - 4 * merged - 3 > rate_lag_needed) rate_lag_needed = since - 4 * merged - 3;
+      end
+    endfunction
+
+    // The watch starts with the merge queue empty and the peer idle
+    static task automatic rate_watch_start(int records);
+      rate_frame_records = records;
+      rate_first_seq = peer.next_seq;
+      rate_edges = 0;
+      rate_start = -1;
+      rate_received = 0;
+      rate_merged = 0;
+      rate_busy_edges = 0;
+      rate_busy_merged = 0;
+      rate_shortfall = 0;
+      rate_lag_needed = 0;
+      rate_ready_low_worst = 0;
+      rate_watch = 1;
+    endtask
+
+    static task automatic rate_watch_end(string what);
+      wait_link_quiet(20000);
+      wait_merge_queue_empty();
+      rate_watch = 0;
+      $display("peer rate, %s: %0d records, %0d merged in the %0d cycles in which a frame or more waited (%0.3f a cycle), the first term needs an L of %0d, sync_rx_ready low for up to %0d cycles in a row",
+               what, rate_received, rate_busy_merged, rate_busy_edges,
+               rate_busy_edges > 0 ? real'(rate_busy_merged) / real'(rate_busy_edges) : 0.0,
+               rate_lag_needed, rate_ready_low_worst);
+      if (rate_merged != rate_received)
+        fail($sformatf("peer records retired, %s: the last header reports %0d of %0d", what, rate_merged, rate_received));
+      if (rate_shortfall > 0)
+        fail($sformatf("peer records merged below one every four cycles, %s: at cycle %0d, %0d cycles after the first frame, %0d retired of %0d received, expected at least %0d",
+                       what, rate_short_cycle, rate_short_edges, rate_short_merged, rate_short_received, rate_short_merged + rate_shortfall));
+      if (rate_ready_low_worst > RATE_READY_LOW_MAX)
+        fail($sformatf("sync_rx_ready low for %0d cycles in a row with %s, expected at most %0d",
+                       rate_ready_low_worst, what, RATE_READY_LOW_MAX));
     endtask
 
     // Waits until the block's headers give the whole merge queue as free
@@ -3717,40 +3781,75 @@ module redbud_fss_tb;
       cycles(32);
     endtask
 
-    // Frames of a number of records at a fixed period, with nothing else running
-    static task automatic peer_frames_alone(int records, int period, int window);
-      longint span, merged, learned;
-      int backlog, min_free;
-      bit feeding;
+    // Frames of a number of records at one record every four cycles. A cycle
+    // more after each quarter of the frames moves them to the next phase of
+    // the update slots.
+    static task automatic peer_frames_alone(int records, int frames);
+      int backlog;
+      string what;
+      what = $sformatf("frames of %0d every %0d cycles", records, 4 * records);
       peer.frame_records = records;
-      feeding = 1;
-      fork
-        while (feeding) begin
-          send_rate_frame(records);
-          cycles(period);
+      backlog = 0;
+      rate_watch_start(records);
+      for (int frame = 0; frame < frames; frame++) begin
+        send_rate_frame(records);
+        repeat (4 * records + ((frame + 1) % (frames / 4) == 0 ? 1 : 0)) begin
+          @(posedge clk_core);
+          if (peer.send_queue.size() > backlog) backlog = peer.send_queue.size();
         end
-        begin
-          cycles(RATE_WARM_CYCLES);
-          merge_window(window, span, merged, learned, backlog, min_free);
-          feeding = 0;
-        end
-      join
-      $display("peer rate, frames of %0d every %0d cycles: %0d peer records merged in %0d cycles (%0.3f a cycle), sender backlog up to %0d records, free merge queue space down to %0d",
-               records, period, merged, span, real'(merged) / real'(span), backlog, min_free);
-      if (4 * merged < span - 4 * RATE_SLACK_RECORDS)
-        fail($sformatf("peer records merged at %0.3f a cycle: %0d in %0d cycles of frames of %0d every %0d cycles, expected at least %0d",
-                       real'(merged) / real'(span), merged, span, records, period, span / 4 - RATE_SLACK_RECORDS));
-      if (backlog > 32)
-        fail($sformatf("peer sender %0d records behind with frames of %0d every %0d cycles, held back by credit, expected at most 32",
-                       backlog, records, period));
-      wait_link_quiet(20000);
-      wait_merge_queue_empty();
+      end
+      rate_watch_end(what);
+      if (backlog > 2 * records)
+        fail($sformatf("peer sender %0d records behind with %s, held back by credit, expected at most %0d",
+                       backlog, what, 2 * records));
       peer.frame_records = 16;
+    endtask
+
+    // A backlog sent in frames of a number of records, each as soon as credit
+    // allows a whole one
+    static task automatic peer_burst(int records, int backlog);
+      string what;
+      what = $sformatf("a backlog of %0d in frames of %0d back to back", backlog, records);
+      peer.frame_records = records;
+      peer.whole_frames = 1;
+      rate_watch_start(records);
+      send_rate_frame(backlog);
+      rate_watch_end(what);
+      peer.whole_frames = 0;
+      peer.frame_records = 16;
+    endtask
+
+    // Records merged over a window, from the credit of the block's headers,
+    // which runs 256 records ahead of the merge queue's read pointer
+    static task automatic merge_window(input longint window, output longint span,
+                                       output longint merged, output longint learned);
+      longint seen, first_cycle, learns_first;
+      logic [15:0] first_credit, last_credit;
+      longint last_cycle, finish;
+      seen = headers_seen;
+      while (headers_seen == seen) @(posedge clk_core);
+      seen = headers_seen;
+      first_cycle = header_cycle;
+      first_credit = header_credit;
+      last_cycle = header_cycle;
+      last_credit = header_credit;
+      learns_first = learns_taken;
+      finish = cycle + window;
+      while (cycle < finish) begin
+        @(posedge clk_core);
+        if (headers_seen != seen) begin
+          seen = headers_seen;
+          last_cycle = header_cycle;
+          last_credit = header_credit;
+        end
+      end
+      span = last_cycle - first_cycle;
+      merged = longint'(16'(last_credit - first_credit));
+      learned = learns_taken - learns_first;
     endtask
 
     static task automatic run_peer_rate();
       longint span, merged, learned;
-      int backlog, min_free;
       bit feeding;
       watchdog_cycles = cycle + 100000;
       fresh_start();
@@ -3760,15 +3859,21 @@ module redbud_fss_tb;
         rate_keys.push_back(random_key());
         rate_versions.push_back(10'($urandom_range(1023)));
       end
-      peer_frames_alone(16, 64, 120 * 64);
-      peer_frames_alone(4, 16, 2048);
+      peer_frames_alone(16, 64);
+      peer_frames_alone(4, 128);
+      peer_frames_alone(2, 256);
+      peer_frames_alone(1, 512);
+      peer_burst(16, 1024);
+      peer_burst(4, 320);
+      peer_burst(2, 320);
+      peer_burst(1, 320);
 
       // Local learns alone, with the link up
       learn_feed_gap = 0;
       delete_percent = 10;
       learn_feed = 1;
       cycles(200);
-      merge_window(2048, span, merged, learned, backlog, min_free);
+      merge_window(2048, span, merged, learned);
       learn_feed = 0;
       $display("learn rate: %0d learns taken in %0d cycles", learned, span);
       if (4 * learned < span - 4 * 4)
@@ -3787,7 +3892,7 @@ module redbud_fss_tb;
         end
         begin
           cycles(RATE_WARM_CYCLES);
-          merge_window(2048, span, merged, learned, backlog, min_free);
+          merge_window(2048, span, merged, learned);
           feeding = 0;
           learn_feed = 0;
         end
@@ -4086,5 +4191,38 @@ module redbud_fss_tb;
   end
 
   always @(negedge clk_core) core_fall_time = $realtime;
+
+  // PEER RATE WATCH
+  bit rate_rx_in_frame = 0;
+  bit rate_tx_in_frame = 0;
+  int rate_rx_count = 0;
+
+  always @(posedge clk_core) begin
+    if (!rate_watch) begin
+      rate_rx_in_frame = 0;
+      rate_tx_in_frame = 0;
+      rate_ready_low = 0;
+    end else begin
+      rate_edges++;
+      rate_ready_low = sync_rx_ready ? 0 : rate_ready_low + 1;
+      if (rate_ready_low > rate_ready_low_worst) rate_ready_low_worst = rate_ready_low;
+
+      // Records count at the last beat of their frame
+      if (sync_rx_valid && sync_rx_ready) begin
+        if (!rate_rx_in_frame) rate_rx_count = int'(sync_rx_data[20:16]);
+        rate_rx_in_frame = !sync_rx_last;
+        if (sync_rx_last && rate_rx_count > 0) begin
+          rate_received += rate_rx_count;
+          if (rate_start < 0) rate_start = rate_edges;
+        end
+      end
+
+      // Headers but an init's
+      if (sync_tx_valid && sync_tx_ready) begin
+        if (!rate_tx_in_frame && !sync_tx_data[56] && rate_start >= 0) steps::rate_header(sync_tx_data[79:64]);
+        rate_tx_in_frame = !sync_tx_last;
+      end
+    end
+  end
 
 endmodule
