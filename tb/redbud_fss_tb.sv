@@ -3530,7 +3530,7 @@ module redbud_fss_tb;
     // A stash step or register read of a stash entry must see one state of that
     // entry, also when the decision just before it writes the entry.
     static task automatic run_stash_rewrite();
-      watchdog_cycles = cycle + 100000;
+      watchdog_cycles = cycle + 150000;
       fresh_start();
       start_alone();
 
@@ -3544,24 +3544,43 @@ module redbud_fss_tb;
           release_core_reset();
           wait_core_ready();
         end
-        rewrite_pass(84 * pass, $sformatf("pass %0d with an idle wait of %0d cycles", pass, 84 * pass));
+        rewrite_pass(0, 84 * pass);
       end
 
-      hold_core_reset();
-      #(RESET_MIN_NS);
-      release_core_reset();
-      wait_core_ready();
-      read_sweep();
+      // The same with the link up, where the tombstones become freeable once
+      // the peer's merged number passes the deletes
+      for (int pass = 0; pass < 4; pass++) begin
+        fresh_start();
+        power_up();
+        fast_timers();
+        rewrite_pass(1, 84 * pass);
+      end
+
+      fresh_start();
+      start_alone();
+      read_sweep(0, 20, 44);
+      foreach (READ_ENTRIES[i]) begin
+        hold_core_reset();
+        #(RESET_MIN_NS);
+        release_core_reset();
+        wait_core_ready();
+        read_sweep(READ_ENTRIES[i], 26, 37);
+      end
     endtask
 
     // One set fills its four ways and the whole stash and is deleted at full
     // rate. Another set then takes the ways and every stash entry, one learn
     // every two update slots, so that each insert is followed by a slot with no
-    // record.
-    static task automatic rewrite_pass(int idle_wait, string what);
+    // record. With the link up the peer holds its merged number back over the
+    // deletes and lets it go once they are acknowledged, so that every
+    // tombstone becomes freeable at one frame.
+    static task automatic rewrite_pass(bit link_up, int idle_wait);
       logic [103:0] deleted[$], inserted[$], keys[$];
       int link, used, replay_used;
       bit out_of_sync;
+      string what;
+      if (link_up) what = $sformatf("link up, idle wait %0d", idle_wait);
+      else what = $sformatf("link down, idle wait %0d", idle_wait);
       bucket_set(WAYS + STASH_DEPTH, deleted);
       foreach (deleted[i]) learn(make_record(deleted[i], 14'(100 + i), 10'd1));
       wait_learns_taken();
@@ -3569,8 +3588,25 @@ module redbud_fss_tb;
       check_set_placed(deleted, what);
       bucket_set(WAYS + STASH_DEPTH, inserted);
 
+      if (link_up) begin
+        wait_pushes_acked();
+        peer.freeze_merged();
+      end
       foreach (deleted[i]) learn(make_record(deleted[i], DELETE_BACKEND, 10'd2));
       wait_learns_taken();
+      if (link_up) begin
+        int guard;
+        wait_pushes_acked();
+        if (model.freeable(model.stash[STASH_DEPTH - 1]))
+          fail($sformatf("stash rewrite plan, %s: the tombstones are freeable before the release", what));
+        peer.thaw_merged();
+        guard = 0;
+        while (!model.freeable(model.stash[STASH_DEPTH - 1]) && guard < 2000) begin
+          @(posedge clk_core);
+          guard++;
+        end
+        if (guard >= 2000) fail($sformatf("stash rewrite plan, %s: the tombstones never became freeable", what));
+      end
       cycles(idle_wait);
       foreach (inserted[i]) begin
         learn(make_record(inserted[i], 14'(200 + i), 10'd3));
@@ -3586,6 +3622,7 @@ module redbud_fss_tb;
       read_status(link, out_of_sync, used, replay_used);
       if (used != model.stash_used())
         fail($sformatf("STASH_USED after the inserts, %s: reads %0d, expected %0d", what, used, model.stash_used()));
+      if (link_up) wait_pushes_acked();
     endtask
 
     // The model placed the first keys of a set in ways 0 to 3 and the rest in the stash
@@ -3598,24 +3635,29 @@ module redbud_fss_tb;
       end
     endfunction
 
-    // TABLE_SELECT reads of stash entry 0 while a new key is inserted there.
-    // Each try deletes the key of the try before, which leaves its freeable
-    // tombstone in the entry, and learns the next key of a set whose buckets
-    // are full, at a lead that the sweep moves one cycle at a time. The read
-    // must show the entry before the insert or after it.
-    localparam int READ_LEAD_FIRST = 20;
-    localparam int READ_LEAD_LAST = 44;
+    // TABLE_SELECT reads of one stash entry while a new key is inserted there.
+    // Keys of one set fill the ways and the entries below it. Each try deletes
+    // the key of the try before, which leaves its freeable tombstone in the
+    // entry, and learns the next key of the set at a lead that the sweep moves
+    // one cycle at a time. The read must show the entry before the insert or
+    // after it.
+    localparam int READ_ENTRIES[2] = '{20, STASH_DEPTH - 1};
 
-    static task automatic read_sweep();
+    static task automatic read_sweep(int entry, int lead_first, int lead_last);
       logic [103:0] set[$];
-      int before_reads, after_reads;
+      int before_reads, after_reads, base;
+      string place;
       before_reads = 0;
       after_reads = 0;
-      bucket_set(WAYS + READ_LEAD_LAST - READ_LEAD_FIRST + 1, set);
-      for (int i = 0; i < WAYS; i++) learn(make_record(set[i], 14'(300 + i), 10'd1));
+      if (entry == 0) place = "first";
+      else if (entry == STASH_DEPTH - 1) place = "last";
+      else place = "middle";
+      base = WAYS + entry;
+      bucket_set(base + lead_last - lead_first + 1, set);
+      for (int i = 0; i < base; i++) learn(make_record(set[i], 14'(300 + i), 10'd1));
       wait_learns_taken();
       cycles(40);
-      for (int lead = READ_LEAD_FIRST; lead <= READ_LEAD_LAST; lead++) begin
+      for (int lead = lead_first; lead <= lead_last; lead++) begin
         logic [103:0] key;
         slot_t entry_before, entry_after;
         logic [3:0] flags;
@@ -3623,17 +3665,17 @@ module redbud_fss_tb;
         record_t r;
         longint request_cycle, learn_cycle;
         int way, index;
-        key = set[WAYS + lead - READ_LEAD_FIRST];
-        if (lead > READ_LEAD_FIRST) begin
-          learn(make_record(set[WAYS + lead - READ_LEAD_FIRST - 1], DELETE_BACKEND, 10'd6));
+        key = set[base + lead - lead_first];
+        if (lead > lead_first) begin
+          learn(make_record(set[base + lead - lead_first - 1], DELETE_BACKEND, 10'd6));
           wait_learns_taken();
           cycles(24);
         end
-        entry_before = model.stash[0];
+        entry_before = model.stash[entry];
         @(negedge clk_reg);
         request_cycle = cycle;
         fork
-          reg_write_word(REG_TABLE_SELECT, {1'b1, 25'd0, 6'd0});
+          reg_write_word(REG_TABLE_SELECT, {1'b1, 25'd0, 6'(entry)});
           begin
             cycles(lead);
             learn(make_record(key, 14'(400 + lead), 10'd5));
@@ -3641,9 +3683,9 @@ module redbud_fss_tb;
             learn_cycle = cycle;
           end
         join
-        entry_after = model.stash[0];
-        if (model.locate(key, way, index) != 2 || index != 0)
-          fail($sformatf("stash read plan: key %0d not in stash entry 0", lead));
+        entry_after = model.stash[entry];
+        if (model.locate(key, way, index) != 2 || index != entry)
+          fail($sformatf("stash read plan: key %0d not in stash entry %0d", lead, entry));
         reg_read(REG_TABLE_FLAGS, word);
         flags = word[3:0];
         for (int i = 0; i < 4; i++) begin
@@ -3655,15 +3697,15 @@ module redbud_fss_tb;
         end else if (stash_read_equals(flags, r, entry_before) || (model.freeable(entry_before) && flags == 4'd0 && r == '0)) begin
           before_reads++;
         end else begin
-          fail($sformatf("TABLE_SELECT read of stash entry 0 with an insert learned %0d cycles after the write began: flags %h key %h backend %0h version %0d, expected flags %h key %h backend %0h version %0d or the entry before the insert",
-                         learn_cycle - request_cycle, flags, r.key, r.backend, r.version,
+          fail($sformatf("TABLE_SELECT read of the %s stash entry (%0d) with an insert learned %0d cycles after the write began: flags %h key %h backend %0h version %0d, expected flags %h key %h backend %0h version %0d or the entry before the insert",
+                         place, entry, learn_cycle - request_cycle, flags, r.key, r.backend, r.version,
                          {1'b0, entry_after.peer, entry_after.tomb, entry_after.live}, entry_after.key, entry_after.backend, entry_after.version));
         end
       end
-      $display("stash read sweep: %0d reads before the insert, %0d after", before_reads, after_reads);
+      $display("stash read sweep of entry %0d: %0d reads before the insert, %0d after", entry, before_reads, after_reads);
       if (before_reads == 0 || after_reads == 0)
-        fail($sformatf("stash read sweep plan: %0d reads before the insert and %0d after, the sweep missed the insert",
-                       before_reads, after_reads));
+        fail($sformatf("stash read sweep plan, entry %0d: %0d reads before the insert and %0d after, the sweep missed the insert",
+                       entry, before_reads, after_reads));
     endtask
 
     static function automatic bit stash_read_equals(logic [3:0] flags, record_t r, slot_t s);
