@@ -104,14 +104,29 @@ bench-mutant-cases:
 
 # RELEASE 3.0 CASES
 # The runs of release 3.0's three defects must each fail on that release's RTL, commit 5defa00,
-# with the message of its own expectation in its log: a stash key lost to a stale stash step and a
-# TABLE_SELECT read of the stash that mixes two keys, peer records merged below one every four
-# cycles, and REPLAY_TIMEOUT 0 acting unlike 1. Each run goes alone, not behind the run that
-# design.json puts before it.
+# with every message listed below in its log. There stash_rewrite loses stash keys to stale stash
+# steps with the link down and with it up, and its TABLE_SELECT reads of the first, a middle and
+# the last stash entry mix two keys. peer_rate sees records merged below one every four cycles in
+# frames of 16, 4 and 2 records at one record every four cycles and in backlogs sent back to back.
+# Release 3.0 keeps up with frames of 1 record, so those are not listed. timer_zero sees
+# REPLAY_TIMEOUT 0 act unlike 1. Each run goes alone, not behind the run that design.json puts
+# before it.
 .PHONY: bench-release-3.0-cases
 
 RELEASE_3_0_COMMIT = 5defa00
 RELEASE_3_0_DIR = build/bench_release_3_0
+
+RELEASE_3_0_STASH_REWRITE = "key lost, link down" "key lost, link up" \
+                            "TABLE_SELECT read of the first stash entry" \
+                            "TABLE_SELECT read of the middle stash entry" \
+                            "TABLE_SELECT read of the last stash entry"
+RELEASE_3_0_PEER_RATE = "peer records merged below one every four cycles, frames of 16 " \
+                        "peer records merged below one every four cycles, frames of 4 " \
+                        "peer records merged below one every four cycles, frames of 2 " \
+                        "peer records merged below one every four cycles, a backlog of 1024 in frames of 16 " \
+                        "peer records merged below one every four cycles, a backlog of 320 in frames of 4 " \
+                        "peer records merged below one every four cycles, a backlog of 320 in frames of 2 "
+RELEASE_3_0_TIMER_ZERO = "REPLAY_TIMEOUT written 0"
 
 # A copy of a design description with the RTL of a file list and one run
 RELEASE_3_0_DESIGN = $(PYTHON_EXE) -c 'import json, sys; \
@@ -120,21 +135,21 @@ RELEASE_3_0_DESIGN = $(PYTHON_EXE) -c 'import json, sys; \
   design["bench"]["plusargs"] = ["+test=" + sys.argv[4]]; \
   json.dump(design, open(sys.argv[2], "w"), indent=2)'
 
-# $(call release_3_0_case,RUN,MESSAGE[,SECOND MESSAGE])
+# $(call release_3_0_case,RUN,VARIABLE WITH THE MESSAGES)
 define release_3_0_case
 	@$(RELEASE_3_0_DESIGN) design.json $(RELEASE_3_0_DIR)/$(1).json $(RELEASE_3_0_DIR)/files.f $(1)
 	$(call must_fail,release_3_0_$(1),$(BENCH_CASE_CHECK) --design $(RELEASE_3_0_DIR)/$(1).json \
 	  --work $(RELEASE_3_0_DIR)/$(1),ASSERTIONS FAIL)
-	@for message in "$(2)" $(if $(3),"$(3)"); do \
+	@for message in $($(2)); do \
 	  grep -q "^ERROR bench cycle [0-9]*: $$message" $(RELEASE_3_0_DIR)/$(1)/run_0.log || \
 	    { echo "$(1): failed, but not on: $$message"; exit 1; }; \
-	  grep -h "^ERROR bench cycle [0-9]*: $$message" $(RELEASE_3_0_DIR)/$(1)/run_0.log | head -2; \
+	  grep -h "^ERROR bench cycle [0-9]*: $$message" $(RELEASE_3_0_DIR)/$(1)/run_0.log | head -1; \
 	done
 endef
 
 bench-release-3.0-cases: CHECK_DIR = $(RELEASE_3_0_DIR)
 bench-release-3.0-cases:
 	$(call RTL_FROM_HISTORY,$(RELEASE_3_0_COMMIT),$(RELEASE_3_0_DIR))
-	$(call release_3_0_case,stash_rewrite,key lost,TABLE_SELECT read of stash entry)
-	$(call release_3_0_case,peer_rate,peer records merged at)
-	$(call release_3_0_case,timer_zero,REPLAY_TIMEOUT written 0)
+	$(call release_3_0_case,stash_rewrite,RELEASE_3_0_STASH_REWRITE)
+	$(call release_3_0_case,peer_rate,RELEASE_3_0_PEER_RATE)
+	$(call release_3_0_case,timer_zero,RELEASE_3_0_TIMER_ZERO)
