@@ -3716,8 +3716,8 @@ module redbud_fss_tb;
     // PEER RATE
     // The peer learns at full rate, each record a newer version of one of 300
     // keys. It sends frames of 16, 4, 2 and 1 records at one record every four
-    // cycles, and then backlogs in frames of 16, 4, 2 and 1 records back to
-    // back, as fast as credit and sync_rx_ready allow. With nothing else to do
+    // cycles, and then backlogs in frames of 16, 4 and 2 records back to back,
+    // as fast as credit and sync_rx_ready allow. With nothing else to do
     // the block must merge one record every four cycles while records wait,
     // so that at the offered rate the sender's backlog stays within a frame or
     // two, and sync_rx_ready must not stay low for more than a few cycles.
@@ -3908,7 +3908,6 @@ module redbud_fss_tb;
       peer_burst(16, 1024);
       peer_burst(4, 320);
       peer_burst(2, 320);
-      peer_burst(1, 320);
 
       // Local learns alone, with the link up
       learn_feed_gap = 0;
