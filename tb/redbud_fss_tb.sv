@@ -3558,13 +3558,14 @@ module redbud_fss_tb;
 
       fresh_start();
       start_alone();
-      read_sweep(0, 20, 44);
       foreach (READ_ENTRIES[i]) begin
-        hold_core_reset();
-        #(RESET_MIN_NS);
-        release_core_reset();
-        wait_core_ready();
-        read_sweep(READ_ENTRIES[i], 26, 37);
+        if (i > 0) begin
+          hold_core_reset();
+          #(RESET_MIN_NS);
+          release_core_reset();
+          wait_core_ready();
+        end
+        read_sweep(READ_ENTRIES[i]);
       end
     endtask
 
@@ -3640,10 +3641,14 @@ module redbud_fss_tb;
     // the key of the try before, which leaves its freeable tombstone in the
     // entry, and learns the next key of the set at a lead that the sweep moves
     // one cycle at a time. The read must show the entry before the insert or
-    // after it.
-    localparam int READ_ENTRIES[2] = '{20, STASH_DEPTH - 1};
+    // after it. The leads span the inserts learned 28 to 35 cycles after the
+    // write began that gave mixed reads on release 3.0's RTL, and the turn
+    // from the entry before the insert to the entry after it on the fixed RTL.
+    localparam int READ_ENTRIES[3] = '{0, 20, STASH_DEPTH - 1};
+    localparam int READ_LEAD_FIRST = 26;
+    localparam int READ_LEAD_LAST = 37;
 
-    static task automatic read_sweep(int entry, int lead_first, int lead_last);
+    static task automatic read_sweep(int entry);
       logic [103:0] set[$];
       int before_reads, after_reads, base;
       string place;
@@ -3653,11 +3658,11 @@ module redbud_fss_tb;
       else if (entry == STASH_DEPTH - 1) place = "last";
       else place = "middle";
       base = WAYS + entry;
-      bucket_set(base + lead_last - lead_first + 1, set);
+      bucket_set(base + READ_LEAD_LAST - READ_LEAD_FIRST + 1, set);
       for (int i = 0; i < base; i++) learn(make_record(set[i], 14'(300 + i), 10'd1));
       wait_learns_taken();
       cycles(40);
-      for (int lead = lead_first; lead <= lead_last; lead++) begin
+      for (int lead = READ_LEAD_FIRST; lead <= READ_LEAD_LAST; lead++) begin
         logic [103:0] key;
         slot_t entry_before, entry_after;
         logic [3:0] flags;
@@ -3665,9 +3670,9 @@ module redbud_fss_tb;
         record_t r;
         longint request_cycle, learn_cycle;
         int way, index;
-        key = set[base + lead - lead_first];
-        if (lead > lead_first) begin
-          learn(make_record(set[base + lead - lead_first - 1], DELETE_BACKEND, 10'd6));
+        key = set[base + lead - READ_LEAD_FIRST];
+        if (lead > READ_LEAD_FIRST) begin
+          learn(make_record(set[base + lead - READ_LEAD_FIRST - 1], DELETE_BACKEND, 10'd6));
           wait_learns_taken();
           cycles(24);
         end
