@@ -396,9 +396,10 @@ module fss_merge (
   logic [7:0]   sram_address;
   logic [127:0] sram_read_data;
   logic [7:0]   write_address;
+  logic         ahead_full;
 
   assign write_address = write_base[7:0] + {3'd0, record_index};
-  assign read_issue = ~store_now & ~read_pending & ~peer_rec_valid & read_pointer != write_base;
+  assign read_issue = ~store_now & ~ahead_full & read_pointer != write_base;
   assign sram_enable = store_now | read_issue;
   assign sram_address = store_now ? write_address : read_pointer[7:0];
 
@@ -422,41 +423,76 @@ module fss_merge (
     .read_data    (sram_read_data[127:64])
   );
 
-  // QUEUE OUTPUT
-  logic queue_out_clk;
+  // READ-AHEAD BUFFER
+  // A frame's records hold the queue port for up to 16 cycles, and a read
+  // issued after them reaches the output two cycles later. The update unit
+  // takes at most one peer record in four cycles, so five records read ahead
+  // carry it through those 18 cycles.
+  localparam int AHEAD_DEPTH = 5;
 
-  fss_clock_gate u_queue_out_gate (
-    .clk         (clk),
-    .enable      (read_pending | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (queue_out_clk)
-  );
+  logic [127:0]           ahead_record [AHEAD_DEPTH];
+  logic [AHEAD_DEPTH-1:0] ahead_write_slot;     // one-hot
+  logic [AHEAD_DEPTH-1:0] ahead_read_slot;      // one-hot
+  logic [2:0]             ahead_used;           // records held or being read
+  logic [2:0]             ahead_kept;           // ahead_used after this cycle's pop
+  logic                   ahead_pop;
 
-  always_ff @(posedge queue_out_clk) begin
-    if (!rst_n) begin
-      peer_rec <= '0;
-    end else begin
-      peer_rec <= sram_read_data;
+  for (genvar entry = 0; entry < AHEAD_DEPTH; entry++) begin : g_ahead
+    logic         entry_clk;
+    logic [127:0] record;
+
+    fss_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (read_pending & ahead_write_slot[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      record <= sram_read_data;
+    end
+
+    assign ahead_record[entry] = record;
+  end
+
+  always_comb begin
+    peer_rec = '0;
+    for (int entry = 0; entry < AHEAD_DEPTH; entry++) begin
+      peer_rec = peer_rec | (ahead_record[entry] & {128{ahead_read_slot[entry]}});
     end
   end
 
+  assign ahead_pop = peer_rec_valid & peer_rec_ready;
+  assign ahead_kept = ahead_used - {2'd0, ahead_pop};
+
   queue_record_after_read: assert property (@(posedge clk) (rst_n && read_pending) !== 1'b1 || ($past(sram_enable && !store_now && !scan_mode)));
 
+  // A read in flight lands at the next edge, so ahead_kept is the count held
+  // after it. The full flag is formed for both values of read_issue, which
+  // only selects it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pending   <= 1'b0;
-      read_pointer   <= '0;
-      peer_rec_valid <= 1'b0;
+      read_pending     <= 1'b0;
+      read_pointer     <= '0;
+      ahead_write_slot <= AHEAD_DEPTH'(1);
+      ahead_read_slot  <= AHEAD_DEPTH'(1);
+      ahead_used       <= '0;
+      ahead_full       <= 1'b0;
+      peer_rec_valid   <= 1'b0;
     end else begin
       read_pending <= read_issue;
       if (read_issue) begin
         read_pointer <= read_pointer + 9'd1;
       end
       if (read_pending) begin
-        peer_rec_valid <= 1'b1;
-      end else if (peer_rec_ready) begin
-        peer_rec_valid <= 1'b0;
+        ahead_write_slot <= {ahead_write_slot[AHEAD_DEPTH-2:0], ahead_write_slot[AHEAD_DEPTH-1]};
       end
+      if (ahead_pop) begin
+        ahead_read_slot <= {ahead_read_slot[AHEAD_DEPTH-2:0], ahead_read_slot[AHEAD_DEPTH-1]};
+      end
+      ahead_used     <= ahead_kept + {2'd0, read_issue};
+      ahead_full     <= read_issue ? ahead_kept == 3'(AHEAD_DEPTH - 1) : ahead_kept == 3'(AHEAD_DEPTH);
+      peer_rec_valid <= ahead_kept != 3'd0;
     end
   end
 
