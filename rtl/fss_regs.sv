@@ -120,6 +120,15 @@ module fss_regs (
   logic [3:0]   table_flags;
   logic [127:0] table_data;
 
+  logic        wdata_zero;
+  logic [15:0] timer_limit;
+  logic        frame_timeout_zero;
+  logic        ack_timeout_zero;
+  logic        replay_timeout_zero;
+  logic        init_retry_zero;
+  logic        down_probe_zero;
+  logic        merge_stall_limit_zero;
+
   // ACCESS CAPTURE
   // The bridge holds address and data for as long as its request is up, so
   // they are taken here once, under an enable that follows the synchronized
@@ -205,13 +214,13 @@ module fss_regs (
       ADDR_STATUS:            read_value = {7'd0, replay_used, 2'd0, stash_used, link_lost, stash_full, init_done, out_of_sync,
                                             2'd0, link_state};
       ADDR_STASH_PEAK:        read_value = {26'd0, stash_peak};
-      ADDR_FRAME_TIMEOUT:     read_value = {16'd0, cfg_frame_timeout};
-      ADDR_ACK_TIMEOUT:       read_value = {16'd0, cfg_ack_timeout};
-      ADDR_REPLAY_TIMEOUT:    read_value = {16'd0, cfg_replay_timeout};
+      ADDR_FRAME_TIMEOUT:     read_value = {16'd0, cfg_frame_timeout[15:1], cfg_frame_timeout[0] & ~frame_timeout_zero};
+      ADDR_ACK_TIMEOUT:       read_value = {16'd0, cfg_ack_timeout[15:1], cfg_ack_timeout[0] & ~ack_timeout_zero};
+      ADDR_REPLAY_TIMEOUT:    read_value = {16'd0, cfg_replay_timeout[15:1], cfg_replay_timeout[0] & ~replay_timeout_zero};
       ADDR_DOWN_RETRIES:      read_value = {24'd0, cfg_down_retries};
-      ADDR_INIT_RETRY:        read_value = {16'd0, cfg_init_retry};
-      ADDR_DOWN_PROBE:        read_value = {16'd0, cfg_down_probe};
-      ADDR_MERGE_STALL_LIMIT: read_value = {16'd0, cfg_merge_stall_limit};
+      ADDR_INIT_RETRY:        read_value = {16'd0, cfg_init_retry[15:1], cfg_init_retry[0] & ~init_retry_zero};
+      ADDR_DOWN_PROBE:        read_value = {16'd0, cfg_down_probe[15:1], cfg_down_probe[0] & ~down_probe_zero};
+      ADDR_MERGE_STALL_LIMIT: read_value = {16'd0, cfg_merge_stall_limit[15:1], cfg_merge_stall_limit[0] & ~merge_stall_limit_zero};
       ADDR_TABLE_SELECT:      read_value = {tbl_stash, 19'd0, tbl_way, tbl_index};
       ADDR_TABLE_FLAGS:       read_value = {28'd0, table_flags};
       ADDR_TABLE_DATA0:       read_value = table_data[31:0];
@@ -248,6 +257,11 @@ module fss_regs (
   // out inside and each register takes its own address.
   logic config_clk;
 
+  // A timer register written with 0 holds 1, which its timer compares with,
+  // and a flag that reads it back as 0.
+  assign wdata_zero  = access_wdata == 16'd0;
+  assign timer_limit = {access_wdata[15:1], access_wdata[0] | wdata_zero};
+
   fss_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (write_strobe | ~rst_n),
@@ -268,31 +282,44 @@ module fss_regs (
       tbl_stash             <= 1'b0;
       tbl_way               <= 2'd0;
       tbl_index             <= 10'd0;
+
+      frame_timeout_zero     <= 1'b0;
+      ack_timeout_zero       <= 1'b0;
+      replay_timeout_zero    <= 1'b0;
+      init_retry_zero        <= 1'b0;
+      down_probe_zero        <= 1'b0;
+      merge_stall_limit_zero <= 1'b0;
     end else begin
       case (access_addr)
         ADDR_CONTROL: begin
           cfg_link_hold <= access_wdata[0];
         end
         ADDR_FRAME_TIMEOUT: begin
-          cfg_frame_timeout <= access_wdata[15:0];
+          cfg_frame_timeout  <= timer_limit;
+          frame_timeout_zero <= wdata_zero;
         end
         ADDR_ACK_TIMEOUT: begin
-          cfg_ack_timeout <= access_wdata[15:0];
+          cfg_ack_timeout  <= timer_limit;
+          ack_timeout_zero <= wdata_zero;
         end
         ADDR_REPLAY_TIMEOUT: begin
-          cfg_replay_timeout <= access_wdata[15:0];
+          cfg_replay_timeout  <= timer_limit;
+          replay_timeout_zero <= wdata_zero;
         end
         ADDR_DOWN_RETRIES: begin
           cfg_down_retries <= access_wdata[7:0];
         end
         ADDR_INIT_RETRY: begin
-          cfg_init_retry <= access_wdata[15:0];
+          cfg_init_retry  <= timer_limit;
+          init_retry_zero <= wdata_zero;
         end
         ADDR_DOWN_PROBE: begin
-          cfg_down_probe <= access_wdata[15:0];
+          cfg_down_probe  <= timer_limit;
+          down_probe_zero <= wdata_zero;
         end
         ADDR_MERGE_STALL_LIMIT: begin
-          cfg_merge_stall_limit <= access_wdata[15:0];
+          cfg_merge_stall_limit  <= timer_limit;
+          merge_stall_limit_zero <= wdata_zero;
         end
         ADDR_TABLE_SELECT: begin
           tbl_stash <= access_wdata_msb;
