@@ -114,7 +114,6 @@ module fss_merge (
   logic [8:0] write_base;               // first record of the frame being received
   logic [8:0] read_pointer;
   logic [8:0] queue_free;               // from the pointers of the next cycle
-  logic       read_priority;            // the queue port reads ahead of a store
 
   // SEQUENCE STATE
   logic [15:0] expected;
@@ -197,7 +196,7 @@ module fss_merge (
   logic         record_counted;
   logic         store_now;
   logic         beat_done;
-  logic         beat_held;
+  logic         store_wait;             // the next store gives the port to a read
   logic         beat_moves;
   logic         frame_end;
   logic         end_expected;
@@ -222,12 +221,10 @@ module fss_merge (
     assign half_match[slot][1] = half_fold[slot][1] == check_residual;
   end
 
-  // While read_priority is set, a data beat that would store a record waits a
-  // cycle and the queue port reads instead. The beat is then taken as if it
-  // had come a cycle later. A forced read must land and be taken before the
-  // next one, so stores wait in at most one cycle of three.
-  assign beat_held = read_priority & in_frame & records_left & frame_store & ~frame_malformed;
-  assign beat_moves = beat_valid & ~beat_held;
+  // While store_wait is set, the data beat that would store the next record
+  // waits a cycle and the queue port reads instead. The beat is then taken as
+  // if it had come a cycle later.
+  assign beat_moves = beat_valid & ~store_wait;
 
   assign is_header = beat_valid & ~discard_to_last & ~in_frame;
   assign is_data = beat_moves & ~discard_to_last & in_frame;
@@ -438,7 +435,7 @@ module fss_merge (
   // issued after them reaches the output two cycles later. The update unit
   // takes at most one peer record in four cycles, so five records read ahead
   // carry it through those 18 cycles. Frames back to back hold the port for
-  // longer, and there read priority takes it.
+  // longer, and there store_wait gives it to a read.
   localparam int AHEAD_DEPTH = 5;
 
   logic [127:0]           ahead_record [AHEAD_DEPTH];
@@ -480,11 +477,13 @@ module fss_merge (
 
   // A read in flight lands at the next edge, so ahead_kept is the count held
   // after it. The full flag is formed for both values of read_issue, which
-  // only selects it. Read priority is set for the next cycle when the buffer
-  // will hold no record and no read while the queue holds one. Its read lands
-  // two cycles later, in time for the update unit, which takes a record once
-  // in four cycles while its source queue is full. write_base of this cycle
-  // is enough, as a commit only adds records.
+  // only selects it. store_wait is set when a store leaves the buffer with no
+  // record and no read while the queue holds one, and the frame has another
+  // record to store. Its read lands two cycles later, in time for the update
+  // unit, which takes a record once in four cycles while its source queue is
+  // full. The read must land and be taken before the next wait, so stores
+  // wait in at most one cycle of three. write_base of this cycle is enough,
+  // as a commit only adds records.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending     <= 1'b0;
@@ -493,7 +492,7 @@ module fss_merge (
       ahead_read_slot  <= AHEAD_DEPTH'(1);
       ahead_used       <= '0;
       ahead_full       <= 1'b0;
-      read_priority    <= 1'b0;
+      store_wait       <= 1'b0;
       peer_rec_valid   <= 1'b0;
     end else begin
       read_pending <= read_issue;
@@ -508,7 +507,8 @@ module fss_merge (
       end
       ahead_used     <= ahead_kept + {2'd0, read_issue};
       ahead_full     <= read_issue ? ahead_kept == 3'(AHEAD_DEPTH - 1) : ahead_kept == 3'(AHEAD_DEPTH);
-      read_priority  <= ~read_issue & ahead_kept == 3'd0 & read_pointer != write_base;
+      store_wait     <= store_now & ~last_record & ~(upper_half & beat_last) & ahead_kept == 3'd0 &
+                        read_pointer != write_base;
       peer_rec_valid <= ahead_kept != 3'd0;
     end
   end
