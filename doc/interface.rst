@@ -37,6 +37,14 @@ Release 3.0 carries release 2.3's function and cuts its power inside the block,
 where no port or register can see it. ``REVISION`` reads 0x00000300. Nothing
 else at the ports or registers changes.
 
+Release 3.1 corrects three rules that release 3.0 broke. A migration or a
+``TABLE_SELECT`` read no longer mixes a stash entry's key with the fields of the
+key that the update before it wrote there, peer records take every update slot
+while they wait, however their frames arrive, and a timer register written with 0
+acts as 1. ``sync_rx_ready`` can be low for two cycles in a row (section Sending),
+and ``REVISION`` reads 0x00000301. Nothing else at the ports or registers
+changes.
+
 Conventions
 -----------
 
@@ -526,7 +534,8 @@ Throughput
 ~~~~~~~~~~
 
 The table takes one update every four cycles, shared round robin between local
-and peer records when both wait. A ``TABLE_SELECT`` read takes one update slot,
+and peer records when both wait. Either kind alone takes every update slot while
+its records wait, peer records however their frames arrive. A ``TABLE_SELECT`` read takes one update slot,
 ahead of records. Lookups and updates use separate slots, so neither slows the
 other.
 
@@ -661,9 +670,13 @@ and enters the 256-record replay buffer, where it stays until acknowledged.
   ``NAKS_SENT``.
 
 The ``ack`` sent is the next expected record, and the credit is that number plus
-the free merge-queue space (256 records in all). The receive port holds
-``sync_rx_ready`` low only while the merge queue is written, so acknowledges
-always get through.
+the free merge-queue space (256 records in all). The receive port takes the
+records of a data beat one a cycle, and holds ``sync_rx_ready`` low while a
+second beat waits behind the one being taken. When the records read ahead for
+the update unit would otherwise run out, a beat whose records are stored waits
+one cycle more while the merge queue is read, at most once in three cycles.
+``sync_rx_ready`` is therefore never low for more than two cycles in a row, so
+acknowledges always get through.
 
 A frame carries a new ``merged`` value only when it leaves no applied local
 record unsent, that is when its records end at the next sequence number, or for
@@ -801,10 +814,9 @@ clear (reads 0). Bits not named read 0.
    * - 0x008
      - ``REVISION``
      - RO
-     - 0x00000300
+     - 0x00000301
      - [15:8] major release, [7:0] minor release, as built into the part.
-       From release 2.1 on (0x00000201 in release 2.1, 0x00000202 in release
-       2.2, 0x00000203 in release 2.3). Releases up to 2.0 read 0 here
+       Releases up to 2.0 read 0 here
    * - 0x010
      - ``CONTROL``
      - RW, W1
@@ -960,9 +972,11 @@ the stash had a free entry in every cycle since the clear. A value of
 
 ``ID`` is the same in every release. ``REVISION`` tells releases from 2.1 on:
 it reads 0x00000201 in release 2.1, 0x00000202 in release 2.2, 0x00000203 in
-release 2.3 and 0x00000300 in release 3.0. A later release, on new base layers or by a fix in metal alone,
-changes its value. Software that finds
-``REVISION`` below 0x00000202 must not rely on ``STATUS[7:6]``. A part that reads 0 there is release 2.0 or older, and
+release 2.3, 0x00000300 in release 3.0 and 0x00000301 in release 3.1. A later
+release, on new base layers or by a fix in metal alone, changes its value.
+Software that finds ``REVISION`` below 0x00000301 must not write 0 to a timer
+register, and below 0x00000202 must not rely on ``STATUS[7:6]``. A part that
+reads 0 there is release 2.0 or older, and
 software that needs ``STASH_PEAK`` must then know the release from the system,
 because 0 is also what release 1.1 returns there.
 
