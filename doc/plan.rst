@@ -332,7 +332,8 @@ specification, section Sync link. The design choices behind them:
   peer's replay buffer and tombstones this way, and a ``merged`` value lost with
   a dropped frame is sent again.
 * Credit is the expected number plus the free queue space, 256 records in all, so
-  the receive port never holds ``ready`` low for longer than the queue writes take.
+  the receive port never holds ``ready`` low for a full queue, only for the
+  queue's single port (section Merge queue port).
 * After ``DOWN_RETRIES`` replay timeouts with nothing received, or on
   ``LINK_DOWN``, the link goes down. Unacknowledged records are discarded and
   counted, and learns no longer wait for the replay buffer, so a switch whose peer
@@ -1796,8 +1797,8 @@ macro in the cycle before. They are held off in reset and in scan mode.
    * - ``replay_check_after_read``
      - The frame check folds the pair's word only in the cycle after such a read.
    * - ``queue_record_after_read``
-     - The merge unit's ``peer_rec`` takes the queue's word only in the cycle
-       after a read of the queue pair, with no store in that cycle.
+     - A read-ahead record of the merge unit takes the queue's word only in the
+       cycle after a read of the queue pair, with no store in that cycle.
 
 The table's ``read_data`` loads in every cycle, and after an update write masked
 to one way the other ways reload from banks that were not enabled, so the rule
@@ -2087,3 +2088,79 @@ through the decision to leave the link. Section Clock gates allows about 550 ps
 439 ps in the same netlist. ``make enable-registers`` fails on any ``clk_core``
 bank of more than six flops that loads under an enable outside a gate and is not
 one of the thirteen above.
+
+Release 3.1
+-----------
+
+Release 3.1 corrects three rules of the interface specification that release 3.0
+broke at the ports, and reads ``REVISION`` 0x0301. The clock, outline, pins, pin
+order, macro placement and power grid are release 3.0's.
+
+Stash steps and reads
+~~~~~~~~~~~~~~~~~~~~~
+
+A stash step (a migration or a scrub of a stash entry) and a ``TABLE_SELECT``
+read of the stash take their key from the stash read port in the arbitration
+slot, and the entry's flags, backend and version from the direct select three
+cycles later. The decision of the update one slot ahead falls between the two. A
+stash key changes only at a decision, or with a clear that empties the entry, so
+the two parts come from different states of the entry exactly when that decision
+wrote another key into it.
+
+* The update unit registers that case in slot 1 (``entry_rewritten``: the
+  decision before wrote the selected entry, and ``same_key`` is 0).
+* A step on such an entry is dropped, as one that finds nothing to do. The
+  pointer comes back to the entry within 2 x ``STASH_DEPTH`` idle slots.
+* A read shows the key that the decision wrote, which stage B still holds,
+  beside the fields of the select.
+
+A select that returned its own key would need a second 104-bit select over 40
+entries and a 104-bit compare. The check costs one register behind a 6-bit
+compare and a 2:1 select on the read's key, and none of it reaches the table
+address or the decision.
+
+We read every other place where a key and an entry's fields meet for the same
+cause. The update's stash search matches in slot 0 and selects in slot 1, and
+``written_last`` and the select forward already cover the decision between. The
+lookup's stash search has no decision edge between match and select, and a clear
+there leaves the table copy. Table reads, the scrub, migration writes and the
+free-entry search each take one word, as read or forwarded. None takes the two
+parts from different states.
+
+Merge queue port
+~~~~~~~~~~~~~~~~
+
+The merge queue's macros have one port, and a frame's records take it one a
+cycle, ahead of reads. The update unit takes a peer record at
+one fixed instant in every four cycles and frees its source entry only at the
+decision, so the queue's output must hold a record at each such instant.
+
+* A read issued in cycle c reaches the output in c + 2. A frame of N <= 16
+  records is stored in N consecutive cycles, so the 18 cycles from the first
+  store hold at most ceil(18 / 4) = 5 demands. Five records read ahead carry the
+  update unit through any one frame, and the ring of five (640 flops behind five
+  clock gates, in place of one 128-bit register) is the depth.
+* Frames sent back to back, as by a sender catching up on credit, hold the port
+  for longer. A registered flag, ``store_wait``, is set when a store leaves the
+  ring with no record and no read in flight while the queue holds a committed
+  record and the frame has another record to store. The next store then waits a
+  cycle in the skid buffer and the port reads. The read must land and be taken
+  before the flag can set again, so a store waits at most once in three cycles,
+  and ``sync_rx_ready`` is low for at most two cycles in a row.
+* With a frame of 16 every 64 cycles no store waits. A ring of four would lose no
+  slot either, but makes one store of each frame wait in three of the four slot
+  phases.
+
+The framer's replay buffer has the same one-port, write-first macros, but it
+takes at most one push in four cycles, so its reads are never held off. Local
+learns come from a queue in flops that shows its head in every cycle, and take
+every update slot while they wait.
+
+Timer registers
+~~~~~~~~~~~~~~~
+
+A write of 0 to ``FRAME_TIMEOUT``, ``ACK_TIMEOUT``, ``REPLAY_TIMEOUT``,
+``INIT_RETRY``, ``DOWN_PROBE`` or ``MERGE_STALL_LIMIT`` stores 1 in the
+configuration flops that the framer's and the merge unit's compares take, and a
+flag for each register makes it read back 0. The compares are unchanged, so 0
+acts exactly as 1 from the write edge and no compare is deeper.
