@@ -72,6 +72,12 @@ the resets, scan, the enable budget or the power figure. Rows PW-06 and PW-07
 were found while the section's budgets were derived. The plan was corrected
 before the layout was closed.
 
+Rows DF-01 to DF-03 are three defects of release 3.0 at its ports, each a rule
+of the interface specification that it broke. Row DF-04 was found while DF-02
+was fixed. Release 3.1 fixes all four (Redbud-FSS specification, section Release
+3.1), and ``make bench-release-3.0-cases`` shows each run failing on release
+3.0's RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -951,3 +957,44 @@ before the layout was closed.
      - Run R46: three root delay buffers (four in release 2.3), hold at SS
        +15.2 ps on ``read_data[1]``. Run R56, the signed-off layout: three
        buffers, hold at SS +14.2 ps on ``read_data[33]``.
+   * - DF-01
+     - A stash step takes its key at arbitration and the entry's fields three
+       cycles later, with the decision before it in between. A step for a
+       freeable tombstone met the live fields of the key that had just taken
+       its entry, wrote the deleted key into a table way as live and cleared the
+       entry, so the new key missed and the deleted one hit. A ``TABLE_SELECT``
+       read of the stash mixed the two keys the same way.
+     - serious
+     - A step on an entry that the decision before rewrote with another key is
+       dropped, and a read shows that decision's key.
+     - Run ``stash_rewrite`` (link down and up, reads of entries 0, 20 and 39)
+       passes; on release 3.0 it loses four keys and mixes 4 to 5 reads of each
+       entry.
+   * - DF-02
+     - The merge queue read one record ahead, and a frame's stores take its
+       one port, so peer records merged at 0.19 to 0.21 a cycle while frames of
+       16 arrived every 64 cycles, against one every four cycles.
+     - serious
+     - Five records are read ahead, the depth that one frame of 16 needs.
+     - Run ``peer_rate``, frames of 16, 4 and 2 at one record every four
+       cycles: 0.248 to 0.249 a cycle; on release 3.0 0.202, 0.209 and 0.234.
+   * - DF-03
+     - A timer register written with 0 was compared as 0, so with
+       ``REPLAY_TIMEOUT`` 0 a replay started every second cycle and no data
+       frame left the block, and the other five timers acted a cycle early.
+     - serious
+     - A write of 0 stores 1, and the register still reads 0.
+     - Run ``timer_zero`` finds no port difference between 0 and 1 for any of
+       the six timers; on release 3.0 ``REPLAY_TIMEOUT`` 0 sends no record.
+   * - DF-04
+     - With five records read ahead, frames sent back to back from a backlog
+       still held reads off: 52 update slots were lost in the first 270 cycles
+       of a 1,920-record backlog.
+     - medium
+     - A store that would leave the read-ahead empty waits a cycle for a read,
+       at most once in three cycles, and ``sync_rx_ready`` is low for at most
+       two cycles in a row.
+     - Run ``peer_rate``, backlogs sent back to back in frames of 16, 4 and 2:
+       one record every four cycles, and ``sync_rx_ready`` never low for more
+       than 8 cycles (2 seen). With five records read ahead alone, the frames
+       of 16 and 4 fail.
