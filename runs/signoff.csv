@@ -3,19 +3,19 @@ redbud_fss,bench_cycles,22160
 redbud_fss,bench_lookup_interval_cycles,2
 redbud_fss,bench_lookup_latency_cycles,7
 redbud_fss,bench_update_interval_cycles,4
-redbud_fss,cell_area_um2,7927.36
+redbud_fss,cell_area_um2,8251.19
 redbud_fss,core_area_um2,47186
 redbud_fss,die_area_um2,47309.2
-redbud_fss,excepted_endpoints,4600
+redbud_fss,excepted_endpoints,4384
 redbud_fss,exceptions,10
-redbud_fss,hold_slack_ns,0.009324
+redbud_fss,hold_slack_ns,0.00519
 redbud_fss,max_delays_ns,10.769
 redbud_fss,period_ns,0.769
-redbud_fss,power_mw,82.6443
-redbud_fss,setup_slack_ns,0.015029
-redbud_fss,synth_cells,37567
-redbud_fss,timed_endpoints,47007
-redbud_fss,wire_length_um,522262
+redbud_fss,power_mw,82.9285
+redbud_fss,setup_slack_ns,0.020283
+redbud_fss,synth_cells,38508
+redbud_fss,timed_endpoints,48511
+redbud_fss,wire_length_um,516216
 redbud_fss_eco,bench_cycles,22160
 redbud_fss_eco,bench_lookup_interval_cycles,2
 redbud_fss_eco,bench_lookup_latency_cycles,7
