@@ -515,6 +515,42 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 37,518 logic cells
+   * - R59
+     - 675897b
+     - release 3.0 rebuilt from an empty folder: sign-off slack as R56
+     - +15.0
+     - 0
+     - +9.3
+     - 0
+     - not run
+     - 228.15 x 207.36 um
+   * - R60
+     - b49e8aa with d8edfe1
+     - routed, stash fix and five records read ahead: sign-off slack and power, 82.96 mW
+     - +20.8
+     - 0
+     - +9.7
+     - 0
+     - not run
+     - 228.15 x 207.36 um
+   * - R61
+     - f864aad
+     - routed, release 3.1's RTL: sign-off slack
+     - +20.3
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 228.15 x 207.36 um
+   * - R62
+     - f864aad
+     - whole sign-off with ``--record``: SIGNOFF FAIL on ``rebuilt`` alone (views written during the run), then ``--only rebuilt`` PASS; 82.9 mW
+     - +20.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 38,459 logic cells
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
@@ -523,11 +559,12 @@ passing one), R07 with R08 (the notch markers and the clock slew limit), R09
 to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), R18 to R22
 (the ``STASH_PEAK`` ECO and release 1.2), R23 to R27 (the 769 ps grade and
 release 2.0), R28 to R33 (spare cells, ``REVISION`` and release 2.1), R34 to R37
-(the metal ECO and release 2.2), R38 to R43 (release 2.3), R44 on (release
-3.0) and R48 to R51 (the port hold buffers and recovery of release 3.0). Runs up to R22 are at
+(the metal ECO and release 2.2), R38 to R43 (release 2.3), R44 to R58 (release
+3.0), R48 to R51 (the port hold buffers and recovery of release 3.0) and R59 on
+(release 3.1). Runs up to R22 are at
 943 ps. R28, R29, R34 and R38 give the flow's own timer after extraction, the
-others the sign-off's. ``runs/signoff.csv`` holds R56's main figures for the
-record check. ``runs/redbud_fss_routed.png`` is the routed layout of R56
+others the sign-off's. ``runs/signoff.csv`` holds R62's main figures for the
+record check. ``runs/redbud_fss_routed.png`` is the routed layout of R61
 (``make pictures``), and ``runs/redbud_fss_spares.png`` the spare clusters of
 R41 (``make spare-picture``). ``runs/redbud_fss_eco.png`` is the fix of R34, drawn at
 commit eb41ad6.
