@@ -1,19 +1,22 @@
 # expect: spare_mix
 # message: a lookup-path register sees
 # input: odb
-# Every spare moved onto the lookup unit's registers, so the lookup path gets more spares than the
-# control logic.
+# Every spare moved onto a register of the lookup path, in turn over all of them, so that the spares
+# lie where the lookup path's registers lie and the lookup path gets more spares than the control
+# logic.
 set block [ord::get_db_block]
-set target ""
+set targets {}
 foreach inst [$block getInsts] {
-  if {[string match u_lookup.* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
-    set target [$inst getLocation]
-    break
+  set unit [lindex [split [$inst getName] .] 0]
+  if {$unit in {u_lookup u_table} && [$inst findITerm SI] ne "NULL"} {
+    lappend targets [$inst getLocation]
   }
 }
-lassign $target target_x target_y
+set index 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
+    lassign [lindex $targets [expr {$index % [llength $targets]}]] target_x target_y
     $inst setLocation $target_x $target_y
+    incr index
   }
 }
