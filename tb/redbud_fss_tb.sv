@@ -3567,6 +3567,9 @@ module redbud_fss_tb;
         end
         read_sweep(READ_ENTRIES[i]);
       end
+
+      watchdog_cycles = cycle + 400000;
+      foreach (MOVE_ENTRIES[i]) move_sweep(MOVE_ENTRIES[i]);
     endtask
 
     // One set fills its four ways and the whole stash and is deleted at full
@@ -3717,6 +3720,121 @@ module redbud_fss_tb;
       if (!s.live && !s.tomb) return flags == 4'd0 && r == '0;
       return flags == {1'b0, s.peer, s.tomb, s.live} && r == make_record(s.key, s.backend, s.version);
     endfunction
+
+    // MIGRATION READS
+    // A migration flags its stash entry as moving for the update slot after
+    // the step that moves it, so a TABLE_SELECT read that takes that slot must
+    // show the entry live and moving. The bench cannot see the stash pointer,
+    // so each pass starts from a core reset, which sets the pointer back, and
+    // repeats one stimulus. A binary search over the clk_reg fall that starts
+    // the read finds the first read after the move, and the core reset is
+    // then released one core cycle later per pass, which moves the read one
+    // cycle earlier against the migration, until a read shows the entry
+    // moving or the entry before the move.
+    localparam int MOVE_ENTRIES[5] = '{0, 10, 19, 30, STASH_DEPTH - 1};
+    localparam int MOVE_SHIFT_LAST = 18;
+    localparam logic [9:0] MOVE_VERSION = 10'd7;
+
+    // The filler set takes its ways and the entries below the mover's, the
+    // mover's set its ways and then the entry. A delete of the first key of
+    // the mover's set leaves a freeable tombstone in way 0, as the link is
+    // down, and the mover is the only stash key with room.
+    static task automatic move_pass(int entry, int launch, int shift, output logic [3:0] flags,
+                                    output record_t r, output longint done);
+      logic [103:0] fillers[$], movers[$];
+      logic [31:0] word;
+      longint start;
+      bit clash;
+      hold_core_reset();
+      #(RESET_MIN_NS);
+      @(negedge clk_reg);
+      fork
+        begin
+          repeat (shift) @(negedge clk_core);
+          @(negedge clk_core);
+          rst_core_n = 1;
+          start = cycle;
+          wait_core_ready();
+          bucket_set(WAYS + entry, fillers);
+          do begin
+            bucket_set(WAYS + 1, movers);
+            clash = 0;
+            for (int w = 0; w < WAYS; w++) if (bucket_index(movers[0], w) == bucket_index(fillers[0], w)) clash = 1;
+          end while (clash);
+          foreach (fillers[i]) learn(make_record(fillers[i], 14'(600 + i), 10'd1));
+          foreach (movers[i]) learn(make_record(movers[i], 14'(500 + entry + i), MOVE_VERSION));
+          wait_learns_taken();
+          cycles(40);
+          learn(make_record(movers[0], DELETE_BACKEND, MOVE_VERSION + 10'd1));
+          wait_learns_taken();
+          cycles(8);
+          done = cycle - start;
+        end
+        begin
+          repeat (launch - 1) @(negedge clk_reg);
+          @(posedge clk_reg);
+          reg_write_word(REG_TABLE_SELECT, {1'b1, 25'd0, 6'(entry)});
+        end
+      join
+      reg_read(REG_TABLE_FLAGS, word);
+      flags = word[3:0];
+      for (int i = 0; i < 4; i++) begin
+        reg_read(REG_TABLE_DATA0 + 16'(4 * i), word);
+        r[32*i +: 32] = word;
+      end
+      if (r.key != movers[WAYS] && flags != 4'd0)
+        fail($sformatf("TABLE_SELECT read of stash entry %0d across its migration: key %h, expected the mover %h",
+                       entry, r.key, movers[WAYS]));
+      if (flags[0] && (r.backend != 14'(500 + entry + WAYS) || r.version != MOVE_VERSION))
+        fail($sformatf("TABLE_SELECT read of stash entry %0d across its migration: backend %0h version %0d, expected %0h and %0d",
+                       entry, r.backend, r.version, 14'(500 + entry + WAYS), MOVE_VERSION));
+      if (flags != 4'b0001 && flags != 4'b1001 && flags != 4'b0000)
+        fail($sformatf("TABLE_SELECT read of stash entry %0d across its migration: flags %h, expected live, live and moving, or empty",
+                       entry, flags));
+    endtask
+
+    static task automatic move_sweep(int entry);
+      logic [3:0] flags;
+      record_t r;
+      longint done;
+      int low, high, middle, passes;
+      bit moving;
+      passes = 0;
+      moving = 0;
+
+      // Late enough for the move on either clock
+      high = int'($ceil(1400.0 * core_period_ns / REG_PERIOD_NS));
+      move_pass(entry, high, 0, flags, r, done);
+      passes++;
+      if (flags != 4'd0)
+        fail($sformatf("migration read plan, entry %0d: flags %h at clk_reg fall %0d, the entry never moved", entry, flags, high));
+      low = int'($ceil(real'(done) * core_period_ns / REG_PERIOD_NS)) + 2;
+      move_pass(entry, low, 0, flags, r, done);
+      passes++;
+      moving = flags == 4'b1001;
+      if (flags == 4'd0)
+        fail($sformatf("migration read plan, entry %0d: empty already at clk_reg fall %0d", entry, low));
+
+      // First fall whose read finds the entry moved
+      while (!moving && high - low > 1) begin
+        middle = (low + high) / 2;
+        move_pass(entry, middle, 0, flags, r, done);
+        passes++;
+        if (flags == 4'b1001) moving = 1;
+        else if (flags == 4'd0) high = middle;
+        else low = middle;
+      end
+
+      for (int shift = 1; shift <= MOVE_SHIFT_LAST && !moving; shift++) begin
+        move_pass(entry, high, shift, flags, r, done);
+        passes++;
+        if (flags == 4'b1001) moving = 1;
+        else if (flags == 4'b0001) break;
+      end
+      $display("migration read sweep of stash entry %0d: %0d passes, moving %0s", entry, passes, moving ? "seen" : "not seen");
+      if (!moving)
+        fail($sformatf("TABLE_SELECT reads of stash entry %0d, one cycle apart across its migration, never show it moving", entry));
+    endtask
 
     // PEER RATE
     // The peer learns at full rate, each record a newer version of one of 300
