@@ -3570,6 +3570,7 @@ module redbud_fss_tb;
 
       watchdog_cycles = cycle + 400000;
       foreach (MOVE_ENTRIES[i]) move_sweep(MOVE_ENTRIES[i]);
+      foreach (VISIT_WAITS[i]) visit_pass(VISIT_WAITS[i]);
     endtask
 
     // One set fills its four ways and the whole stash and is deleted at full
@@ -3791,6 +3792,45 @@ module redbud_fss_tb;
       if (flags != 4'b0001 && flags != 4'b1001 && flags != 4'b0000)
         fail($sformatf("TABLE_SELECT read of stash entry %0d across its migration: flags %h, expected live, live and moving, or empty",
                        entry, flags));
+    endtask
+
+    // Every stash key with room moves within 2 x STASH_DEPTH idle update
+    // slots. Sets of four ways and four stash keys fill the stash, and deletes
+    // of the way keys give each stash key a way, so that neighbouring entries
+    // move in consecutive visits. A second pass starts the idle slots with the
+    // stash pointer half a turn on, as a key skipped early in the turn would
+    // still move before the check.
+    localparam int VISIT_WAITS[2] = '{0, STASH_DEPTH * 4};
+
+    static task automatic visit_pass(int idle_wait);
+      logic [103:0] set[$], way_keys[$], stash_keys[$];
+      int link, used, replay_used;
+      bit out_of_sync;
+      hold_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      wait_core_ready();
+      cycles(idle_wait);
+      for (int j = 0; j < STASH_DEPTH / WAYS; j++) begin
+        bucket_set(2 * WAYS, set);
+        foreach (set[i]) learn(make_record(set[i], 14'(700 + 8 * j + i), 10'd1));
+        wait_learns_taken();
+        for (int i = 0; i < WAYS; i++) way_keys.push_back(set[i]);
+        for (int i = WAYS; i < 2 * WAYS; i++) stash_keys.push_back(set[i]);
+      end
+      cycles(40);
+      read_status(link, out_of_sync, used, replay_used);
+      if (used != STASH_DEPTH)
+        fail($sformatf("migration visit plan, idle wait %0d: STASH_USED %0d before the deletes, expected %0d",
+                       idle_wait, used, STASH_DEPTH));
+      foreach (way_keys[i]) learn(make_record(way_keys[i], DELETE_BACKEND, 10'd2));
+      wait_learns_taken();
+      cycles(2 * STASH_DEPTH * 4 + 24);
+      read_status(link, out_of_sync, used, replay_used);
+      if (used != 0)
+        fail($sformatf("STASH_USED %0d after %0d idle update slots with a way free for every stash key, idle wait %0d, expected 0",
+                       used, 2 * STASH_DEPTH, idle_wait));
+      check_lookups(stash_keys);
     endtask
 
     static task automatic move_sweep(int entry);
