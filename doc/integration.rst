@@ -9,17 +9,78 @@ is the speed grade of release 2.0, and releases up to 1.2 ran ``clk_core`` at
 alone, and release 2.2 is the first such fix. Release 2.3 carries that fix in its
 RTL and is laid out anew on release 2.2's outline, pins and power grid. Release
 3.0 gates each SRAM's clock by its chip enable and cuts the standard cells' power,
-on release 2.3's outline, pins and power grid. The chip places the inter-switch
-MAC in the block's notch, connects the pins on the block's edges and feeds the
-block's M7 straps. What the ports do is specified in the Redbud-FSS interface
-specification, and how the block is built in the Redbud-FSS specification.
+on release 2.3's outline, pins and power grid. Release 3.1 corrects three rules
+of the interface specification at the ports, on release 3.0's outline, pins and
+power grid. The chip places the inter-switch MAC in the block's notch, connects
+the pins on the block's edges and feeds the block's M7 straps. What the ports do
+is specified in the Redbud-FSS interface specification, and how the block is
+built in the Redbud-FSS specification.
 
-The figures come from run R56, the whole sign-off with ``--record`` of release
-3.0's final layout, and from the project's own checks and the hand-off views of
-that layout. R56 ended in ``SIGNOFF PASS`` with 15.0 ps of setup slack at SS and
-9.3 ps of hold slack at FF. Figures that rest on the typical-only SRAM timing
-view are marked as estimates. A sentence that names an earlier run gives that
-run's figure for a part of the block that the later releases do not change.
+The figures come from run R62, the whole sign-off with ``--record`` of release
+3.1's layout, and from the project's own checks and the hand-off views of that
+layout. R62 passed every check that applies except ``rebuilt``, which started
+before the views of the layout were built (section Hand-off views). It has
+20.3 ps of setup slack at SS and 5.2 ps of hold slack at FF. Figures that rest
+on the typical-only SRAM timing view are marked as estimates. A sentence that
+names an earlier run gives that run's figure for a part of the block that the
+later releases do not change.
+
+Release 3.1
+-----------
+
+Release 3.1 corrects three rules of the interface specification that release 3.0
+broke at its ports (Redbud-FSS specification, section Release 3.1). The block is
+placed and routed anew on release 3.0's clocks, outline, pins, pin order, macro
+placement and power grid. For the chip:
+
+* ``REVISION`` reads 0x00000301. Release 3.0 is rebuilt from commit 5defa00.
+* A stash migration or scrub and a ``TABLE_SELECT`` read of the stash take an
+  entry's key and its fields from one state of the entry, so a stash key stays
+  until a record changes it and a read shows the entry as stored (interface
+  specification, section Stash and migration, and section Register map).
+* Peer records take every update slot while they wait in the merge queue,
+  however their frames arrive, so the block merges one every four cycles while
+  frames come in (interface specification, section Throughput).
+* A timer register written with 0 acts as 1 (``FRAME_TIMEOUT``,
+  ``ACK_TIMEOUT``, ``REPLAY_TIMEOUT``, ``INIT_RETRY``, ``DOWN_PROBE`` and
+  ``MERGE_STALL_LIMIT``).
+* ``sync_rx_ready`` can be low for two cycles in a row, never more, while a
+  stored beat waits a cycle for a merge queue read (interface specification,
+  section Sending). Nothing else at the ports or registers changes.
+* The abstract is byte for byte that of releases 1.1 to 3.0, so the chip's
+  floorplan and its routing to the block stay as they are.
+* The six timing models under ``views/`` are new, written from the layout of run
+  R62, and the chip must take them with the new netlist and SPEF. At SS with a
+  20 ps slew the input checks of ``sync_rx_data``, ``learn_data`` and
+  ``lookup_key`` move most, by up to 130, 81 and 51 ps, and the clock tree paths
+  of ``clk_core`` now span 186.2 to 446.5 ps (section Balancing against the chip).
+* The mean ``clk_core`` arrival at the registers rises from 401.4 ps to 417.5 ps
+  at SS (from 299.5 ps to 312.8 ps at TT and from 242.6 ps to 254.5 ps at FF).
+  The chip must balance its tree to the new figure. Left at release 3.0's, the
+  block's reference register sees the edge about 16 ps after the chip's
+  registers, which takes 16 ps from the chip's side of every output budget and
+  from the hold of the block's inputs. ``clk_reg`` moves by less than 1 ps.
+* The block has 11,767 flops, 534 more than release 3.0. Most of them hold the
+  merge queue's five records read ahead (640 flops behind five clock gates, in
+  place of one 128-bit register behind one gate), and six hold the timer
+  registers' zero flags. The stitch still orders the flops by clock branch, but
+  each core chain now holds 779 or 780 flops, and chains 0, 2, 3, 5, 6, 8, 9, 11,
+  12, 14 and 15 invert at ``scan_out``. The chip's scan patterns must be made
+  anew (section Scan).
+* Other figures that moved, against release 3.0 (run R56): 20.3 ps of setup
+  slack at SS and 5.2 ps of hold slack at FF (15.0 and 9.3 ps), 82.9 mW at TT
+  with the workload (82.6 mW), a static IR drop of 8.63 mV on ``VDD`` and
+  9.31 mV on ``VSS`` (5.28 and 5.37 mV), port registers within 26.0 ps of the
+  mean at SS (20.1 ps) and a worst clock slew of 77.7 ps at SS (71.1 ps) against
+  the 80 ps limit. Sections Power grid, Clocks and Balancing against the chip
+  give them in full.
+* The spare stage ran again on the new placement. The netlists and the SPEF hold
+  755 spare gates and flops and 144 tie cells (899 cells) in 45 clusters, named
+  and tied as in release 2.1. Every placed cell lies within 25 um of a spare
+  (the farthest at 21.1 um), the free sites between a block's two macro rows
+  included. Every control register and control port finds spares for a fix the
+  size of release 1.2's ``STASH_PEAK`` change within 50 um. The 66 spare flops
+  are on no scan chain, and no spare is in use.
 
 Release 3.0
 -----------
@@ -242,25 +303,25 @@ each of M1 to M7 they are two rectangles, (0, 0) to (228.150, 124.470) and
 (0, 124.470) to (148.284, 207.360), and the notch is left open. ``SIZE`` is that of
 the bounding box, so a tool that reads only ``SIZE`` sees a rectangle. The chip
 must therefore place the inter-switch MAC in the notch by the block's coordinates
-above, and treat the notch as free of the block's metal. The GDS of run R56 has no
+above, and treat the notch as free of the block's metal. The GDS of run R62 has no
 shape of the block in the notch on any layer.
 
-Nothing of the block lies above M7 (the GDS of run R56 holds no layer above it),
+Nothing of the block lies above M7 (the GDS of run R62 holds no layer above it),
 and the technology has no layer above M7 either, so the chip routes nothing over
 the block. Every signal reaches the block at a pin on its edges, and the supplies
 at its M7 straps.
 
 Every shape of the block lies inside the L, on every layer: the own check
 ``make check-outline`` holds the GDS to the outline polygon, and passes on the
-GDS of run R56 (35 layers), as on those of runs R13, R14 and R41. The core stands
-one row (0.270 um) inside the south edge, the north edge of the west arm and the
-notch's south edge, so the outermost rails end 0.261 um inside those edges and
-the cells' layout at least 0.248 um inside. The M7 straps and the macros reach
-the outline flush. The west and east edges and the notch's west edge carry cells
-and rails up to the edge. A neighbour can therefore
-abut the block on any edge at the outline itself, subject to the spacing rules
-between its shapes and the block's edge shapes (pins, M7 straps, macros and the
-rails of the west and east edges).
+GDS of run R62 (35 layers), as on those of runs R13, R14, R41 and R56. The core
+stands one row (0.270 um) inside the south edge, the north edge of the west arm
+and the notch's south edge, so the outermost rails end 0.261 um inside those
+edges and the cells' layout at least 0.248 um inside. The M7 straps and the
+macros reach the outline flush. The west and east edges and the notch's west edge
+carry cells and rails up to the edge. A neighbour can therefore abut the block on
+any edge at the outline itself, subject to the spacing rules between its shapes
+and the block's edge shapes (pins, M7 straps, macros and the rails of the west
+and east edges).
 
 Pins
 ----
@@ -269,7 +330,7 @@ The signal pins lie on four edges, as the floorplan places them (Redbud-FSS
 specification, section Pins). Every pin is a rectangle 0.024 um wide, flush with
 its edge and 0.096 um deep, on M4 along the vertical edges and on M5 along the
 horizontal ones. The span is the range of pin centres along the edge, taken from
-the abstract of run R25, which is byte for byte that of releases 1.1 to 3.0.
+the abstract of run R25, which is byte for byte that of releases 1.1 to 3.1.
 Bit 0 of every bus lies at the low end of its span (south or west).
 
 .. list-table::
@@ -372,72 +433,73 @@ points as ideal sources.
 
    * - Net
      - Limit
-     - Static IR drop, run R56
+     - Static IR drop, run R62
    * - ``VDD``
      - 21 mV (3% of 0.7 V)
-     - 5.28 mV (0.75%)
+     - 8.63 mV (1.23%)
    * - ``VSS``
      - 21 mV
-     - 5.37 mV (0.77%)
+     - 9.31 mV (1.33%)
 
-``VDD`` drops most at the low macro of the replay buffer
-(``u_framer.u_replay_low``), at about (139.9, 83.8), and ``VSS`` at the table
-macro in the north-west corner (way 0, bank 0), at about (8.4, 184.9). Release
-2.3 (run R41) dropped 8.83 mV and 9.59 mV, both at the north-west table macro.
-The drop fell with the SRAMs' power.
+Both nets drop most at the ``clk_core`` root, where the head buffers of the ten
+SRAM clock branches (``sram_clock_head_*``) stand beside the register tree's
+first buffer: ``VDD`` at ``sram_clock_head_2``, at about (105.8, 84.2), and
+``VSS`` at ``sram_clock_head_4``, at about (106.1, 84.5). Release 3.0 (run R56)
+dropped 5.28 mV and 5.37 mV, at the low macro of the replay buffer and at the
+north-west table macro.
 
 The analysis is static, at the typical corner in ``func``, with the activity of
 the testbench's workload run simulated without cell delays and with ``clk_core``
-at 770 ps in the simulation. In it the block draws 82.6 mW, split by group as
-below (``make power-groups``), against release 2.3's 142.8 mW.
+at 770 ps in the simulation. In it the block draws 82.9 mW, split by group as
+below (``make power-groups``), against release 3.0's 82.6 mW.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
    * - Group
-     - Run R41, mW
      - Run R56, mW
-     - Share, R56
+     - Run R62, mW
+     - Share, R62
    * - SRAMs, clock-pin energy of their view (20 macros)
-     - 69.87
+     - 15.08
      - 15.08
      - 18.2%
    * - SRAMs, other pins' energy of their view
      - 0.14
-     - 0.14
+     - 0.13
      - 0.2%
    * - SRAMs, switching of their output nets
-     - 0.48
+     - 0.23
      - 0.23
      - 0.3%
    * - SRAMs, 2.5 mW a macro that the sign-off adds
      - 50.00
      - 50.00
-     - 60.5%
+     - 60.3%
    * - Clock network
-     - 4.45
      - 3.29
-     - 4.0%
+     - 3.46
+     - 4.2%
    * - Registers
-     - 7.98
      - 5.48
-     - 6.6%
+     - 5.54
+     - 6.7%
    * - Combinational logic
-     - 7.20
      - 5.77
+     - 5.84
      - 7.0%
    * - Leakage, SRAMs
      - 2.58
      - 2.58
      - 3.1%
    * - Leakage, standard cells
-     - 0.09
+     - 0.07
      - 0.07
      - 0.1%
    * - Total
-     - 142.78
      - 82.64
+     - 82.93
      - 100%
 
 The SRAMs draw 68.0 mW, 18.0 mW of it from their typical-only Liberty view, so
@@ -445,9 +507,9 @@ the power and the drop are estimates. The view charges every edge at a macro's
 clock pin, and behind its gate a macro sees an edge only in a cycle in which it
 is enabled. In the workload run that is 19.4% of the cycles for the table banks,
 49.7% for the replay buffer and 11.0% for the merge queue, the same shares as in
-release 2.3. The sign-off's 2.5 mW a macro and the SRAMs' leakage, 52.6 mW in
-all, do not follow the traffic in this model. The standard cells take 14.6 mW
-against 19.7 mW in release 2.3.
+releases 2.3 and 3.0. The sign-off's 2.5 mW a macro and the SRAMs' leakage,
+52.6 mW in all, do not follow the traffic in this model. The standard cells take
+14.9 mW against 14.6 mW in release 3.0.
 
 The drop is counted from the feed points inward. The chip's own drop from its
 supply to the feed points adds to it, and the sum must stay within the chip's
@@ -466,7 +528,7 @@ of that branch. The registers that capture inputs hang one level higher than the
 rest, so that they lead the mean arrival (section Balancing against the chip).
 
 The table gives the insertion from the clock pin to the register clock pins of
-the layout of run R56, from the own clock report of each corner. Each arrival
+the layout of run R62, from the own clock report of each corner. Each arrival
 is taken midway between the early and the late arrival, under the constraints'
 derates of 5%, with the routed parasitics. The figures are the same in ``func``
 and ``shift``.
@@ -483,61 +545,60 @@ and ``shift``.
      - SRAM clock pins, behind their gates (20)
    * - ``clk_core``
      - SS
-     - 380.4 to 420.2 ps
-     - 403.9 ps
-     - 39.8 ps
-     - 199.5 to 242.5 ps
+     - 388.7 to 435.3 ps
+     - 419.5 ps
+     - 46.7 ps
+     - 189.5 to 246.3 ps
    * -
      - TT
-     - 284.9 to 314.0 ps
-     - 300.9 ps
-     - 29.1 ps
-     - 149.2 to 182.8 ps
+     - 292.4 to 328.3 ps
+     - 313.7 ps
+     - 35.9 ps
+     - 141.1 to 187.1 ps
    * -
      - FF
-     - 231.4 to 254.6 ps
-     - 243.3 ps
-     - 23.2 ps
-     - 121.1 to 149.4 ps
+     - 237.4 to 269.4 ps
+     - 254.8 ps
+     - 32.0 ps
+     - 114.0 to 154.4 ps
    * - ``clk_reg``
      - SS
-     - 71.3 to 82.5 ps
-     - 79.1 ps
-     - 11.2 ps
+     - 73.7 to 82.9 ps
+     - 79.0 ps
+     - 9.1 ps
      - none
    * -
      - TT
-     - 52.9 to 62.1 ps
-     - 59.3 ps
-     - 9.2 ps
+     - 55.1 to 62.3 ps
+     - 59.2 ps
+     - 7.2 ps
      - none
    * -
      - FF
-     - 42.6 to 50.7 ps
-     - 48.2 ps
-     - 8.1 ps
+     - 44.5 to 50.8 ps
+     - 48.1 ps
+     - 6.4 ps
      - none
 
-``clk_core`` reaches 11,219 registers, the 63 spare flops among them, and
-``clk_reg`` 77. The skew at SS was 24.9 ps on ``clk_core`` and 1.3 ps on
-``clk_reg`` in release 2.3 (run R41). In the sign-off of run R56 the registers
-of ``clk_core`` span 37.0 ps at SS, and its port registers lie within 20.1 ps of
+``clk_core`` reaches 11,756 registers, the 66 spare flops among them, and
+``clk_reg`` 77. The skew at SS was 39.8 ps on ``clk_core`` and 11.2 ps on
+``clk_reg`` in release 3.0 (run R56). In the sign-off of run R62 the registers
+of ``clk_core`` span 46.2 ps at SS, and its port registers lie within 26.0 ps of
 the mean (section Balancing against the chip).
 
 The arrivals at the SRAM clock pins include the gate's delay. These pins lead the
-mean register arrival by 161.4 to 204.4 ps at SS and by 93.9 to 122.2 ps at FF.
+mean register arrival by 173.2 to 230.0 ps at SS and by 100.4 to 140.8 ps at FF.
 Against the registers that drive each pair of macros, the layout tool's clock
-tree report of the same layout gives branch leads of 146.5 to 198.6 ps at SS and
-82.6 to 116.3 ps at FF. These arrivals are estimates, because the load of the
+tree report of the same layout gives branch leads of 141.5 to 221.2 ps at SS and
+84.6 to 137.3 ps at FF. These arrivals are estimates, because the load of the
 SRAM clock pins comes from the typical-only view.
 
 Every pin of both clock networks is held to 80 ps of transition at every corner
 and in both modes (Redbud-FSS specification, section Clock slew). No pin exceeds
-it on run R56's layout. The worst, 71.1 ps at SS at the input of the trunk
-buffer ``clkbuf_5_1__f_clk_core``, whose net also drives two port capture
-branches, lies 8.9 ps under the limit. Release 2.3 had 12.9 ps (run R41), at the
-input of an SRAM branch's first buffer. The SRAM gates drive their clock pins at
-57.3 ps or less, an estimate.
+it on run R62's layout. The worst, 77.7 ps at SS at the input of the trunk
+buffer ``clkbuf_4_2__f_clk_core``, whose net also drives eight port capture
+branches, lies 2.3 ps under the limit. Release 3.0 had 8.9 ps (run R56). The
+SRAM gates drive their clock pins at 56.4 ps or less, an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -549,28 +610,28 @@ input of an SRAM branch's first buffer. The SRAM gates drive their clock pins at
      - Worst slew in the clock network
    * - ``clk_core``
      - SS
-     - 57.3 ps, an SRAM clock pin
-     - 71.1 ps, the input of a trunk buffer
+     - 56.4 ps, an SRAM clock pin
+     - 77.7 ps, the input of a trunk buffer
    * -
      - TT
-     - 47.0 ps, an SRAM clock pin
-     - 56.5 ps, the input of a leaf buffer behind a clock gate
+     - 45.9 ps, an SRAM clock pin
+     - 65.8 ps, the input of a trunk buffer
    * -
      - FF
-     - 42.2 ps, an SRAM clock pin
-     - 52.8 ps, the input of a leaf buffer behind a clock gate
+     - 41.1 ps, an SRAM clock pin
+     - 62.1 ps, the input of a trunk buffer
    * - ``clk_reg``
      - SS
-     - 16.2 ps
-     - 18.8 ps
+     - 15.0 ps
+     - 23.8 ps
    * -
      - TT
-     - 11.5 ps
-     - 14.5 ps
+     - 10.4 ps
+     - 18.5 ps
    * -
      - FF
-     - 9.4 ps
-     - 12.7 ps
+     - 8.5 ps
+     - 16.4 ps
 
 Balancing against the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -589,42 +650,42 @@ block's port registers.
 
    * - Clock
      - Corner
-     - Mean arrival, run R56
+     - Mean arrival, run R62
      - Port registers
      - Farthest from the mean
    * - ``clk_core``
      - SS
-     - 401.4 ps
+     - 417.5 ps
      - 1,170
-     - 20.1 ps
+     - 26.0 ps
    * -
      - TT
-     - 299.5 ps
+     - 312.8 ps
      -
-     - 14.9 ps
+     - 15.5 ps
    * -
      - FF
-     - 242.6 ps
+     - 254.5 ps
      -
-     - 11.8 ps
+     - 13.7 ps
    * - ``clk_reg``
      - SS
-     - 78.7 ps
+     - 78.2 ps
      - 68
-     - 7.7 ps
+     - 5.0 ps
    * -
      - TT
-     - 59.1 ps
+     - 58.7 ps
      -
-     - 6.3 ps
+     - 3.9 ps
    * -
      - FF
-     - 48.1 ps
+     - 47.7 ps
      -
-     - 5.6 ps
+     - 3.5 ps
 
 The figures are the sign-off's, in ``func``. In ``shift`` the sign-off counts
-1,196 port registers on ``clk_core``, and the farthest is 20.1 ps from the mean at
+1,198 port registers on ``clk_core``, and the farthest is 27.0 ps from the mean at
 SS.
 
 The registers that capture inputs with a hold check lead the mean on purpose
@@ -633,17 +694,18 @@ clock path that a capture register shares with the port's reference register no
 credit, which at FF costs a port path about 30 ps of hold, and the lead gives
 back about half of it. The clock tree stage leaves a branch that leads already,
 and hangs no branch so high that one of its registers leads the mean by more than
-25 ps at SS. The farthest port register in run R56, ``u_lookup.key[61]``, leads
-by 20.1 ps at SS, within the 30 ps above and the sign-off's limit of 38.5 ps.
+25 ps at SS by the stage's estimate. After routing, the farthest port register
+in run R62, ``u_learn.skid_data[0][125]``, leads by 26.0 ps at SS, within the
+30 ps above and the sign-off's limit of 38.5 ps.
 
-Within its budgets the block's side has 15.0 ps of input setup slack and 106.6 ps
-of output setup slack at SS, and 9.3 ps of input hold slack and 45.4 ps of output
-hold slack at FF, in ``func`` over all ports (run R56), against 61.9, 130.4, 6.9
-and 47.2 ps in release 2.3 (run R41). Setup is worst from ``learn_valid`` into
-``u_learn.learn_ready``, and hold from ``scan_in[7]`` into the head of chain 7.
-These are also the block's worst paths at SS and FF. The merge unit's receive
-skid, which set release 2.3's setup slack through the hold buffers in front of
-it, no longer sets either.
+Within its budgets the block's side has 28.1 ps of input setup slack and 124.0 ps
+of output setup slack at SS, and 5.2 ps of input hold slack and 48.5 ps of output
+hold slack at FF, in ``func`` over all ports (run R62), against 15.0, 106.6, 9.3
+and 45.4 ps in release 3.0 (run R56). Setup is worst from ``learn_valid`` into
+``u_learn.skid_count[1]``, and hold from ``sync_rx_data[189]`` into the merge
+unit's receive skid (``u_merge.g_skid[1].entry[189]``). The hold path is also the
+block's worst at FF. The block's worst setup path at SS, with 20.3 ps, lies
+inside it, from ``u_framer.next_seq[0]`` into ``u_update.a_record[42]``.
 
 The Liberty models hold the block's own insertion. Their clock-to-output arcs and
 their setup and hold checks at the pins count from the clock pin, so the chip
@@ -651,21 +713,21 @@ times its paths to and from the block with the models and its own clock arrival
 at the block's clock pin.
 
 * The chip should balance its ``clk_core`` tree to the block's ``clk_core`` pin as
-  to a sink whose own insertion is the mean arrival above (401.4 ps at SS, 3.1 ps
-  less than in release 2.3). Its registers on the far side of each interface
+  to a sink whose own insertion is the mean arrival above (417.5 ps at SS, 16.1 ps
+  more than in release 3.0). Its registers on the far side of each interface
   then see the same edge as the block's reference register, and the budgets of
   the interface specification are what the chip's side may take.
-* The models' clock tree paths on ``clk_core`` span 195.8 to 427.5 ps at SS with
-  a 20 ps input slew (192.0 to 426.0 ps in release 2.3). The low end lies with
+* The models' clock tree paths on ``clk_core`` span 186.2 to 446.5 ps at SS with
+  a 20 ps input slew (195.8 to 427.5 ps in release 3.0). The low end lies with
   the SRAM clock pins behind their gates, far below every register, so this span
   is not a skew and is no target for balancing.
-* ``clk_reg`` has 78.7 ps of insertion at SS against budgets of 5 ns and 3 ns, so
+* ``clk_reg`` has 78.2 ps of insertion at SS against budgets of 5 ns and 3 ns, so
   its balance hardly matters.
 * The block's figures were made with each clock pin driven by a
   ``BUFx4_ASAP7_75t_L``. A slower edge at the pin adds to the insertion and to the
   slews inside, and the models give the insertion as a function of the input slew.
-  With 8.9 ps left to the 80 ps limit at SS, a driver much slower than that
-  should be checked against the limit.
+  With 2.3 ps left to the 80 ps limit at SS, any slower driver should be checked
+  against the limit.
 
 Resets
 ------
@@ -735,61 +797,61 @@ chain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - Clock branch
      - Flops
      - ``scan_out`` inverted
-   * - 0, 2, 3, 4, 6, 7, 8, 10, 11
+   * - 0, 2, 3, 5, 6, 8, 9, 11
      - ``clk_core``, gated
-     - 744 each
-     - no
-   * - 1, 5, 9
-     - ``clk_core``, gated
-     - 743 each
+     - 779 each
      - yes
+   * - 1, 4, 7, 10
+     - ``clk_core``, gated
+     - 780 each
+     - no
    * - 12
      - ``clk_core``, gated, then free
-     - 744
-     - no
+     - 779
+     - yes
    * - 13
      - ``clk_core``, free
-     - 743
-     - yes
+     - 780
+     - no
    * - 14
      - ``clk_core``, free
-     - 744
-     - no
+     - 779
+     - yes
    * - 15
      - ``clk_reg``
      - 77
      - yes
 
-The chains hold all 11,233 flops of release 3.0, which are release 2.3's
-registers, and none of the 63 spare flops. The stitch takes the flops by clock
-branch, those behind clock gates first and those on the free leaves of
-``clk_core`` last, so no hop runs from a free flop into a gated one. The 22 gates
-of release 3.0 put 1,906 more flops behind gates, so 9,544 core flops are gated
-and 1,612 free. An inverted chain shows at ``scan_out`` the complement of each
-bit shifted in at ``scan_in``. The lengths and the inversion are those of run
-R56's netlist, as the scan shift check traced them. That check then shifted a
-random pattern through every chain at 100 MHz with the netlist's fast-corner
-delays, without timing checks, and passed. The order of the flops on each chain,
-from ``scan_in`` to ``scan_out``, is in ``build/pnr/scan_chains.txt``, one line a
-flop with its chain and clock. It is not among the hand-off views.
+The chains hold all 11,767 flops of release 3.1 and none of the 66 spare flops.
+The stitch takes the flops by clock branch, those behind clock gates first and
+those on the free leaves of ``clk_core`` last, so no hop runs from a free flop
+into a gated one. Of the core flops, 10,062 sit on the 93 branches of
+``clk_core`` behind clock gates and 1,628 on its free leaves. An inverted chain
+shows at ``scan_out`` the complement of each bit shifted in at ``scan_in``. The
+lengths and the inversion are those of run R62's netlist, as the scan shift
+check traced them. That check then shifted a random pattern through every chain
+at 100 MHz with the netlist's fast-corner delays, without timing checks, and
+passed. The order of the flops on each chain, from ``scan_in`` to ``scan_out``,
+is in ``build/pnr/scan_chains.txt``, one line a flop with its chain and clock.
+It is not among the hand-off views.
 
-Release 2.3's chains had the same lengths and inverted the same chains, but
-gated flops alone filled chains 0 to 9 and chain 10 was the mixed one (run R41).
-Release 3.0 puts other flops on every core chain and the 77 flops of chain 15 in
-another order, so no pattern of release 2.3 fits it.
+Release 3.0's chains (run R56) were split the same way by clock branch, but held
+743 or 744 flops on each core chain and inverted chains 1, 5, 9, 13 and 15.
+Release 3.1 lengthens every core chain, so no pattern of release 3.0 fits it.
 
-A later fix in metal that uses a spare flop puts it on one of chains 10 to 14
+A later fix in metal that uses a spare flop puts it on one of chains 12 to 14
 between two free flops, and that chain is then one flop longer (Redbud-FSS
 specification, section Using a spare in a metal fix).
 
 Hand-off views
 --------------
 
-``make views`` builds the views of release 3.0's layout into ``build/views``, and
-the committed abstract and models of release 3.0 are under ``views/``. Those of
-releases 1.0, 1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 are under ``views/`` in commits
-ea0077a, e182ed5, a53e6a7, 3d358b6, a74bc3d, eb41ad6 and 38c2237, and ``make
-signoff`` in a checkout of such a commit rebuilds and signs off that release.
+``make views`` builds the views of release 3.1's layout into ``build/views``, and
+the committed abstract and models of release 3.1 are under ``views/``. Those of
+releases 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.3 and 3.0 are under ``views/`` in commits
+ea0077a, e182ed5, a53e6a7, 3d358b6, a74bc3d, eb41ad6, 38c2237 and 5defa00, and
+``make signoff`` in a checkout of such a commit rebuilds and signs off that
+release.
 
 .. list-table::
    :header-rows: 1
@@ -821,18 +883,20 @@ signoff`` in a checkout of such a commit rebuilds and signs off that release.
      - ``views/``
 
 ``make copy-views`` copies the abstract and the six models to ``views/``, and the
-sign-off checks that they match a fresh build (in run R56 all seven comparisons
-did). The other views are rebuilt from the layout and not committed. ``make
-check-abstract`` compares the abstract with the routed DEF. On run R56's layout
-it found all 902 signal pins and 36 straps as routed, the obstructions over the
-L and nothing in the notch, as on those of runs R14 and R41, and the abstract is
-byte for byte that of releases 1.1 to 2.3. The kit's RC rules hold one model,
-so the three SPEF files are one extraction under three names.
+sign-off's ``rebuilt`` check compares them with a fresh build. In run R62 that
+check started before the views were built and found no models to compare. Run
+alone on R62's views, it passed all seven comparisons. The other views are
+rebuilt from the layout and not committed. ``make check-abstract`` compares the
+abstract with the routed DEF. On run R62's layout it found all 902 signal pins
+and 36 straps as routed, the obstructions over the L and nothing in the notch, as
+on those of runs R14, R41 and R56, and the abstract is byte for byte that of
+releases 1.1 to 3.0. The kit's RC rules hold one model, so the three SPEF files
+are one extraction under three names.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models of release 3.0 come from the layout of run R56. There is
+The models of release 3.1 come from the layout of run R62. There is
 one model per mode and corner, written in a session with that corner alone
 loaded, from the routed netlist and its parasitics, under the hand-off SDC of the
 mode without its ``set_driving_cell``, because the model writer would count the
@@ -880,30 +944,30 @@ paths of the core scan ports.
 Read with ``redbud_fss.v`` and the SPEF of the corner, the hand-off SDC must give
 the slack of the mode's own constraints and of the sign-off within 0.1 ps, in both
 modes and at every corner. ``make check-handoff-sdc`` checks this. The figures
-that the sign-off of run R56 reports:
+that the sign-off of run R62 reports:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Slack, run R56
+   * - Slack, run R62
      - SS setup
      - TT setup
      - FF setup
      - SS hold
      - FF hold
    * - ``func``
-     - 15.029 ps
-     - 117.956 ps
-     - 174.357 ps
-     - 14.192 ps
-     - 9.324 ps
+     - 20.283 ps
+     - 127.556 ps
+     - 182.361 ps
+     - 7.863 ps
+     - 5.190 ps
    * - ``shift``
-     - 572.348 ps
-     - 633.859 ps
-     - 666.617 ps
-     - 19.113 ps
-     - 9.324 ps
+     - 593.259 ps
+     - 646.642 ps
+     - 676.531 ps
+     - 22.729 ps
+     - 5.190 ps
 
 Paths that touch the SRAMs are estimates. The netlist was timed with copies of the
 kit's sequential libraries from which the clock gates' condition on ``ENA`` and
@@ -954,8 +1018,8 @@ Known limits
   in the models, and the block's power and IR drop, are estimates.
 * The abstract states the L only by obstructions, as described under Outline.
 * ``ID`` reads the same in every release. ``REVISION`` tells the releases from
-  2.1 on (0x00000201, 0x00000202, 0x00000203 and 0x00000300), and reads 0 in
-  releases up to 2.0, which the registers alone do not tell apart
+  2.1 on (0x00000201, 0x00000202, 0x00000203, 0x00000300 and 0x00000301), and
+  reads 0 in releases up to 2.0, which the registers alone do not tell apart
   (``STASH_PEAK`` reads 0 in release 1.1, and no register tells release 1.2
   from release 2.0).
 * A metal fix is bounded by the spares within 50 um of the logic that it
