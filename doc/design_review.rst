@@ -76,7 +76,10 @@ Rows DF-01 to DF-03 are three defects of release 3.0 at its ports, each a rule
 of the interface specification that it broke. Row DF-04 was found while DF-02
 was fixed. Release 3.1 fixes all four (Redbud-FSS specification, section Release
 3.1), and ``make bench-release-3.0-cases`` shows each run failing on release
-3.0's RTL.
+3.0's RTL. Rows VR-13 to VR-17 are the control survivors of the sign-off's draw on
+release 3.1's RTL (run R62) other than ``scrub_row[5]``, with the bench now the
+project's own again: two have runs that catch them, and three have no effect that
+a port or register shows.
 
 .. list-table::
    :header-rows: 1
@@ -998,3 +1001,45 @@ was fixed. Release 3.1 fixes all four (Redbud-FSS specification, section Release
        one record every four cycles, and ``sync_rx_ready`` never low for more
        than 8 cycles (2 seen). With five records read ahead alone, the frames
        of 16 and 4 fail.
+   * - VR-13
+     - Mutant 106: ``u_stash.g_entry[19].moving`` stuck at 0. An update that
+       meets a migrating entry acts on the table copy whether or not the flag
+       is set, so the flag shows only in ``TABLE_FLAGS[3]``, for one update slot.
+     - minor
+     - None in the design.
+     - Run ``stash_rewrite`` sweeps ``TABLE_SELECT`` reads of stash entries 0,
+       10, 19, 30 and 39 one cycle at a time across their migration, and some
+       read must show the entry moving. The sign-off's draw catches mutant 106
+       (17 of 20 control mutants). Entries other than those five are not swept.
+   * - VR-14
+     - Mutant 93: entry 10's term of ``u_stash.read_moving`` inverted. While
+       entry 10 moves, the step of entry 11 is skipped for a whole pointer turn.
+     - minor
+     - None in the design.
+     - Run ``stash_rewrite`` gives every stash key of a full stash a way, and
+       ``STASH_USED`` must read 0 after 2 x ``STASH_DEPTH`` idle update slots,
+       in two passes half a pointer turn apart. The draw catches mutant 93.
+   * - VR-15
+     - Mutant 28: the migration's stash clear one slot early (slot 2). A lookup
+       taken in slot 0 reads the table before the write but has searched the
+       stash before the clear, and one taken in slot 2 searches the stash after
+       the clear but reads the table after the write, so every lookup still
+       hits. Only ``STASH_USED`` falls one cycle sooner.
+     - minor
+     - None. No register read can be placed on one core cycle.
+     - Survives. The bench's lookups at full rate across migrations pass on it.
+   * - VR-16
+     - Mutant 95: ``scrub_table`` stuck at 1. Each scrub then issues a table
+       write with an empty mask, which enables no bank and changes nothing but
+       the address registers in a cycle whose read data nobody takes.
+     - minor
+     - None. It costs power alone.
+     - Survives.
+   * - VR-17
+     - Mutant 99: entry 14's term of ``u_stash.read_occupied`` stuck at 1.
+       Steps are issued for the entry while it is empty, and find nothing to do.
+       A key written into it just before its step changes only which entry
+       moves first, which the interface specification leaves open.
+     - minor
+     - None.
+     - Survives.
