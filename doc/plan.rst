@@ -1876,8 +1876,8 @@ record.
   about half of the 30 ps. A branch that leads already stays, and no register
   of a branch may come more than 25 ps ahead of the mean at SS, 5 ps under the
   bound for what routing adds. Hold repair covers the rest, and the repair on
-  the global routes keeps 20 ps of hold, since the detailed route and extraction
-  took up to 10 ps of it (release 3.1's first layout).
+  the global routes keeps 15 ps of hold, since the detailed route took up to
+  5 ps of the 10 ps that it had kept before.
 * The port reference. The flow's timer and the sign-off disagreed by up to
   4.2 ps of hold on port paths (``scan_in[5]``: 3.1 ps in the flow, 7.3 ps in
   the sign-off), and on release 3.0's first layout the other way (7.9 ps in the

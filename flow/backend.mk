@@ -38,9 +38,9 @@ export PORT_CAPTURE_BUFFERS  = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_7
                                BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SETUP_MARGIN          = 0
 export HOLD_MARGIN           = 10
-# The detailed route took up to 10 ps of hold at FF off the global routes' estimate (run R61), so
+# The detailed route took up to 5.1 ps of hold at FF off the global routes' estimate (run R55), so
 # repair on the global routes keeps that much more.
-export ROUTE_HOLD_MARGIN     = 20
+export ROUTE_HOLD_MARGIN     = 15
 # Registers whose mean clock arrival lies this near the clock's mean may each be the sign-off's
 # reference for the port budgets (ps).
 export PORT_REFERENCE_BAND   = 0.5
