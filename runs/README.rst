@@ -551,6 +551,15 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 38,459 logic cells
+   * - R63
+     - 07c3b7c
+     - routed, hold margin 20 ps on global routes: sign-off slack and power pass, routing check fails on one M4 spacing to a notch obstruction
+     - +27.3
+     - 0
+     - +10.1
+     - 0
+     - 1 routing marker
+     - 228.15 x 207.36 um
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04

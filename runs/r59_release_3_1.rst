@@ -1,4 +1,4 @@
-R59 to R64: release 3.1, three defects of release 3.0 at the ports
+R59 to R63: release 3.1, three defects of release 3.0 at the ports
 =================================================================
 
 Release 3.1 corrects three rules of the interface specification that release
@@ -131,3 +131,25 @@ of slew, port skew and hold are thinner than release 3.0's but every limit holds
 The mutant draw moved with the RTL text. Its control survivors are 93, 95, 99,
 102 (``scrub_row[5]``, which only reorders the scrub) and 106
 (``u_stash.g_entry[19].moving`` stuck at 0).
+
+R63: a hold margin of 20 ps on the global routes
+------------------------------------------------
+
+The route stage had kept 15 ps of hold on the global routes, and the detailed
+route and extraction of R61 took up to 10 ps of it on ``sync_rx_data``. R63 kept
+20 ps. Its sign-off slack gave hold +10.1 ps at FF and setup +27.3 ps at SS, for
+83.18 mW, but its routing check failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 676 s
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: _13439_ and obstruction: [..] at 148.248 133.308 um
+
+The router had reported 0 markers. Net ``_13439_`` ends on M4 at x = 148.213 um,
+on the track above a notch pin at y = 133.26 um, and the pin-window obstruction
+above it begins at (148.284, 133.344) um: 71 nm away along the wire and 75 nm on
+the diagonal, against the 72 nm that M4 keeps to wide metal. The router measures
+the corner on the diagonal and the sign-off, it seems, along the wire. A margin
+of 20 ps only moved the wire there, so we did not try other margins, and the
+route stage keeps 15 ps. Release 3.1 is R61's layout. Keeping wire ends off the
+corners of the notch's pin windows would let the margin rise in a later release.
