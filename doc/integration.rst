@@ -50,7 +50,7 @@ placement and power grid. For the chip:
 * The abstract is byte for byte that of releases 1.1 to 3.0, so the chip's
   floorplan and its routing to the block stay as they are.
 * The six timing models under ``views/`` are new, written from the layout of run
-  R62, and the chip must take them with the new netlist and SPEF. At SS with a
+  R61, and the chip must take them with the new netlist and SPEF. At SS with a
   20 ps slew the input checks of ``sync_rx_data``, ``learn_data`` and
   ``lookup_key`` move most, by up to 130, 81 and 51 ps, and the clock tree paths
   of ``clk_core`` now span 186.2 to 446.5 ps (section Balancing against the chip).
