@@ -19,7 +19,9 @@ built in the Redbud-FSS specification.
 The figures come from run R62, the whole sign-off with ``--record`` of release
 3.1's layout, and from the project's own checks and the hand-off views of that
 layout. R62 passed every check that applies except ``rebuilt``, which started
-before the views of the layout were built (section Hand-off views). It has
+before the views of the layout were built (section Hand-off views). Run R64,
+``make signoff`` from a clean checkout of commit 3021766, built the same layout
+byte for byte and ended in ``SIGNOFF PASS``. It has
 20.3 ps of setup slack at SS and 5.2 ps of hold slack at FF. Figures that rest
 on the typical-only SRAM timing view are marked as estimates. A sentence that
 names an earlier run gives that run's figure for a part of the block that the

@@ -1,5 +1,5 @@
-R59 to R63: release 3.1, three defects of release 3.0 at the ports
-=================================================================
+R59 to R65: release 3.1, three defects of release 3.0 at the ports
+==================================================================
 
 Release 3.1 corrects three rules of the interface specification that release
 3.0 broke (Redbud-FSS specification, section Release 3.1; design review rows
@@ -153,3 +153,20 @@ the corner on the diagonal and the sign-off, it seems, along the wire. A margin
 of 20 ps only moved the wire there, so we did not try other margins, and the
 route stage keeps 15 ps. Release 3.1 is R61's layout. Keeping wire ends off the
 corners of the notch's pin windows would let the margin rise in a later release.
+
+R64 and R65: the release
+------------------------
+
+R64 cloned commit 3021766 into an empty folder with the specification's lock
+beside it and ran ``make signoff`` with an empty HOME, in 66 minutes. Its
+``final.def`` is byte for byte R61's, and the whole sign-off ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS redbud_fss: 30 checks passed
+
+Its mutants check, on the bench with the two new checks of ``stash_rewrite``,
+caught 27 of 30 and 17 of 20 control mutants. R65 ran ``signoff run
+signoff/redbud_fss.toml --release`` in the same folder, in 30 minutes, and it
+also ended in ``SIGNOFF PASS``. CI passed from a clean clone of 3021766 with an
+empty HOME in 1,790 s, beside R64.
