@@ -1425,6 +1425,104 @@ module redbud_fss_tb;
       check_clean_link("workload");
     endtask
 
+    // TIES READ FROM THE TABLE
+    // Records of the same version as a stored entry, sent long after it was
+    // written, so the update unit compares them with the entry read from its
+    // way and not with one it has just decided. In each way, for each backend
+    // bit, one record wins on that bit while its lower bits say otherwise, and
+    // one loses on it while its lower bits say otherwise; a delete meets live
+    // entries with backends 14'h3ffe, 14'h1fff and a random one. The entry,
+    // the lookup and, at the run's end, STALE_DROPPED must follow the version
+    // rule (interface specification, section Version rule).
+    typedef struct {
+      logic [103:0] key;
+      int           way;
+      int           index;
+      logic [13:0]  stored;
+      logic [13:0]  backend;
+      logic [9:0]   version;
+    } tie_case_t;
+
+    static task automatic check_table_ties(ref logic [103:0] placed[$], ref logic [103:0] keys[$]);
+      tie_case_t cases[$];
+      for (int way = 0; way < WAYS; way++) begin
+        for (int bit_index = 0; bit_index < 14; bit_index++) begin
+          for (int wins = 0; wins < 2; wins++) begin
+            tie_case_t c;
+            logic [13:0] high, low_less, low_more, one, below_and_bit;
+            one = 14'(1 << bit_index);
+            below_and_bit = 14'((1 << (bit_index + 1)) - 1);
+            do begin
+              high = 14'($urandom_range(16383)) & ~below_and_bit;
+              if (bit_index == 0) begin
+                low_less = 14'd0;
+                low_more = 14'd0;
+              end else begin
+                low_less = 14'($urandom_range(int'(one) - 2));
+                low_more = 14'($urandom_range(int'(low_less) + 1, int'(one) - 1));
+              end
+              // The side that holds the bit has the smaller lower bits
+              c.backend = wins ? (high | one | low_less) : (high | low_more);
+              c.stored  = wins ? (high | low_more) : (high | one | low_less);
+            end while (c.backend == DELETE_BACKEND || c.stored == DELETE_BACKEND);
+            c.way = way;
+            c.version = 10'($urandom_range(1023));
+            cases.push_back(c);
+          end
+        end
+        for (int stored = 0; stored < 3; stored++) begin
+          tie_case_t c;
+          c.way = way;
+          c.stored = stored == 0 ? 14'h3ffe : stored == 1 ? 14'h1fff : 14'($urandom_range(16382));
+          c.backend = DELETE_BACKEND;
+          c.version = 10'($urandom_range(1023));
+          cases.push_back(c);
+        end
+      end
+
+      // Each key goes into an empty bucket of its way, behind keys that fill
+      // its buckets in the ways below
+      foreach (cases[i]) begin
+        logic [103:0] key;
+        int index, w, at;
+        do index = $urandom_range(BUCKETS - 1); while (model.slot_holds(model.table_slot[cases[i].way][index]));
+        key = key_for_bucket(cases[i].way, index);
+        for (int lower = 0; lower < cases[i].way; lower++) occupy(lower, int'(bucket_index(key, lower)), placed);
+        learn_now(make_record(key, cases[i].stored, cases[i].version));
+        if (model.locate(key, w, at) != 1 || w != cases[i].way || at != index)
+          fail($sformatf("placement plan: key %h did not land in way %0d index %0d", key, cases[i].way, index));
+        cases[i].key = key;
+        cases[i].index = index;
+        keys.push_back(key);
+      end
+      cycles(30);
+      foreach (cases[i]) learn(make_record(cases[i].key, cases[i].backend, cases[i].version));
+      wait_learns_taken();
+      cycles(30);
+
+      foreach (cases[i]) begin
+        tie_case_t c;
+        slot_t s;
+        logic [3:0] flags;
+        logic [63:0] entry, expected;
+        bit record_above;
+        c = cases[i];
+        record_above = c.backend > c.stored;
+        s = model.table_slot[c.way][c.index];
+        if (record_above ? !(c.backend == DELETE_BACKEND ? s.tomb : (s.live && s.backend == c.backend))
+                        : !(s.live && s.backend == c.stored))
+          fail($sformatf("model: tie case %0d in way %0d, record backend %h on stored backend %h, ends live %0d tomb %0d backend %h",
+                         i, c.way, c.backend, c.stored, s.live, s.tomb, s.backend));
+        read_table(c.way, c.index, flags, entry);
+        expected = slot_entry(s);
+        if (!(entry == expected || (model.freeable(s) && entry[3:0] == 4'd0)))
+          fail($sformatf("tie of equal versions read from way %0d: record backend %h on stored backend %h, version %0d, left state %h backend %h, expected state %h backend %h (the %s)",
+                         c.way, c.backend, c.stored, c.version, entry[3:0], entry[27:14], expected[3:0], expected[27:14],
+                         record_above ? "record" : "stored entry"));
+      end
+      check_lookups(keys);
+    endtask
+
     // TABLE
     static task automatic run_table();
       logic [103:0] placed[$];
@@ -1459,6 +1557,9 @@ module redbud_fss_tb;
       cycles(30);
       check_lookups(keys);
       check_key_buckets(key, "replace and stale");
+
+      // Ties compared with entries read from every way
+      check_table_ties(placed, keys);
 
       // Version distance of 512 in both directions, and the wrap
       begin
