@@ -354,7 +354,8 @@ spare-picture: $(PNR_DIR)/$(CHECKED).def
 	  $(PICTURE_DIR)/$(DESIGN_NAME)_spares.png '^spare_' '$(REVISION_CELL_REGEX)'
 
 # CONTINUOUS INTEGRATION
-ci: bench check-assertions check-assertions-case bench-release-cases bench-release-3.0-cases formal formal-cases \
+ci: bench check-assertions check-assertions-case bench-release-cases bench-release-3.0-cases bench-ci-cases \
+    formal formal-cases \
     ci-flow equivalence early check-floorplan-cases enable-registers enable-registers-case
 
 # SIGN-OFF
