@@ -81,6 +81,11 @@ release 3.1's RTL (run R62) other than ``scrub_row[5]``, with the bench now the
 project's own again: two have runs that catch them, and three have no effect that
 a port or register shows.
 
+Row VR-18 is a one-line edit of release 3.1's RTL that all twelve bench runs
+passed: the tie compare of the ways read from the table without bit 13 of the
+record's backend. The table run now has the check that catches it at the ports,
+and the RTL is unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -1043,3 +1048,30 @@ a port or register shows.
      - minor
      - None.
      - Survives.
+   * - VR-18
+     - ``compare_right[1]`` of each way in ``fss_update.sv`` takes
+       ``b_record[22:10]`` instead of ``b_record[23:10]``, so the tie compare of
+       an entry read from the table drops bit 13 of the record's backend. A
+       record of the stored version whose backend has bit 13 set then loses
+       where the version rule (interface specification, section Version rule)
+       makes it win, as does a delete against a live entry whose backend is
+       ``14'h1fff`` or more, and the record is counted in ``STALE_DROPPED``,
+       is not sent to the peer, and leaves the stored backend. The table run's
+       written ties used backends of 40 to 100, and all twelve runs passed
+       with the edit.
+     - medium
+     - None in the design; the RTL is right. The compare of an entry that the
+       update before has just decided, and the stash's, use the package's
+       ``record_wins`` and are other logic.
+     - Run ``table`` places a stored entry in each way and, 30 cycles or more
+       later, sends a record of the same version: for each of the 14 backend
+       bits one that wins on the bit while its lower bits say it loses and one
+       that loses on it while they say it wins, and a delete against backends
+       ``14'h3ffe``, ``14'h1fff`` and a random one (124 cases). Each entry is
+       read through ``TABLE_SELECT`` and each key looked up. With the edit the
+       run fails on ``tie of equal versions read from way`` (50 cases in the
+       RTL simulation, 44 with the sign-off's simulator); ``make
+       bench-ci-cases`` (in CI) and ``make bench-mutant-cases`` (case
+       ``bench_tie_backend_msb``) require it. The sign-off's draw of release
+       3.1 still catches 27 of 30 mutants (run R66). One-line edits of the
+       version compare of the read ways were not tried.
