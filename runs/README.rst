@@ -578,6 +578,33 @@ estimate.
      - 0
      - 0
      - 228.15 x 207.36 um, 38,459 logic cells
+   * - R66
+     - 3929329
+     - ``make bench`` with the table run's ties read from each way: bench, coverage and mutants pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+   * - R67
+     - 3929329
+     - ``make signoff`` from a clean checkout with an empty HOME: SIGNOFF PASS, lock and record included
+     - +20.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 228.15 x 207.36 um, 38,459 logic cells
+   * - R68
+     - 3929329
+     - CI (``.ci/run``) from a clean checkout: passed in 1,565 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL and placement
 
 Each run with a record has a note in this folder under its run number: R01
 (first placement), R02 (first route, with the sign-off timing of R03), R04
@@ -587,8 +614,8 @@ to R12 (release 1.0), R13 to R17 (the core inset and release 1.1), R18 to R22
 (the ``STASH_PEAK`` ECO and release 1.2), R23 to R27 (the 769 ps grade and
 release 2.0), R28 to R33 (spare cells, ``REVISION`` and release 2.1), R34 to R37
 (the metal ECO and release 2.2), R38 to R43 (release 2.3), R44 to R58 (release
-3.0), R48 to R51 (the port hold buffers and recovery of release 3.0) and R59 to R65
-(release 3.1). Runs up to R22 are at
+3.0), R48 to R51 (the port hold buffers and recovery of release 3.0), R59 to R65
+(release 3.1) and R66 to R68 (the table run's ties read from each way). Runs up to R22 are at
 943 ps. R28, R29, R34 and R38 give the flow's own timer after extraction, the
 others the sign-off's. ``runs/signoff.csv`` holds R62's main figures for the
 record check. ``runs/redbud_fss_routed.png`` is the routed layout of R61
